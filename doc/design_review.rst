@@ -1,0 +1,150 @@
+.. ============================================================================
+.. design_review.rst : findings against the plan and their cover
+.. ============================================================================
+
+=======================
+SAROD-CKPT plan review
+=======================
+
+1 Scope
+=======
+
+The plan was reviewed before any design work by reading it against the
+requirements and working concrete cases through it. A second reading of the
+plan found six further cases, R14 to R19. Each finding below has its failing
+case, its severity, the fix now in the plan or the interface specification,
+and the test or run that covers it. Bench runs are named by their plusargs.
+
+2 Findings
+==========
+
+The table lists every finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 27 22
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+   * - R1
+     - Send flits queued behind a low tx_ready are overtaken by a marker
+       inserted ahead of them, and fall in neither checkpoint.
+     - serious
+     - The coordinator places a marker token in each fabric_in stage behind
+       every flit already accepted.
+     - bench run test=protocol (R1 case)
+   * - R2
+     - A marker that arrives before the local command is not recognized, and
+       the log never closes.
+     - serious
+     - A marker of LAST_EPOCH + 1 is accepted at any time and holds its log.
+     - message model; bench run test=protocol (R2 case)
+   * - R3
+     - A missing acknowledge or marker holds the checkpoint forever.
+     - serious
+     - A resume before done aborts, replays the logs and sets the incomplete
+       bit and the MISSING mask.
+     - bench run test=abort
+   * - R4
+     - A command during a drain finds a partly full log, which overflows
+       within the skew.
+     - serious
+     - ckpt_busy stays high until every log is back in bypass; a command
+       while busy is ignored and counted.
+     - bench run test=busy
+   * - R5
+     - A freeze acknowledge of the last checkpoint counts for the next.
+     - serious
+     - ckpt_busy stays high until every acknowledge has fallen after the
+       resume.
+     - bench run test=busy
+   * - R6
+     - A type-field error hides a marker as an idle word.
+     - serious
+     - Every word carries a CRC and passes the crossing buffer; a failing
+       word whose CRC matches type 10 is taken as a suspect marker.
+     - bench run test=errors
+   * - R7
+     - New traffic after an early resume overflows a peer's held log.
+     - serious
+     - fabric_in holds its ready low for the quiet time after a resume.
+     - bench run test=protocol (quiet time)
+   * - R8
+     - Shift-mode hold on the crossing buffer is repaired against the wrong
+       core_clk arrival.
+     - serious
+     - The partition's shift constraints give core_clk its planned top-level
+       arrival as source latency at each corner.
+     - partition shift constraints; flat timing in shift mode (not yet run)
+   * - R9
+     - The marker's source fields have no source in a partition placed four
+       times.
+     - minor
+     - port_id pins tied per instance, board_id from a register.
+     - bench: marker payload check on every tx port
+   * - R10
+     - A 74 x 61 um partition cannot hold 20,000 cells at 58%.
+     - minor
+     - The outline is the synthesized area x 1.15 / 0.58.
+     - utilization in the floorplan check at placement
+   * - R11
+     - At 310 um the pin channels get at most 5.3 um each.
+     - minor
+     - A die of about 340 um with channels of about 6 um.
+     - floorplan check of the top
+   * - R12
+     - An early SRAM clock tap made of buffers cannot hold one window at
+       every corner.
+     - minor
+     - The tap is 55 to 60 ps at SS, and SRAM hold is checked at FF.
+     - clock script at every corner (not yet built)
+   * - R13
+     - The kit's SRAM model ORs each write into the old data.
+     - minor
+     - The project's simulations use a model in which a write replaces the
+       word.
+     - bench run test=workload (log written twice over)
+   * - R14
+     - A half-rate fabric locks log reads and writes onto one bank, so only
+       half the writes land, the write buffer fills and the crossing buffer
+       overruns while the log has room.
+     - serious
+     - A full write buffer wins the bank, and the read waits one cycle.
+     - log pipeline model; bench run test=halfrate
+   * - R15
+     - After an abort, boards disagree on the last epoch, so a late marker
+       holds a running link, or no later checkpoint can complete.
+     - serious
+     - Every resume, done or abort, sets LAST_EPOCH to the command's epoch.
+     - message model; bench run test=abort
+   * - R16
+     - The checkpoint log has no recorded end, so flits from behind the
+       marker are saved as channel contents.
+     - serious
+     - LOG_START and LOG_END record the head at the command and the tail at
+       the marker, and the host reads them.
+     - bench run test=protocol (LOG_END)
+   * - R17
+     - Sending goes on after the marker, so a peer's held log overflows
+       within the specified skew.
+     - serious
+     - fabric_in ready is low from the marker token until the quiet time
+       after the resume ends.
+     - message model; bench run test=protocol
+   * - R18
+     - A command is taken while a log holds stalled traffic, which then
+       overflows.
+     - serious
+     - ckpt_busy is also high while a log holds flits that are not behind an
+       early marker.
+     - bench run test=busy
+   * - R19
+     - An early marker that arrives while the block is busy keeps it busy
+       forever.
+     - serious
+     - A log held by an early marker counts as clear once its head reaches
+       LOG_END.
+     - bench run test=busy

@@ -1,0 +1,255 @@
+.. ============================================================================
+.. plan.rst : SAROD-CKPT implementation plan and specification
+.. ============================================================================
+
+=========================
+SAROD-CKPT design plan
+=========================
+
+1 Design
+========
+
+SAROD-CKPT is the checkpoint coordinator and channel log for four links of
+the emulator interconnect chip, built in ASAP7 at 1.125 GHz. The top level,
+``sarod_ckpt``, holds four placements of the hardened partition
+``sarod_port`` (``u_port0`` to ``u_port3``), sixteen ``fakeram_256x128``
+SRAMs and the control that the four ports share. What is seen at the ports
+and registers is specified in the SAROD-CKPT interface specification. This
+plan gives the units, clocks, floorplan, power and budgets that implement it.
+
+2 Units
+=======
+
+2.1 Port partition
+------------------
+
+The partition carries one link between its receive clock and the core clock.
+Its units are listed below in data-flow order.
+
+==============  ==========  ================================================
+Unit            Clock       Function
+==============  ==========  ================================================
+link_rx         rx_clk      registers the received word at the pins
+cdc_fifo        both        FIFO_DEPTH words of 130 bits, Gray pointers,
+                            one clock gate per entry
+crc_check       core_clk    CRC of every word, drops idle and bad words
+marker_detect   core_clk    accepts markers of the expected epoch
+deliver_pipe    core_clk    delivery stream to the log, skid buffer
+send_pipe       core_clk    transmit stream from the fabric, skid buffer
+marker_insert   core_clk    builds the marker and its CRC at the token
+link_tx         core_clk    transmit output registers, tx_ready throttle
+==============  ==========  ================================================
+
+Every partition port is driven by a flip-flop or feeds a flip-flop through
+at most one gate, so the boundary carries only wire delay. The partition has
+``port_id`` pins, tied per instance at the top, and takes ``board_id`` and
+the expected epoch from registers at the top.
+
+2.2 Top level
+-------------
+
+The top level holds the units below.
+
+==============  ============  ==============================================
+Unit            Place         Function
+==============  ============  ==============================================
+log_ctrl x4     middle        head and tail, bypass, bank arbitration,
+                channel       write buffer, SRAM address and write data
+sram_bank x16   SRAM row      wrapper of fakeram_256x128
+log_out x4      north         read capture, bank multiplexer, prefetch
+                              buffer, merge of bypass and log flits
+fabric_stage    north         registered stage on each fabric_out stream
+send_stage      north         fabric_in stage with the marker token
+coordinator     north-west    command, freeze, markers, done, busy, epochs
+regfile         north-west    AXI4-Lite slave, log window
+event counters  north-west    error and drop counters
+clock_divider   north         cfg_clk gate and cfg_phase
+==============  ============  ==============================================
+
+3 Sizes and margins
+===================
+
+3.1 Log capacity
+----------------
+
+A log must take every flit that arrives during the worst marker skew between
+boards. At 1.0003 GHz, 1 us of skew brings 1,000.3 flits, so 1,024 entries
+leave 23 spare. The entries cover the skew only from an empty log, which is
+why a command is taken only while ``ckpt_busy`` is low, and why the send
+stream stops at the marker token: traffic sent behind a marker would
+otherwise fill the peer's log beyond the skew.
+
+Each port's log is four banks of 256 x 128 bits, with bank = index[1:0] and
+row = index[9:2]. Consecutive flits therefore fall in different banks, and a
+log replays at one flit a cycle.
+
+3.2 Crossing buffer depth
+-------------------------
+
+The receive link cannot be stalled, so the crossing buffer must absorb the
+pointer round trip and short stalls of the log. The table gives the round
+trip at the extreme clock ratio of 1.125 GHz to 1.0003 GHz.
+
+=====================================================  =========
+Step                                                   Words
+=====================================================  =========
+write pointer register and two core_clk sync stages    3
+read, pointer register and two rx_clk sync stages      4
+log write buffer full, deliver stream stall            2
+=====================================================  =========
+
+Nine words are needed, so the planned 12 entries leave three spare. The
+accepted range is 8 to 15 entries, and FIFO_DEPTH is set after the first
+synthesis to bring the partition nearest 20,000 cells (section 8).
+
+3.3 Quiet time
+--------------
+
+QUIET resets to 1,125 cycles of 0.888 ns, which is 999 ns, the worst resume
+skew between boards.
+
+3.4 Marker latency
+------------------
+
+A command reaches a marker on every transmit link within 7 cycles. The
+allocation is given in the table below.
+
+=====  =====================================================
+Edge   Register
+=====  =====================================================
+0      command input register
+1      coordinator: freeze request and marker token
+2      send_stage holds the token
+3      partition send_pipe
+4      marker build with CRC
+5      transmit output register
+=====  =====================================================
+
+The marker is driven after edge 5, one cycle inside the requirement.
+
+4 Clocks
+========
+
+4.1 Domains
+-----------
+
+The block has six functional clocks and one test clock.
+
+============  ============================  ==========  ===================
+Clock         Source                        Period      Insertion limit
+============  ============================  ==========  ===================
+core_clk      port, northeast corner        0.888 ns    595 ps, skew 100 ps
+cfg_clk       ICG on core_clk, divide by 2  1.776 ns    714 ps
+rx_clk0..3    ports, south edge             0.9997 ns   350 ps, skew 80 ps
+scan_clk      core_clk and rx_clk ports     5.0 ns      shift mode only
+============  ============================  ==========  ===================
+
+``cfg_clk`` is a generated clock with edges {1 2 5} on the gate output, so
+paths between ``core_clk`` and ``cfg_clk`` are timed both ways. The receive
+clocks are asynchronous. Their crossings into ``core_clk`` are bounded by a
+maximum delay of 0.888 ns with clock latency ignored, and carry no hold
+check.
+
+4.2 Core clock distribution
+---------------------------
+
+``core_clk`` enters at the northeast corner. A balanced trunk on M6 and M7
+with double spacing runs west along the north region, splits at the centre
+and quarter points, and drops over each port's SRAMs to the middle channel
+and the partition's clock pin at the middle of its north edge. SRAM clock
+pins are tapped 55 to 60 ps ahead of the log_ctrl registers that launch their
+inputs at SS, which is 30 to 35 ps at FF, where SRAM input hold is checked.
+This meets the SRAM's 50 ps input hold by skew, and the launching registers
+must stay within 40 ps of each other at SS. The ``cfg_clk`` gate sits on a
+branch matched to ``core_clk``, so ``cfg_clk`` registers lie within 30 ps of
+the ``core_clk`` registers that they exchange data with.
+
+4.3 Shift mode
+--------------
+
+In shift mode one 200 MHz clock drives every tree. Functional paths between
+trees are still timed, because the scan flip-flops keep a hold arc on D.
+The largest case is the crossing buffer's read multiplexer: its ``core_clk``
+register is clocked about 400 ps later than the ``rx_clk`` launch at SS,
+since ``core_clk`` arrives from the northeast corner. The partition's shift
+constraints give ``core_clk`` its planned top-level arrival as source latency
+at each corner, so that the partition's own hold repair sees this skew.
+
+5 Resets
+========
+
+Each domain has an active-low reset, asserted asynchronously and released
+through a two-stage synchronizer in every level that uses it. All other
+registers have synchronous resets, because no ASAP7 scan flip-flop has an
+asynchronous reset. In test mode each synchronizer passes its raw input, so
+that scan controls every reset. The minimum lengths and the effect of each
+reset alone are given in the interface specification, section 8. The
+minimum of 16 cycles of the reset's own clock covers the two synchronizer
+stages of that domain, the two stages by which the other side of each
+crossing learns of it, and the register that then clears the crossing.
+
+6 Floorplan
+===========
+
+6.1 Outline
+-----------
+
+The die is a rectangle of about 1.7:1 with the four partitions in a row
+along the south edge, each under its own link pins, the SRAM row north of
+them and the fabric ports on the north edge. The table gives the first
+estimate, which section 8 replaces with measured figures.
+
+=================  =====================  ==================================
+Region             Size (first estimate)  Contents
+=================  =====================  ==================================
+partition row      4 x 82 x 64 um         sarod_port at 58% utilization
+middle channel     at most 12 um tall     log_ctrl x4, core_clk branches
+SRAM row           84 um tall             16 SRAMs, port N's banks above N
+north region       about 25 um            log_out, fabric and send stages,
+                                          coordinator, regfile, divider
+=================  =====================  ==================================
+
+The width follows from the SRAM row. Each port's four banks form two facing
+pairs, the left SRAM of a pair turned R180 and the right one MX, so that both
+pin columns face a shared pin channel of about 6 um. Four SRAMs of 16.72 um
+and two channels of 6 um make 78.9 um a port, and 2 um between pairs gives
+about 81 um, or 324 um for the row. The partitions of 82 um with 3 um
+between them need 337 um, so the die is about 340 um wide. With 200 um of
+height, the ratio is 1.70.
+
+6.2 Partition outline
+---------------------
+
+The partition outline is the synthesized cell area x 1.15 / 0.58, because
+scan, the clock tree and repair add about 15%, and the target utilization is
+58%. Link pins lie on its south edge and core-side pins on its north edge,
+with ``core_clk`` at the middle of the north edge. The partition uses M1 to
+M6, and the top reaches it on M6 and above.
+
+6.3 Routing
+-----------
+
+Signals cross the SRAM row on M5 to M7, above the macros' M1 to M4
+obstructions. Pin channels hold no cells, since rows that narrow get no tap
+cells. Top signals stay within M7, and M8 and M9 carry power.
+
+7 Power
+=======
+
+The partitions use M2 rails and M5 and M6 straps. The top adds a mesh on M8
+and M9, and M5 straps over each SRAM tied to its M4 supply pins. The static
+drop limit of 2% per rail is shared as 0.5% in the partition and 1.5% at the
+top, with 3 mW for each SRAM. The top is fed from a bump pattern given as
+power sources, not from every strap.
+
+8 Budgets and measured sizes
+============================
+
+Hold buffers are limited to 8% of standard-cell area in each partition and
+10% at the top and in total, recorded by cause: cross-domain, SRAM inputs and
+scan shift. At most 25% of cells are SLVT. Timing closes setup and hold at SS
+with 5% OCV, 25 ps setup and 8 ps hold uncertainty, and hold also at TT and
+FF. Long paths are fixed in the RTL while placed slack at SS is more than 5%
+of the period short (44 ps).
+
+The cell counts of the first synthesis are recorded in the runs table.
