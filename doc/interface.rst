@@ -150,7 +150,7 @@ CRC bad otherwise                                  dropped, CRC_ERRORS + 1
 A marker of the right epoch that arrives after the link's marker of that
 checkpoint has already been accepted is dropped as stale.
 
-Between the receive clock and ``core_clk`` each link has a 12-entry crossing
+Between the receive clock and ``core_clk`` each link has a 15-entry crossing
 buffer. It cannot overflow while ``fabric_outN_ready`` stays high, because
 ``core_clk`` is faster than any receive clock. If the log cannot take flits
 for long enough, the buffer fills, the arriving word is dropped and OVERRUNS
@@ -265,11 +265,12 @@ the command until its resume), and is ignored otherwise. A resume:
 * releases every log, which delivers its flits in order and then returns to
   bypass,
 * starts the quiet time: ``fabric_inN_ready`` stays low for QUIET cycles
-  after the resume edge.
+  after the resume edge. A QUIET value below 2 acts as 2.
 
 A resume before ``ckpt_done`` is an abort. It sets ``ckpt_incomplete`` and
 the MISSING register, with a bit for each acknowledge and each marker that
 was not in. ``ckpt_incomplete`` is cleared when the next command is taken.
+MISSING keeps its value until the next abort.
 
 With ``fabric_outN_ready`` high, a full log of 1,024 flits leaves on
 ``fabric_outN`` in 1,024 consecutive cycles, while no new flits arrive.
@@ -296,9 +297,10 @@ skew.
 -------------
 
 Each AXI4-Lite read or write takes one address and one data phase. The block
-handles one transfer at a time. When a write and a read are both pending at
-one ``cfg_clk`` edge, the write is performed first, and the read returns the
-written value. Writes to a read-only register are ignored with OKAY. An
+handles one transfer at a time. A write is taken when its address and data
+are both valid, and no read is taken while either of them is valid, so when a
+write and a read are both pending the write is performed first and the read
+returns the written value. Writes to a read-only register are ignored with OKAY. An
 address outside the map returns SLVERR, and reads return zero there.
 ``wstrb`` is ignored: every write writes the whole register. Reads of the log
 window take up to 16 ``cfg_clk`` cycles from the address to ``rvalid``.
@@ -425,13 +427,19 @@ AXI write and read of one register                 write first; the read returns
 Window read and log write of one slot              old or new flit: the order is free
 Window read and delivery read of one bank          window read first; delivery waits a cycle
 Log write and delivery read of one bank            delivery read first, unless the log's two-entry
-                                                   write buffer is full; then the write goes first
-                                                   and the read waits a cycle
+                                                   write buffer holds two flits, or one with another
+                                                   arriving; then the write goes first and the read
+                                                   waits a cycle
+Log write and window read of one bank              window read first; the write waits a cycle
+Window read and a flit that could bypass           the window read takes the cycle, and the flit
+                                                   is logged; order is kept
+Marker of the active epoch and resume at one edge  the marker is dropped as stale
 Command and resume at one edge                     the resume applies to the active checkpoint;
                                                    the command is ignored and counted
 Command and early marker at one edge               the marker counts as early; LOG_START is the
                                                    head at that edge
 Command and ``ckpt_busy`` at one edge              ignored and counted
+Command one edge after a taken command             ignored and counted
 Marker and a full log                              the marker is accepted; LOG_END is the tail
 Command while a reset is being released            ignored: ``ckpt_busy`` is high
 Reset and a transfer                               section 8

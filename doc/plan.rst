@@ -98,9 +98,12 @@ read, pointer register and two rx_clk sync stages      4
 log write buffer full, deliver stream stall            2
 =====================================================  =========
 
-Nine words are needed, so the planned 12 entries leave three spare. The
-accepted range is 8 to 15 entries, and FIFO_DEPTH is set after the first
-synthesis to bring the partition nearest 20,000 cells (section 8).
+Nine words are needed, so the planned 12 entries would leave three spare.
+The accepted range is 8 to 15 entries, and FIFO_DEPTH is set after the first
+synthesis to bring the partition nearest 20,000 cells. The partition came to
+about 9,300 cells at 15 entries (section 8), so FIFO_DEPTH is 15, which
+leaves six entries spare. At 8 entries a unit test with the delivery stream
+ready 80% of the time overran the buffer twice.
 
 3.3 Quiet time
 --------------

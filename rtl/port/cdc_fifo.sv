@@ -26,17 +26,18 @@ module cdc_fifo #(
   // Each pointer counts over 2 x DEPTH states centred in a power-of-two range,
   // so its Gray code also steps by one bit on the wrap. The code is XORed with
   // the code of the first state, so both synchronizers reset to zero.
-  localparam int          PTR_BITS  = $clog2(2 * DEPTH);
-  localparam int          FIRST     = 2 ** (PTR_BITS - 1) - DEPTH;
-  localparam int          LAST      = FIRST + 2 * DEPTH - 1;
-  localparam logic [PTR_BITS-1:0] PTR_FIRST = FIRST[PTR_BITS-1:0];
-  localparam logic [PTR_BITS-1:0] PTR_LAST  = LAST[PTR_BITS-1:0];
-  localparam logic [PTR_BITS-1:0] CODE_BASE = PTR_FIRST ^ (PTR_FIRST >> 1);
+  localparam int                       PTR_BITS  = $clog2(2 * DEPTH);
+  localparam int                       FIRST     = 2 ** (PTR_BITS - 1) - DEPTH;
+  localparam int                       LAST      = FIRST + 2 * DEPTH - 1;
+  localparam logic [PTR_BITS-1:0]      PTR_FIRST = FIRST[PTR_BITS-1:0];
+  localparam logic [PTR_BITS-1:0]      PTR_LAST  = LAST[PTR_BITS-1:0];
+  localparam logic [PTR_BITS-1:0]      CODE_BASE = PTR_FIRST ^ (PTR_FIRST >> 1);
   localparam logic signed [PTR_BITS:0] FILL_FULL = (PTR_BITS + 1)'(DEPTH);
 
-  // Rx reset zeroes the write pointer only after this many low samples, so
-  // that the read side has already stopped reading (about 3 core cycles).
-  localparam int          ZERO_DELAY = 4;
+  // An rx reset zeroes the write pointer only after this many low samples.
+  // By then the read side has seen the reset through its own synchronizer and
+  // stopped reading, so it never acts on a pointer caught in mid-jump.
+  localparam int                       ZERO_DELAY = 4;
 
   if (DEPTH < 8 || DEPTH > 15) begin : g_depth_check
     $error("cdc_fifo: DEPTH %0d outside 8 to 15", DEPTH);
@@ -61,37 +62,39 @@ module cdc_fifo #(
     return value;
   endfunction
 
+  // Write side state
+  logic                     core_alive;
+  logic [ZERO_DELAY-1:0]    reset_history;
+  logic                     write_zero;
+  logic [PTR_BITS-1:0]      write_ptr;
+  logic [PTR_BITS-1:0]      write_code;
+  logic [DEPTH-1:0]         write_select;
+  logic [PTR_BITS-1:0]      read_code_sync;
+  logic [PTR_BITS-1:0]      read_ptr_seen;
+  logic signed [PTR_BITS:0] fill;
+  logic                     full;
+  logic                     write_go;
+  logic                     write_drop;
+  logic                     overrun_toggle;
+  logic [1:0]               overrun_gap;
+  logic [DEPTH-1:0][129:0]  entry_masked;
+
+  // Read side state
+  logic                     rx_alive;
+  logic [PTR_BITS-1:0]      write_code_sync;
+  logic [PTR_BITS-1:0]      read_ptr;
+  logic [PTR_BITS-1:0]      read_code;
+  logic [DEPTH-1:0]         read_select;
+  logic                     read_zero;
+  logic                     empty;
+  logic                     read_go;
+  logic [129:0]             read_word;
+  logic                     overrun_sync;
+  logic                     overrun_seen;
+
   // ==========================================================================
   // Write side
   // ==========================================================================
-
-  logic                  core_alive;
-  logic [ZERO_DELAY-1:0] reset_history;
-  logic                  write_zero;
-  logic [PTR_BITS-1:0]   write_ptr;
-  logic [PTR_BITS-1:0]   write_code;
-  logic [DEPTH-1:0]      write_select;
-  logic [PTR_BITS-1:0]   read_code_sync;
-  logic [PTR_BITS-1:0]   read_ptr_seen;
-  logic signed [PTR_BITS:0] fill;
-  logic                  full;
-  logic                  write_go;
-  logic                  write_drop;
-  logic                  overrun_toggle;
-  logic [1:0]            overrun_gap;
-  logic [DEPTH-1:0][129:0] entry_masked;
-
-  logic                  rx_alive;
-  logic [PTR_BITS-1:0]   write_code_sync;
-  logic [PTR_BITS-1:0]   read_ptr;
-  logic [PTR_BITS-1:0]   read_code;
-  logic [DEPTH-1:0]      read_select;
-  logic                  read_zero;
-  logic                  empty;
-  logic                  read_go;
-  logic [129:0]          read_word;
-  logic                  overrun_sync;
-  logic                  overrun_seen;
 
   sync_bit u_core_alive (
     .clk   (wr_clk),

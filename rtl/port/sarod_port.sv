@@ -3,7 +3,7 @@
 // ============================================================================
 
 module sarod_port #(
-  parameter int FIFO_DEPTH = 12
+  parameter int FIFO_DEPTH = 15
 ) (
   // link receive, south edge
   input  logic         rx_clk,

@@ -36,8 +36,7 @@ module log_ctrl #(
   output logic [127:0]          ram_write_data,
 
   // to log_out, aligned with the SRAM read data
-  output logic                  read_valid,
-  output logic [1:0]            read_bank,
+  output logic [3:0]            read_bank,
   output logic                  read_window,
   output logic                  bypass_valid,
   output logic [127:0]          bypass_data,
@@ -260,21 +259,22 @@ module log_ctrl #(
   end
 
   // SRAM access stage, aligned with rd_out
+  // The bank select is decoded here so that log_out's bank multiplexer is
+  // driven straight from flip-flops, with only buffering on the way.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      read_valid   <= 1'b0;
+      read_bank    <= 4'd0;
       read_window  <= 1'b0;
       bypass_valid <= 1'b0;
     end else begin
-      read_valid   <= issue_read;
+      for (int bank = 0; bank < 4; bank++)
+        read_bank[bank] <= issue_read & (issue_bank == 2'(bank));
       read_window  <= issue_window;
       bypass_valid <= issue_bypass;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue_read)
-      read_bank <= issue_bank;
     if (issue_bypass)
       bypass_data <= ram_write_data;
   end

@@ -10,8 +10,7 @@ module log_out #(
 
   // SRAM read data and its tags from log_ctrl
   input  logic [3:0][127:0]     bank_data,
-  input  logic                  read_valid,
-  input  logic [1:0]            read_bank,
+  input  logic [3:0]            read_bank,
   input  logic                  read_window,
   input  logic                  bypass_valid,
   input  logic [127:0]          bypass_data,
@@ -33,42 +32,33 @@ module log_out #(
   localparam int         PTR_BITS  = $clog2(DEPTH);
   localparam int         CNT_BITS  = $clog2(DEPTH + 1);
 
-  // read capture
-  logic [127:0] capture [5];
-  logic [4:0]   capture_select;
+  // bank multiplexer and read capture
+  // The capture register loads every cycle without an enable, so rd_out
+  // passes only the select gates before it. An idle cycle selects nothing and
+  // loads zero. A bypass flit never meets a read in the same cycle.
+  logic [127:0] selected;
+  logic [127:0] capture;
   logic         capture_valid;
   logic         capture_window;
 
+  always_comb begin
+    selected = bypass_data & {128{bypass_valid}};
+    for (int bank = 0; bank < 4; bank++)
+      selected = selected | (bank_data[bank] & {128{read_bank[bank]}});
+  end
+
   always_ff @(posedge clk) begin
-    for (int bank = 0; bank < 4; bank++) begin
-      if (read_valid & (read_bank == 2'(bank)))
-        capture[bank] <= bank_data[bank];
-    end
-    if (bypass_valid)
-      capture[4] <= bypass_data;
+    capture <= selected;
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_valid  <= 1'b0;
       capture_window <= 1'b0;
-      capture_select <= 5'd0;
     end else begin
-      capture_valid  <= read_valid | bypass_valid;
-      capture_window <= read_valid & read_window;
-      for (int bank = 0; bank < 4; bank++)
-        capture_select[bank] <= read_valid & (read_bank == 2'(bank));
-      capture_select[4] <= bypass_valid;
+      capture_valid  <= (read_bank != 4'd0) | bypass_valid;
+      capture_window <= read_window;
     end
-  end
-
-  // bank multiplexer
-  logic [127:0] merged;
-
-  always_comb begin
-    merged = '0;
-    for (int source = 0; source < 5; source++)
-      merged = merged | (capture[source] & {128{capture_select[source]}});
   end
 
   // prefetch buffer
@@ -98,7 +88,7 @@ module log_out #(
 
   always_ff @(posedge clk) begin
     if (fifo_push)
-      fifo[fifo_wptr] <= merged;
+      fifo[fifo_wptr] <= capture;
   end
 
   always_ff @(posedge clk) begin
@@ -120,7 +110,7 @@ module log_out #(
   // 128 output flip-flops through their enable alone.
   always_ff @(posedge clk) begin
     if (load_fifo | load_direct)
-      out_flit <= fifo_empty ? merged : fifo[fifo_rptr];
+      out_flit <= fifo_empty ? capture : fifo[fifo_rptr];
   end
 
   always_ff @(posedge clk) begin
@@ -144,7 +134,7 @@ module log_out #(
 
   always_ff @(posedge clk) begin
     if (window_capture)
-      win_data <= merged;
+      win_data <= capture;
   end
 
   always_ff @(posedge clk) begin

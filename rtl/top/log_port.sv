@@ -39,8 +39,7 @@ module log_port (
   logic [127:0]      ram_write_data;
   logic [3:0][127:0] bank_data;
 
-  logic              read_valid;
-  logic [1:0]        read_bank;
+  logic [3:0]        read_bank;
   logic              read_window;
   logic              bypass_valid;
   logic [127:0]      bypass_data;
@@ -70,8 +69,7 @@ module log_port (
     .ram_write      (ram_write),
     .ram_address    (ram_address),
     .ram_write_data (ram_write_data),
-    .read_valid     (read_valid),
-    .read_bank      (read_bank),
+    .read_bank    (read_bank),
     .read_window    (read_window),
     .bypass_valid   (bypass_valid),
     .bypass_data    (bypass_data),
@@ -120,8 +118,7 @@ module log_port (
     .clk          (clk),
     .rst_n        (rst_n),
     .bank_data    (bank_data),
-    .read_valid   (read_valid),
-    .read_bank    (read_bank),
+    .read_bank  (read_bank),
     .read_window  (read_window),
     .bypass_valid (bypass_valid),
     .bypass_data  (bypass_data),
