@@ -274,6 +274,9 @@ MISSING keeps its value until the next abort.
 
 With ``fabric_outN_ready`` high, a full log of 1,024 flits leaves on
 ``fabric_outN`` in 1,024 consecutive cycles, while no new flits arrive.
+QUIET must cover the resume skew between boards plus the time that the
+slowest fabric takes to drain a full log. Its reset value covers the skew
+with a ready fabric only, and a slower fabric needs a larger value.
 
 6.6 Busy
 --------
@@ -283,6 +286,8 @@ With ``fabric_outN_ready`` high, a full log of 1,024 flits leaves on
 * while the core domain is in reset, and until its first command can be taken,
 * from a taken command until its resume, and then until every ``freeze_ack``
   has been seen low,
+* from a taken command until its marker has been driven on every ``txN``, so
+  that a marker held back by a low ``txN_ready`` never meets a later command,
 * while any log holds flits that are not behind an early marker. A log held
   by an early marker counts as clear once its head has reached LOG_END.
 

@@ -98,7 +98,12 @@ of the interface specification (section 6.6) and needs its approval.
 * ``ckpt_busy`` is also high while a marker token waits in a send stream.
   Without this a command can be taken while the last marker still waits
   behind a stalled ``txN_ready``, and the send stream would need a second
-  token (section 4, case M1).
+  token (section 4, case M1). The send stage RTL takes another way: a new
+  token merges with a waiting one, the marker takes CMD_EPOCH when it is
+  loaded, and ``fabric_in`` stays closed while a token waits. Because every
+  board has resumed the older epoch by then, its marker would be stale
+  anyway, so one marker of the newer epoch cuts the stream at the same
+  place. That variant has not been model-checked.
 * The quiet time is taken to end only after every board has resumed and every
   log has replayed. QUIET therefore has to cover the resume skew and the
   replay at the slowest rate that ``fabric_out`` may take (case M3).
@@ -232,8 +237,8 @@ Both models pass. The runs below were measured with four threads.
 =================  ==========  ============  ========  =========
 Model              States      Rules fired   Run time  Memory
 =================  ==========  ============  ========  =========
-ckpt_messages      2,593,822   19,896,758    148 s     139 MB
-log_pipeline       531,192     6,844,600     41 s      27 MB
+ckpt_messages      2,593,822   19,896,758    147 s     139 MB
+log_pipeline       531,192     6,844,600     38 s      28 MB
 =================  ==========  ============  ========  =========
 
 The message model was cut down to the sizes of section 2.2 after two larger

@@ -21,6 +21,7 @@ module coordinator (
   // logs
   input  logic [3:0]  marker_in,
   input  logic [3:0]  port_clear,
+  input  logic [3:0]  marker_sent,
   output logic        freeze,
   output logic        resume_pulse,
 
@@ -58,6 +59,8 @@ module coordinator (
   logic [7:0]  release_wait;
   logic [7:0]  release_wait_next;
   logic [3:0]  clear_q;
+  logic [3:0]  marker_wait;
+  logic [3:0]  marker_wait_next;
   logic [11:0] missing_now;
   logic [11:0] missing_q;
   logic [11:0] missing_seen;
@@ -165,16 +168,22 @@ module coordinator (
     end
   end
 
+  // A marker held back by a low tx_ready keeps the block busy, so that a
+  // later command cannot meet a marker of the last one still in the stream.
+  assign marker_wait_next = (marker_wait & ~marker_sent) | {4{take}};
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      marker_wait   <= 4'h0;
       release_armed <= 1'b0;
       release_wait  <= 8'h00;
       ckpt_busy     <= 1'b1;
       busy_seen     <= 1'b1;
     end else begin
+      marker_wait   <= marker_wait_next;
       release_armed <= ~active;
       release_wait  <= release_wait_next;
-      ckpt_busy     <= active_next | (|release_wait_next) | ~(&clear_q);
+      ckpt_busy     <= active_next | (|release_wait_next) | ~(&clear_q) | (|marker_wait_next);
       busy_seen     <= ckpt_busy;
     end
   end

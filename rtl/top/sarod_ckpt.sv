@@ -610,6 +610,7 @@ module sarod_ckpt (
     .freeze_req       (freeze_req),
     .marker_in        (marker_in),
     .port_clear       (port_clear),
+    .marker_sent      (marker_sent),
     .freeze           (freeze),
     .resume_pulse     (resume_pulse),
     .token_req        (token_req),
