@@ -96,7 +96,7 @@
     ],
     "inc": [],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
       "+test=workload +seed=1",
       "+test=resets +seed=1",
@@ -113,7 +113,8 @@
   "spec": "doc/interface.rst",
   "model": "model/ckpt_model.sv",
   "macros": [
-    "fakeram_256x128"
+    "fakeram_256x128",
+    "sarod_port"
   ],
   "platform": "asap7",
   "flow": {

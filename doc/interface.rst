@@ -182,8 +182,8 @@ Accepted words are sent on ``txN`` in order. ``txN_flit`` and ``txN_type``
 change only on ``core_clk`` edges, and the PCS takes every word that the
 block drives, one a cycle. When there is no word to send the block drives the
 idle word. ``txN_ready`` throttles the block: a data word or marker is driven
-in a cycle only if ``txN_ready`` was high at the edge two cycles earlier. The
-PCS must therefore accept up to two words after it lowers ``txN_ready``.
+after an edge only if ``txN_ready`` was high at the edge before it. The PCS
+must therefore accept one more word after it lowers ``txN_ready``.
 
 6 Checkpoints
 =============
