@@ -1,0 +1,93 @@
+# ============================================================================
+# config.mk : ORFS settings for the port partition sarod_port
+# ============================================================================
+
+export DESIGN_NAME     = sarod_port
+export DESIGN_NICKNAME = sarod_port
+export PLATFORM        = asap7
+
+PORT_DIR = flow/port
+
+# ----------------------------------------------------------------------------
+# Sources and constraints
+# ----------------------------------------------------------------------------
+
+PORT_RTL ?= $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/port/*.sv))
+
+export VERILOG_FILES      = $(PORT_RTL)
+export SYNTH_HDL_FRONTEND = slang
+
+# Scan controls are free in this SDC, and the sign-off modes have their own
+# files. SDC_FILE is gone after synthesis, so the hooks take the path from here.
+export SDC_FILE      = constraints/sarod_port_flow.sdc
+export PORT_FLOW_SDC = constraints/sarod_port_flow.sdc
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# Synthesis maps at the slow corner; the platform default is the fast one
+export CORNER = WC
+
+# RVT gives the flops and the clock tree; LVT is there for vt_swap on
+# critical paths. No SLVT, so the specification's 25% SLVT limit holds.
+export ASAP7_USE_VT = RVT LVT
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the list is
+# forced here. DFFHQx4 is barred because it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# The SDC sets its period through a variable, which the stock parser misses
+export ABC_CLOCK_PERIOD_IN_PS = 888
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Outline = synthesized area x 1.15 / 0.58, since scan, the clock tree and
+# repair add about 15% to reach the 58% target: 58 / 1.15 = 50.4%
+export CORE_UTILIZATION  = 50.4
+# 64 / 82 um, the planned partition shape
+export CORE_ASPECT_RATIO = 0.78
+export CORE_MARGIN       = 1.0
+
+export POST_FLOORPLAN_TCL = $(PORT_DIR)/floorplan.tcl
+export PDN_TCL            = $(PORT_DIR)/pdn.tcl
+
+# M7 belongs to the top, which routes over the partitions
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# Chains are stitched once the first placement gives the flops a location
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PORT_DIR)/stitch.tcl
+export PRE_IO_PLACEMENT_TCL          = $(PORT_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PORT_DIR)/check_place.tcl
+export POST_RESIZE_TCL               = $(PORT_DIR)/repair_place.tcl
+export POST_DETAIL_PLACE_TCL         = $(PORT_DIR)/check_legal.tcl
+
+# Slightly above the core utilization, so the placer keeps logic compact
+export PLACE_DENSITY = 0.62
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets follow the built tree, so the SDC is read again after CTS and
+# timing is repaired in the hook instead of the stock step
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(PORT_DIR)/cts.tcl
+# Covers the few ps by which sign-off, one corner at a time, reads hold
+# differently from the flow's two corners in one session
+export HOLD_SLACK_MARGIN      = 10
