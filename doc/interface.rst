@@ -385,6 +385,11 @@ rst_rxN_n     16 rx_clkN cycles       Link N's receive registers and the crossin
                                       The log is kept.
 ============  ======================  ====================================================
 
+The reset synchronizer's output falls at once, and the registers that it
+resets take their reset values at the next edge of their clock. A transfer at
+the first edge after a reset input falls therefore completes normally, and
+from the second edge on the block behaves as follows.
+
 A port never accepts a transfer while the logic behind it is in reset:
 ``fabric_inN_ready``, ``fabric_outN_valid`` and the AXI ready and valid
 outputs stay low, and received words are dropped. Transfers resume by

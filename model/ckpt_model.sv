@@ -232,6 +232,7 @@ module ckpt_model
   longint      last_deliver_cycle [4];
   longint      offset       [4];
   bit          offset_known [4];
+  logic [127:0] lost_rx     [4][$];
 
   // counters
   int          crc_errors   [4];
@@ -250,6 +251,7 @@ module ckpt_model
   longint      marker_tx_cycle [4];
   int          throttle_errors [4];
   int          latency_checked;
+  logic [127:0] lost_tx     [4][$];
 
   // delivery stream history
   logic [3:0]        prev_valid;
@@ -340,6 +342,13 @@ module ckpt_model
     return $sformatf("link %0d seq %0d", flit[33:32], flit[31:0]);
   endfunction
 
+  function automatic bit listed(logic [127:0] list [$], logic [127:0] flit);
+    foreach (list[k])
+      if (list[k] == flit)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
   function automatic void pop_rx(int p);
     rx_entry_t e;
     e = rx_q[p][0];
@@ -390,6 +399,20 @@ module ckpt_model
     end
   endfunction
 
+  // A core reset empties the log, the crossing buffer and every core stage,
+  // so no flit received before it may be delivered after its first edge.
+  function automatic void lose_link(int p);
+    for (int k = 0; k < rx_q[p].size(); k++)
+      if (rx_q[p][k].status != ST_DROP)
+        lost_rx[p].push_back(rx_q[p][k].flit);
+    rx_q[p] = {};
+    n_mand[p] = 0;
+    n_opt[p] = 0;
+    n_optdrop[p] = 0;
+    offset_known[p] = 1'b0;
+    disturb_cycle[p] = cycle;
+  endfunction
+
   // Flits that may be lost to a reset stop counting as mandatory.
   function automatic void loosen_link(int p, longint since_fs);
     rx_entry_t e;
@@ -417,19 +440,18 @@ module ckpt_model
     // a checkpoint that the reset ends counts as resumed
     resumes = cp_count;
     for (int p = 0; p < 4; p++) begin
-      tx_entry_t t;
-      loosen_link(p, 0);
       for (int k = 0; k < rx_q[p].size(); k++) begin
         rx_entry_t e;
         e = rx_q[p][k];
         e.hold = 0;
+        e.latency = 1'b0;
         rx_q[p][k] = e;
       end
-      for (int k = 0; k < tx_q[p].size(); k++) begin
-        t = tx_q[p][k];
-        t.optional = 1'b1;
-        tx_q[p][k] = t;
-      end
+      // words accepted before the reset are never sent
+      for (int k = 0; k < tx_q[p].size(); k++)
+        if (!tx_q[p][k].marker)
+          lost_tx[p].push_back(tx_q[p][k].data[127:0]);
+      tx_q[p] = {};
     end
     core_state_reset();
     // counters restart from zero, so they are exact again
@@ -625,8 +647,12 @@ module ckpt_model
       end
     end
     if (found < 0) begin
-      fail($sformatf("fabric_out%0d delivered a flit that was never received or was dropped (%s, flit %h)",
-                     p, seq_text(data[127:0]), data[127:0]));
+      if (listed(lost_rx[p], data[127:0]))
+        fail($sformatf("fabric_out%0d delivered %s, which was received before the last core reset",
+                       p, seq_text(data[127:0])));
+      else
+        fail($sformatf("fabric_out%0d delivered a flit that was never received or was dropped (%s, flit %h)",
+                       p, seq_text(data[127:0]), data[127:0]));
       return;
     end
     for (k = 0; k < found; k++) begin
@@ -728,7 +754,10 @@ module ckpt_model
             break;
         end
         if (found < 0) begin
-          if (tx_q[p].size() == 0)
+          if (kind == TYPE_DATA && listed(lost_tx[p], flit))
+            fail($sformatf("tx%0d sent data %h (fabric_in seq %0d), which was accepted before the last core reset",
+                           p, flit, flit[31:0]));
+          else if (tx_q[p].size() == 0)
             fail($sformatf("tx%0d sent %s word %h with nothing accepted to send", p,
                            kind == TYPE_DATA ? "a data" : "a marker", flit));
           else if (tx_q[p][0].marker)
@@ -944,6 +973,12 @@ module ckpt_model
       if (in_valid[p] && in_ready[p])
         push_tx(p, in_data[p]);
     end
+    // The output registers clear at the first edge of the reset, so a flit
+    // can still leave at that edge. Every other flit received before the
+    // reset is lost.
+    if (core_rst_edges == 1)
+      for (int p = 0; p < 4; p++)
+        lose_link(p);
     if (core_rst_edges >= 2) begin
       for (int p = 0; p < 4; p++) begin
         if (out_valid[p])

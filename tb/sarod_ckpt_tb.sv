@@ -554,6 +554,42 @@ module sarod_ckpt_tb;
     cycles(2);
   endtask
 
+  // Resume, then check that fabric_inN_ready is low for exactly QUIET cycles
+  // after the resume edge, so it is first sampled high at edge QUIET + 1.
+  // txN_ready must be high and the transmit path empty.
+  task automatic resume_quiet(int quiet);
+    longint resume_edge;
+    longint rise [4];
+    bit     waiting;
+    @(tick);
+    ckpt_resume <= 1'b1;
+    @(tick);
+    ckpt_resume <= 1'b0;
+    resume_edge = tcyc;
+    for (int p = 0; p < 4; p++)
+      rise[p] = -1;
+    do begin
+      @(tick);
+      waiting = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        if (rise[p] < 0 && s_in_ready[p])
+          rise[p] = tcyc;
+        if (rise[p] < 0)
+          waiting = 1'b1;
+      end
+    end while (waiting && tcyc - resume_edge <= longint'(quiet) + 64);
+    for (int p = 0; p < 4; p++) begin
+      if (rise[p] < 0)
+        fail($sformatf("fabric_in%0d_ready still low %0d cycles after the resume edge, quiet time %0d",
+                       p, tcyc - resume_edge, quiet));
+      else if (rise[p] - resume_edge != longint'(quiet) + 1)
+        fail($sformatf("fabric_in%0d_ready low for %0d cycles after the resume edge, quiet time %0d",
+                       p, rise[p] - resume_edge - 1, quiet));
+      else
+        pass_check();
+    end
+  endtask
+
   task automatic wait_markers(logic [3:0] links, int limit);
     int n;
     n = 0;
@@ -1020,6 +1056,8 @@ module sarod_ckpt_tb;
     logic [1:0]  resp;
     longint      first;
     logic [15:0] epoch;
+    bit          full;
+    int          n;
 
     start_up();
     reg_write(ADDR_QUIET, 32'd64);
@@ -1102,6 +1140,45 @@ module sarod_ckpt_tb;
     read_counters();
     read_status();
     checkpoint("after the core reset", 80, 1'b1);
+    cycles(300);
+
+    // core reset with every link backed up: full logs, stalled delivery
+    // streams and fabric_in words queued behind txN_ready low
+    settle("backed-up reset setup");
+    traffic(90, 90);
+    for (int p = 0; p < 4; p++) begin
+      out_mode[p] = READY_OFF;
+      txr_mode[p] = READY_OFF;
+    end
+    n = 0;
+    do begin
+      @(tick);
+      n++;
+      full = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (model.pending_data(p) < LOG_SIZE + 16)
+          full = 1'b0;
+    end while (!full && n < 3000);
+    cycles(100);
+    if (!full || s_in_ready != 4'h0 || s_out_valid != 4'hF || fin_valid != 4'hF)
+      stop_run($sformatf("backed-up state not reached (logs full %b, fabric_in valid %b ready %b, fabric_out valid %b)",
+                         full, fin_valid, s_in_ready, s_out_valid));
+    $display("backed-up core reset at cycle %0d: accepted on fabric_in %0d %0d %0d %0d, sent on tx %0d %0d %0d %0d",
+             tcyc, fin_accepted[0], fin_accepted[1], fin_accepted[2], fin_accepted[3],
+             model.tx_data_sent[0], model.tx_data_sent[1], model.tx_data_sent[2], model.tx_data_sent[3]);
+    @(tick);
+    #((0.2 + 0.1 * $urandom_range(6)) * core_period);
+    rst_core_n = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      out_mode[p] = READY_ON;
+      txr_mode[p] = READY_ON;
+    end
+    #(min_length(0) + 0.1 * core_period * $urandom_range(40));
+    rst_core_n = 1'b1;
+    cycles(200);
+    wait_not_busy(500, "the backed-up core reset");
+    read_counters();
+    checkpoint("after the backed-up core reset", 60, 1'b1);
     cycles(300);
     stop_traffic_and_drain(4000, "resets end");
     read_counters();
@@ -1381,7 +1458,6 @@ module sarod_ckpt_tb;
     logic [31:0] value;
     logic [127:0] flit;
     logic [129:0] word;
-    int          n;
 
     start_up();
     reg_write(ADDR_QUIET, 32'd300);
@@ -1438,21 +1514,23 @@ module sarod_ckpt_tb;
     send_markers(4'hF, epoch);
     wait_done(300);
     cycles(50);
-    resume();
-    n = 0;
-    while (s_in_ready != 4'hF && n < 400) begin
-      @(tick);
-      n++;
-    end
-    if (s_in_ready != 4'hF)
-      fail("fabric_in ready did not return after the quiet time");
-    else if (n < 300 - 8 || n > 300 + 32)
-      fail($sformatf("fabric_in ready returned %0d cycles after the resume, quiet time 300", n + 4));
+    resume_quiet(300);
 
     // the reset value of QUIET
     reg_write(ADDR_QUIET, 32'd1125);
     checkpoint("quiet time at its reset value", 40, 1'b0);
     cycles(1200);
+
+    // a quiet time longer than 2,048 cycles
+    reg_write(ADDR_QUIET, 32'd2500);
+    settle("long quiet time setup");
+    epoch = next_epoch();
+    command(epoch, 1'b1, "long quiet time");
+    send_markers(4'hF, epoch);
+    wait_done(300);
+    cycles(20);
+    resume_quiet(2500);
+    reg_write(ADDR_QUIET, 32'd300);
 
     // a resume with no checkpoint, a wrong epoch, and command with resume
     resume();

@@ -75,7 +75,11 @@ EOF
   fi
   files+=("${rtl[@]}")
   mapfile -t macros < <(python3 -c 'import json; print("\n".join(json.load(open("design.json")).get("macros", [])))')
+  # A macro whose RTL is already in the list (the partition) needs no model.
   for macro in "${macros[@]}"; do
+    if printf '%s\n' "${rtl[@]}" | grep -q "/$macro\.sv$"; then
+      continue
+    fi
     files+=("models/$macro.v")
   done
   files+=("$cell_lib")
