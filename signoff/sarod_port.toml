@@ -91,3 +91,13 @@ hold   = { scan_enable = 0 }
 ports  = ["scan_in*", "scan_out*", "scan_enable"]
 stage  = "layout"
 reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the chains after placement"
+
+# ----------------------------------------------------------------------------
+# Partition bench
+# ----------------------------------------------------------------------------
+
+# Drives deliver_ready and both resets directly, which the top cannot do
+[[extra_bench]]
+top      = "sarod_port_tb"
+files    = ["tests/port/sarod_port_tb.sv"]
+plusargs = ["+test=overrun +seed=1", "+test=near_full +seed=1", "+test=rx_reset +seed=1", "+test=core_reset +seed=1"]
