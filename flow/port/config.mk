@@ -55,8 +55,10 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 # Outline = synthesized area x 1.15 / 0.58, since scan, the clock tree and
 # repair add about 15% to reach the 58% target: 58 / 1.15 = 50.4%
 export CORE_UTILIZATION  = 50.4
-# 64 / 82 um, the planned partition shape
-export CORE_ASPECT_RATIO = 0.78
+# As wide as the port's SRAM column (4 x 16.72 um, two 6 um pin channels and
+# two 2 um gaps, 82.9 um) less a 3 um gap between partitions, so each
+# partition stands under its own SRAMs: about 80 x 47 um
+export CORE_ASPECT_RATIO = 0.58
 export CORE_MARGIN       = 1.0
 
 export POST_FLOORPLAN_TCL = $(PORT_DIR)/floorplan.tcl

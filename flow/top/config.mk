@@ -1,0 +1,111 @@
+# ============================================================================
+# config.mk : ORFS settings for the top level sarod_ckpt
+# ============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = sarod_ckpt
+export DESIGN_NICKNAME = sarod_ckpt
+
+export SAROD_ROOT ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+TOP_FLOW           = $(SAROD_ROOT)/flow/top
+ASAP7_DIR          = $(FLOW_HOME)/platforms/asap7
+
+# ----------------------------------------------------------------------------
+# Partition abstract
+# ----------------------------------------------------------------------------
+PORT_VIEWS    ?= $(SAROD_ROOT)/build/flow/port/results/asap7/sarod_port/base
+PORT_LEF      ?= $(PORT_VIEWS)/sarod_port.lef
+PORT_LIB_SLOW ?= $(PORT_VIEWS)/sarod_port_slow.lib
+PORT_LIB_FAST ?= $(PORT_VIEWS)/sarod_port_fast.lib
+
+ifeq ($(wildcard $(PORT_LEF)),)
+  $(error partition abstract $(PORT_LEF) not found; set PORT_VIEWS)
+endif
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# The partition's sources are read only to elaborate its ports: it stays a
+# black box, timed by its abstract
+TOP_RTL ?= $(sort $(wildcard $(SAROD_ROOT)/rtl/common/*.sv)) \
+           $(sort $(wildcard $(SAROD_ROOT)/rtl/top/*.sv)) \
+           $(sort $(wildcard $(SAROD_ROOT)/rtl/port/*.sv))
+
+export VERILOG_FILES          = $(TOP_RTL)
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_BLACKBOXES       = sarod_port
+export SYNTH_CANONICALIZE_TCL = $(TOP_FLOW)/synth_blackbox.tcl
+export SDC_FILE               = $(SAROD_ROOT)/constraints/sarod_ckpt_flow.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 888
+export CORNER                 = WC
+
+# The platform's adder map builds ripple chains of half adders, which put
+# 15 HAxp5 cells in each 16-bit counter increment (1.2 ns at SS). Left
+# empty, Yosys maps adders with its Kogge-Stone carry tree.
+export ADDER_MAP_FILE =
+
+# RVT gives the flip-flops and clock buffers, LVT is there for repair on
+# critical paths. No SLVT, so the specification's 25% SLVT limit holds.
+export ASAP7_USE_VT = RVT LVT
+
+# The platform assigns DONT_USE_CELLS after this file is read, so the list is
+# forced here. DFFHQx4 is barred because it has no scan twin.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+export ADDITIONAL_LEFS = $(ASAP7_DIR)/lef/fakeram_256x128.lef $(PORT_LEF)
+export ADDITIONAL_LIBS = $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# Timing corners after synthesis. The partition's Liberty joins only here:
+# in synthesis it would meet the FIFO_DEPTH parameter on its instances, so
+# Yosys keeps the partition as a black box from its RTL ports.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS) $(PORT_LIB_FAST)
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# Sizes in um, read by floorplan.tcl as well
+export TOP_EDGE        = 1.08
+export TOP_SOUTH       = 4.32
+export TOP_PORT_GAP    = 3.0
+export TOP_CHANNEL     = 10.8
+export TOP_PIN_CHANNEL = 6.0
+export TOP_BACK_GAP    = 2.0
+export TOP_NORTH       = 36.0
+
+# The die follows from the partition and SRAM outlines. Each port's column
+# is the wider of its partition with its gap and its four SRAMs with their
+# pin channels and gaps; above the partitions lie the middle channel, the
+# SRAM row and the north region.
+PORT_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PORT_LEF))
+SRAM_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ASAP7_DIR)/lef/fakeram_256x128.lef)
+TOP_DIE   := $(shell echo $(PORT_SIZE) $(SRAM_SIZE) | awk '{ \
+  ports = $$1 + $(TOP_PORT_GAP); srams = 4 * $$3 + 2 * $(TOP_PIN_CHANNEL) + 2 * $(TOP_BACK_GAP); \
+  pitch = ports > srams ? ports : srams; \
+  w = 4 * pitch + 2 * ($(TOP_EDGE) + 0.36); \
+  h = $(TOP_SOUTH) + $$2 + $(TOP_CHANNEL) + $$4 + $(TOP_NORTH) + $(TOP_EDGE); \
+  w = int(w / 0.432 + 0.999) * 0.432; h = int(h / 0.27 + 0.999) * 0.27; \
+  printf "%.3f %.3f", w, h }')
+
+export DIE_AREA  = 0 0 $(TOP_DIE)
+export CORE_AREA = $(TOP_EDGE) $(TOP_EDGE) $(shell echo $(TOP_DIE) | awk '{ printf "%.3f %.3f", $$1 - $(TOP_EDGE), $$2 - $(TOP_EDGE) }')
+
+export FOOTPRINT_TCL      = $(TOP_FLOW)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/scan_swap.tcl
+export MACRO_ROWS_HALO_X  = 1.0
+export MACRO_ROWS_HALO_Y  = 1.08
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+export TNS_END_PERCENT       = 100
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
