@@ -62,7 +62,7 @@ early: place-check top-floorplan-check
 # CI and sign-off
 # ============================================================================
 
-# Function and layout checks run side by side (make -j2 ci)
+# Function and layout checks; .ci/run starts the two side by side
 ci: ci-function ci-layout
 
 ci-function: bench

@@ -35,43 +35,45 @@ The table lists every finding.
      - serious
      - The coordinator places a marker token in each fabric_in stage behind
        every flit already accepted.
-     - bench run test=protocol (R1 case)
+     - bench run test=review (queued send flits under tx_ready
+       back-pressure)
    * - R2
      - A marker that arrives before the local command is not recognized, and
        the log never closes.
      - serious
      - A marker of LAST_EPOCH + 1 is accepted at any time and holds its log.
-     - message model; bench run test=protocol (R2 case)
+     - message model; bench run test=review (remote markers first)
    * - R3
      - A missing acknowledge or marker holds the checkpoint forever.
      - serious
      - A resume before done aborts, replays the logs and sets the incomplete
        bit and the MISSING mask.
-     - bench run test=abort
+     - bench run test=abort (missing acknowledge, lost marker)
    * - R4
      - A command during a drain finds a partly full log, which overflows
        within the skew.
      - serious
      - ckpt_busy stays high until every log is back in bypass; a command
        while busy is ignored and counted.
-     - bench run test=busy
+     - bench run test=review (command during the drain)
    * - R5
      - A freeze acknowledge of the last checkpoint counts for the next.
      - serious
      - ckpt_busy stays high until every acknowledge has fallen after the
        resume.
-     - bench run test=busy
+     - bench run test=review (slow acknowledge release)
    * - R6
      - A type-field error hides a marker as an idle word.
      - serious
      - Every word carries a CRC and passes the crossing buffer; a failing
        word whose CRC matches type 10 is taken as a suspect marker.
-     - bench run test=errors
+     - bench run test=errors (type and payload errors on data, idle and
+       marker words)
    * - R7
      - New traffic after an early resume overflows a peer's held log.
      - serious
      - fabric_in holds its ready low for the quiet time after a resume.
-     - bench run test=protocol (quiet time)
+     - bench run test=abort (quiet time at 300 and 2,500 cycles)
    * - R8
      - Shift-mode hold on the crossing buffer is repaired against the wrong
        core_clk arrival.
@@ -106,45 +108,50 @@ The table lists every finding.
      - minor
      - The project's simulations use a model in which a write replaces the
        word.
-     - bench run test=workload (log written twice over)
+     - bench run test=workload (second checkpoint over the same slots);
+       it fails with an SRAM model that ORs writes
    * - R14
      - A half-rate fabric locks log reads and writes onto one bank, so only
        half the writes land, the write buffer fills and the crossing buffer
        overruns while the log has room.
      - serious
      - A full write buffer wins the bank, and the read waits one cycle.
-     - log pipeline model; bench run test=halfrate
+     - log pipeline model; bench run test=fabric (half-rate output behind
+       a log of 8 flits)
    * - R15
      - After an abort, boards disagree on the last epoch, so a late marker
        holds a running link, or no later checkpoint can complete.
      - serious
      - Every resume, done or abort, sets LAST_EPOCH to the command's epoch.
-     - message model; bench run test=abort
+     - message model; bench run test=abort (late marker of the aborted
+       epoch)
    * - R16
      - The checkpoint log has no recorded end, so flits from behind the
        marker are saved as channel contents.
      - serious
      - LOG_START and LOG_END record the head at the command and the tail at
        the marker, and the host reads them.
-     - bench run test=protocol (LOG_END)
+     - bench run test=fabric (LOG_END and flits behind the marker)
    * - R17
      - Sending goes on after the marker, so a peer's held log overflows
        within the specified skew.
      - serious
      - fabric_in ready is low from the marker token until the quiet time
        after the resume ends.
-     - message model; bench run test=protocol
+     - message model; bench run test=abort (fabric_in ready from the
+       command to the end of the quiet time)
    * - R18
      - A command is taken while a log holds stalled traffic, which then
        overflows.
      - serious
      - ckpt_busy is also high while a log holds flits that are not behind an
        early marker.
-     - bench run test=busy
+     - bench run test=review (stalled traffic keeps the block busy)
    * - R19
      - An early marker that arrives while the block is busy keeps it busy
        forever.
      - serious
      - A log held by an early marker counts as clear once its head reaches
        LOG_END.
-     - bench run test=busy
+     - bench run test=review (early marker behind stalled traffic, then a
+       retried command)

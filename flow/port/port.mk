@@ -9,7 +9,7 @@ NUM_CORES ?= 4
 
 PORT_WORK    = build/flow/port
 PORT_RESULTS = $(PORT_WORK)/results/asap7/sarod_port/base
-PORT_FLOW    = $(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/port/config.mk \
+PORT_FLOW    = $(MAKE) -j1 -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/port/config.mk \
                WORK_HOME=$(PORT_WORK) NUM_CORES=$(NUM_CORES)
 
 .PHONY: port-synth port-floorplan port-place port-cts port-route port-final

@@ -8,7 +8,7 @@
 NUM_CORES ?= 4
 TOP_WORK  ?= $(CURDIR)/build/flow/top
 
-TOP_FLOW_MAKE = $(MAKE) -C $(FLOW_HOME) \
+TOP_FLOW_MAKE = $(MAKE) -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/top/config.mk \
   WORK_HOME=$(TOP_WORK) \
   SAROD_ROOT=$(CURDIR) \
