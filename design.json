@@ -120,7 +120,7 @@
   "flow": {
     "config": "flow/top/config.mk",
     "sdc": [
-      "constraints/sarod_ckpt_flow.sdc"
+      "constraints/sarod_ckpt_func.sdc"
     ]
   },
   "goal": {

@@ -65,7 +65,7 @@ reason = "the flow swaps the top's flip-flops for scan flip-flops and stitches c
 # Power
 # ----------------------------------------------------------------------------
 # Bumps 50 um apart on each rail, staggered, on the M9 straps of the
-# 334.8 x 190.9 um die (VDD at x = 8.3 + 25k, VSS at x = 5.1 + 25k)
+# 334.8 x 197.1 um die (VDD at x = 8.3 + 25k, VSS at x = 5.1 + 25k)
 [power]
 sources.VDD = [
   ["M9",   8.3,  25.0], ["M9",   8.3,  75.0], ["M9",   8.3, 125.0], ["M9",   8.3, 175.0],

@@ -43,7 +43,7 @@ PORT_VIEW_ODB ?= $(lastword $(wildcard $(PORT_RESULTS)/3_place.odb $(PORT_RESULT
 .PHONY: port-views
 port-views:
 	test -f "$(PORT_VIEW_ODB)"
-	for corner in slow fast; do \
+	for corner in slow typical fast; do \
 	  PORT_VIEW_ODB=$(PORT_VIEW_ODB) PORT_VIEW_CORNER=$$corner PORT_VIEW_DIR=$(PORT_RESULTS) \
 	  openroad -exit -no_init -threads $(NUM_CORES) flow/port/views.tcl || exit 1; \
 	done

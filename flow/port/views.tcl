@@ -3,14 +3,14 @@
 # ============================================================================
 
 # openroad -exit views.tcl with PORT_VIEW_ODB (database), PORT_VIEW_CORNER
-# (slow or fast) and PORT_VIEW_DIR. Each corner needs a session of its own:
+# (slow, typical or fast) and PORT_VIEW_DIR. Each corner needs a session of its own:
 # with both loaded, the fast view would get the slow clock-to-output.
 
 set corner $::env(PORT_VIEW_CORNER)
 set out    $::env(PORT_VIEW_DIR)
 set kit    $::env(FLOW_HOME)/platforms/asap7
 
-set process [dict get {slow SS fast FF} $corner]
+set process [dict get {slow SS typical TT fast FF} $corner]
 foreach vt {RVT LVT} {
   foreach group {AO OA SIMPLE INVBUF SEQ} {
     foreach lib [glob $kit/lib/NLDM/asap7sc7p5t_${group}_${vt}_${process}_nldm_2*.lib*] {

@@ -73,11 +73,13 @@ export TOP_CHANNEL     = 10.8
 export TOP_PIN_CHANNEL = 6.0
 export TOP_BACK_GAP    = 2.0
 export TOP_NORTH       = 36.0
+export TOP_ASPECT      = 1.7
 
 # The die follows from the partition and SRAM outlines. Each port's column
 # is the wider of its partition with its gap and its four SRAMs with their
 # pin channels and gaps; above the partitions lie the middle channel, the
-# SRAM row and the north region.
+# SRAM row and the north region. The north region takes the height that
+# the 1.7:1 outline leaves, and at least TOP_NORTH.
 PORT_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(PORT_LEF))
 SRAM_SIZE := $(shell awk '$$1 == "SIZE" { print $$2, $$4; exit }' $(ASAP7_DIR)/lef/fakeram_256x128.lef)
 TOP_DIE   := $(shell echo $(PORT_SIZE) $(SRAM_SIZE) | awk '{ \
@@ -85,7 +87,8 @@ TOP_DIE   := $(shell echo $(PORT_SIZE) $(SRAM_SIZE) | awk '{ \
   pitch = ports > srams ? ports : srams; \
   w = 4 * pitch + 2 * ($(TOP_EDGE) + 0.36); \
   h = $(TOP_SOUTH) + $$2 + $(TOP_CHANNEL) + $$4 + $(TOP_NORTH) + $(TOP_EDGE); \
-  w = int(w / 0.432 + 0.999) * 0.432; h = int(h / 0.27 + 0.999) * 0.27; \
+  w = int(w / 0.432 + 0.999) * 0.432; \
+  h = h > w / $(TOP_ASPECT) ? h : w / $(TOP_ASPECT); h = int(h / 0.27 + 0.999) * 0.27; \
   printf "%.3f %.3f", w, h }')
 
 export DIE_AREA  = 0 0 $(TOP_DIE)
