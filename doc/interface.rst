@@ -217,7 +217,9 @@ When a command is taken at edge 0:
 Memory module M raises ``freeze_ack[M]`` once it has stopped at one emulated
 cycle, and lowers it after ``freeze_req[M]`` falls. An acknowledge counts for
 a checkpoint only when it is seen high after that checkpoint's command has
-been taken and ``freeze_req`` has risen.
+been taken and ``freeze_req`` has risen. The block registers ``freeze_ack``
+at its input, so an acknowledge that is first high at the edge just before
+a resume edge does not count for that checkpoint.
 
 6.3 Logs and markers
 --------------------

@@ -815,6 +815,14 @@ module ckpt_model
       return "a checkpoint is active";
     if (!active && resumes > 0 && cycle > resume_cycle && prev_ack != 0)
       return $sformatf("freeze_ack %b is still high after the resume", prev_ack);
+
+    // A marker on the pins at this edge may take busy down with it.
+    for (int p = 0; p < 4; p++)
+      if (tx_type[p] != TYPE_MARKER)
+        for (int k = 0; k < tx_q[p].size(); k++)
+          if (tx_q[p][k].marker && tx_q[p][k].accept_cycle < cycle)
+            return $sformatf("the marker of epoch %0d still waits on tx%0d", tx_q[p][k].epoch, p);
+
     for (int p = 0; p < 4; p++) begin
       old = 0;
       for (int k = 0; k < rx_q[p].size(); k++) begin

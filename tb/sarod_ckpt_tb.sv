@@ -242,6 +242,15 @@ module sarod_ckpt_tb;
   logic [31:0]  s_rdata;
   logic [1:0]   s_rresp;
 
+  // last marker driven on each txN
+  logic [3:0][1:0]   tx_kind;
+  logic [3:0][127:0] tx_word;
+  logic [15:0]       tx_marker_epoch [4];
+  longint            tx_marker_count [4];
+
+  assign tx_kind = {tx3_type, tx2_type, tx1_type, tx0_type};
+  assign tx_word = {tx3_flit, tx2_flit, tx1_flit, tx0_flit};
+
   // replay measurement
   bit     replay_armed [4];
   longint replay_first [4];
@@ -269,6 +278,10 @@ module sarod_ckpt_tb;
     s_rdata      = axi_rdata;
     s_rresp      = axi_rresp;
     for (int p = 0; p < 4; p++) begin
+      if (rst_core_n && tx_kind[p] == TYPE_MARKER) begin
+        tx_marker_epoch[p] = tx_word[p][15:0];
+        tx_marker_count[p]++;
+      end
       if (s_out_valid[p] && s_out_ready[p]) begin
         deliveries[p]++;
         if (replay_armed[p]) begin
@@ -601,6 +614,28 @@ module sarod_ckpt_tb;
         return;
       end
     end
+  endtask
+
+  // Wait for one more marker on each of the given links than counted in sent.
+  task automatic wait_tx_markers(longint sent [4], logic [3:0] links, int limit, string what);
+    int  n;
+    bit  waiting;
+    n = 0;
+    do begin
+      waiting = 1'b0;
+      for (int p = 0; p < 4; p++)
+        if (links[p] && tx_marker_count[p] == sent[p])
+          waiting = 1'b1;
+      if (waiting) begin
+        @(tick);
+        n++;
+      end
+    end while (waiting && n < limit);
+    for (int p = 0; p < 4; p++)
+      if (links[p] && tx_marker_count[p] == sent[p])
+        fail($sformatf("%s: no marker on tx%0d within %0d cycles", what, p, limit));
+      else if (links[p] && tx_marker_count[p] != sent[p] + 1)
+        fail($sformatf("%s: %0d markers on tx%0d, expected 1", what, tx_marker_count[p] - sent[p], p));
   endtask
 
   task automatic traffic(int rx_pct, int fin_pct);
@@ -1295,15 +1330,19 @@ module sarod_ckpt_tb;
   endtask
 
   // ==========================================================================
-  // Test: design-review cases R1, R2, R4, R5, R9 and held-log commands
+  // Test: design-review cases R1, R2, R4, R5, R9, M1 and held-log commands
   // ==========================================================================
 
   task automatic test_review();
     logic [15:0] epoch;
     logic [31:0] value;
+    logic [31:0] ignored_before;
     longint      target [4];
+    longint      sent [4];
+    longint      marker_edge;
     bit          wait_more;
     int          latency;
+    int          n;
 
     start_up();
     reg_write(ADDR_QUIET, 32'd100);
@@ -1443,6 +1482,77 @@ module sarod_ckpt_tb;
     cycles(64);
     read_status();
     check_held_log(1, 4);
+    resume();
+
+    // M1: a marker held back by tx2_ready low outlives an abort
+    settle("M1 setup");
+    traffic(50, 20);
+    txr_mode[2] = READY_OFF;
+    cycles(8);
+    epoch = next_epoch();
+    sent = tx_marker_count;
+    command(epoch, 1'b1, "M1");
+    wait_tx_markers(sent, 4'hB, 200, "M1");
+
+    // Abort only once every acknowledge is in. MISSING then holds the
+    // markers alone and does not depend on when a late acknowledge counts.
+    n = 0;
+    while (freeze_ack != 8'hFF && n < 200) begin
+      @(tick);
+      n++;
+    end
+    cycles(10);
+    if (tx_marker_count[2] != sent[2])
+      stop_run("M1: marker driven on tx2 with tx2_ready low");
+    if (s_done)
+      fail("M1: ckpt_done high with no peer marker in");
+    resume();
+
+    // acknowledges fall and logs drain, while the marker still waits
+    traffic(30, 20);
+    n = 0;
+    while (n < 300 && s_busy) begin
+      @(tick);
+      n++;
+    end
+    if (!s_busy)
+      fail($sformatf("M1: ckpt_busy low %0d cycles after the abort with the marker of epoch %0d still waiting on tx2 (freeze_ack %b)",
+                     n, epoch, freeze_ack));
+    if (freeze_ack != 8'h0)
+      fail($sformatf("M1: freeze_ack %b still high 300 cycles after the abort", freeze_ack));
+    reg_read(ADDR_MISSING, value);
+    if (value[11:0] != 12'hF00)
+      fail($sformatf("M1: MISSING %h after the abort, expected f00 (every marker, no acknowledge)", value[11:0]));
+    reg_read(ADDR_IGNORED, ignored_before);
+    command(16'(epoch + 1), 1'b0, "M1 command while the aborted marker waits on tx2");
+    cycles(8);
+    reg_read(ADDR_IGNORED, value);
+    if (value[15:0] != 16'(ignored_before[15:0] + 1))
+      fail($sformatf("M1: IGNORED %0d after the command, expected %0d", value[15:0], ignored_before[15:0] + 1));
+    if (tx_marker_count[2] != sent[2])
+      fail("M1: marker driven on tx2 with tx2_ready low");
+
+    // release tx2: the old marker leaves with the aborted epoch
+    txr_mode[2] = READY_ON;
+    wait_tx_markers(sent, 4'hF, 200, "M1 release of tx2");
+    marker_edge = tcyc;
+    if (tx_marker_epoch[2] != epoch)
+      fail($sformatf("M1: tx2 marker of epoch %0d, expected the aborted epoch %0d", tx_marker_epoch[2], epoch));
+    wait_not_busy(400, "M1 marker on tx2");
+    $display("M1: ckpt_busy low %0d cycles after the marker on tx2", tcyc - marker_edge);
+
+    // the retried command is taken and sends the new epoch
+    if (next_epoch() != 16'(epoch + 1))
+      fail($sformatf("M1: LAST_EPOCH %0d after the abort of epoch %0d", model.last_epoch, epoch));
+    epoch = next_epoch();
+    sent = tx_marker_count;
+    command(epoch, 1'b1, "M1 retried command");
+    wait_tx_markers(sent, 4'hF, 200, "M1 retried command");
+    for (int p = 0; p < 4; p++)
+      if (tx_marker_epoch[p] != epoch)
+        fail($sformatf("M1: tx%0d marker of epoch %0d after the retried command, expected %0d", p, tx_marker_epoch[p], epoch));
+    send_markers(4'hF, epoch);
+    wait_done(300);
     resume();
     cycles(300);
     stop_traffic_and_drain(4000, "review end");
