@@ -14,7 +14,7 @@ include flow/top/top.mk
 PORT_CFG  = signoff/sarod_port.toml
 TOP_CFG   = signoff/sarod_ckpt.toml
 
-.PHONY: all ci ci-function ci-layout model bench mutants place-check top-floorplan-check early signoff signoff-port signoff-top clean
+.PHONY: all ci ci-function ci-layout model bench mutants port-picture place-check top-floorplan-check early signoff signoff-port signoff-top clean
 
 all: ci
 
@@ -53,6 +53,11 @@ top-floorplan-check: port-views
 	FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 port-views: port-place
+
+port-picture:
+	PICTURE_ODB=$(PORT_RESULTS)/3_place.odb PICTURE_PPM=$(PORT_WORK)/sarod_port_place.ppm \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	convert $(PORT_WORK)/sarod_port_place.ppm runs/sarod_port_place.png
 
 early: place-check top-floorplan-check
 	signoff run $(PORT_CFG) --early $(PORT_GPL_ODB) -j $(JOBS) --out build/signoff/early_port

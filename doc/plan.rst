@@ -255,4 +255,25 @@ with 5% OCV, 25 ps setup and 8 ps hold uncertainty, and hold also at TT and
 FF. Long paths are fixed in the RTL while placed slack at SS is more than 5%
 of the period short (44 ps).
 
-The cell counts of the first synthesis are recorded in the runs table.
+The first synthesis (CORNER=WC) gave the counts below against the plan.
+
+=============  =========  ==============  ==================================
+Level          Planned    Synthesized     Note
+=============  =========  ==============  ==================================
+sarod_port     20,000     10,479          FIFO_DEPTH 15, the nearest to plan
+sarod_ckpt     17,000     45,152          the top's own cells
+total          97,000     87,068          four partitions and the top
+=============  =========  ==============  ==================================
+
+The partition is half its planned size because the crossing buffer is its
+only large store. The top is larger than planned because the logs' write
+buffers and prefetch buffers, the eight fabric and send stages and the
+counters are flip-flops with load enables, and ASAP7 has no enable
+flip-flop, so each takes a multiplexer.
+
+The measured outlines follow from these counts. The partition's synthesized
+area of 1,776 um2 x 1.15 / 0.58 gives a core of 3,500 um2. Its width is the
+port's SRAM column less a 3 um gap (82.9 - 3 um), so the partition is 79.95
+x 47.21 um. The die is four SRAM columns wide, 334.8 um, and 197.1 um high
+at 1.7:1, which leaves a north region of about 50 um. The die area of
+65,989 um2 becomes a goal at RTL freeze.

@@ -49,12 +49,20 @@ The table compares the runs.
 Figure              top-place-1    top-place-2    top-place-3
 ==================  =============  =============  =============
 Die um              334.8 x 190.9  334.8 x 183.6  334.8 x 197.1
-Own cells placed    47,121         46,888         TOP3_CELLS
-Row utilization     44.4%          44.6%          TOP3_UTIL
-WNS at SS ps        -19.0          -3.3           TOP3_WNS
-TNS at SS ps        -29.6          -17.7          TOP3_TNS
-Floorplan check     3 gaps fail    pass           TOP3_CHECK
+Own cells placed    47,121         46,888         47,343
+Row utilization     44.4%          44.6%          34.8%
+WNS at SS ps        -19.0          -3.3           -8.2
+TNS at SS ps        -29.6          -17.7          -22.7
+Floorplan check     3 gaps fail    pass           pass
 ==================  =============  =============  =============
+
+In top-place-3 the worst path is the feed-through of a scan input from the
+west edge to the east partition, then ``fabric_inN_valid`` as a load
+enable::
+
+     -8.2   1  scan_in[6] -> u_port3/scan_in[0]
+     -3.5   8  fabric_in0_valid -> u_send0.marker_epoch[15]/D
+     -2.2   9  u_port2/deliver_valid -> u_log2.u_ctrl.buffer_data[1][78]/D
 
 The worst paths of top-place-2 were the delivery stream into log control's
 SRAM address registers (13 cells) and ``fabric_inN_valid`` as the load

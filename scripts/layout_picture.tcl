@@ -65,6 +65,7 @@ foreach inst [$block getInsts] {
   }
 }
 foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
   set box [$bterm getBBox]
   fill [$box xMin] [$box yMin] [$box xMax] [$box yMax] pin
 }

@@ -1,0 +1,28 @@
+.. ============================================================================
+.. runs.rst : table of flow runs and their figures
+.. ============================================================================
+
+=========
+Run table
+=========
+
+Each run starts from an empty build folder at the commit named. Timing is
+at SS with 5% derates, 25 ps setup uncertainty and ideal clocks, on the
+database after the flow's post-placement repair. Hold is with ideal clocks.
+A dot means the stage was not reached, so the figure does not exist yet.
+Top-level figures rest on the partition's abstract and on the SRAM's
+typical-only model and are estimates. The records are in
+``port_place.rst`` and ``top_place.rst``.
+
+==============  =======  ==========  =======  =======  =======  ========  ===  =================
+Run             Commit   Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC  Area
+==============  =======  ==========  =======  =======  =======  ========  ===  =================
+port-place-1    831c736  placement   +13.7    0        +1.5     .         .    2,077 um2, 59.3%
+port-place-2    39af659  placement   +13.7    0        .        .         .    2,076 um2, 59%
+top-place-1     39af659  placement   -19.0    -29.6    .        .         .    6,819 um2, 44.4%
+top-place-2     39af659  placement   -3.3     -17.7    .        .         .    6,800 um2, 44.6%
+top-place-3     caeeafd  placement   -8.2 -22.7 .        .         .    6,864 um2, 34.8%
+==============  =======  ==========  =======  =======  =======  ========  ===  =================
+
+top-place-1 ran on the partition of port-place-1 (69.2 x 54.4 um), before
+the partition was widened in the same commit.
