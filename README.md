@@ -69,6 +69,13 @@ the next work. Known weaknesses:
 - Two partition mutants survive: the clock polarity of one crossing-buffer
   entry's gate, invisible without delays, and the overrun pulse spacing,
   which the specification leaves loose.
+- One top-level control mutant survives: the reset of link 2's transmit
+  pipeline stuck inactive. The resets run asserts the core reset with every
+  transmit path stalled and catches a planted copy of that fault, so why the
+  drawn mutant escapes is not yet understood.
+- A trial clock tree of the partition stopped in hold repair (RSZ-0060 after
+  2,392 buffers) with rx_clk skew of 194 ps against the 80 ps limit, so the
+  tree needs its own structure before routing.
 
 ## Use
 
