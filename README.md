@@ -33,8 +33,8 @@ so they are estimates. A dash means the figure does not exist yet.
 | Outline | about 1.7:1 | 334.8 x 197.1 um, 1.70:1 | top-place-3, caeeafd | met |
 | Top channels | at most 12 um | middle 10.8 um, pin channels 6.0 um | top-place-3, caeeafd | met |
 | SLVT share | at most 25% | 0% (RVT and LVT only) | port-place-2, top-place-3 | met |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 85% | signoff mutants, edb9d40 | met |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% (with the partition bench) | signoff mutants, 249df5b | met |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% (with the partition bench) | CI mutants_port, 23ab9fc | met |
 | core_clk insertion and skew | 595 ps, 100 ps | - | no clock tree yet | open |
 | cfg_clk insertion | 714 ps | - | no clock tree yet | open |
 | rx_clk insertion and skew | 350 ps, 80 ps | - | no clock tree yet | open |
