@@ -47,6 +47,9 @@ mutants:
 
 PORT_GPL_ODB = $(PORT_RESULTS)/3_3_place_gp.odb
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/sarod_ckpt/base
+# Final databases: the partition after its routed ECO, the top
+PORT_FINAL   = $(PORT_ECO_RESULTS)
+TOP_FINAL    = $(TOP_RESULTS)
 TOP_SYNTH_V  = $(TOP_RESULTS)/1_2_yosys.v
 
 place-check: port-place
@@ -72,8 +75,8 @@ early: place-check top-floorplan-check
 # ============================================================================
 
 # Every script runs after a miss too, so that all figures are printed
-METRICS_PORT_ODB ?= $(PORT_RESULTS)/6_final.odb
-METRICS_TOP_ODB  ?= $(TOP_RESULTS)/6_final.odb
+METRICS_PORT_ODB ?= $(PORT_FINAL)/6_final.odb
+METRICS_TOP_ODB  ?= $(TOP_FINAL)/6_final.odb
 
 .PHONY: metrics metrics-port metrics-cases
 
@@ -101,8 +104,8 @@ metrics-cases:
 # ============================================================================
 
 SCAN_STAGE    ?= 6_final
-SCAN_PORT_ODB ?= $(PORT_RESULTS)/$(SCAN_STAGE).odb
-SCAN_TOP_ODB  ?= $(TOP_RESULTS)/$(SCAN_STAGE).odb
+SCAN_PORT_ODB ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(PORT_FINAL),$(PORT_RESULTS))/$(SCAN_STAGE).odb
+SCAN_TOP_ODB  ?= $(if $(filter 6_final,$(SCAN_STAGE)),$(TOP_FINAL),$(TOP_RESULTS))/$(SCAN_STAGE).odb
 SCAN_PORT_V   ?= build/scan/sarod_port_$(SCAN_STAGE).v
 SCAN_TOP_V    ?= build/scan/sarod_ckpt_$(SCAN_STAGE).v
 
@@ -168,10 +171,10 @@ ci-layout: early
 # make signoff rebuilds both levels to GDS and runs the command and the
 # project's own checks. Each step runs after a miss, so every figure is
 # printed, and the target fails if any step failed.
-signoff-port: port-final
+signoff-port: port-eco
 	signoff run $(PORT_CFG) -j $(JOBS)
 
-port-handoff: port-final
+port-handoff: port-eco
 	$(MAKE) port-views
 
 signoff-top: port-handoff

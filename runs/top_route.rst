@@ -126,7 +126,56 @@ The top's "other" class is mostly the partitions' receive inputs, where the
 view asks for about 115 ps of data delay at FF behind the rx_clk tree, and
 the top buys it with chains of buffers from its input ports.
 
-6 Not run
+6 Run top-route-1: detailed routing that did not end
+====================================================
+
+Detailed routing of the final top (section 5) at 8 threads, from its
+global-route database, on commit c34ea93. The router's counts::
+
+    iteration 0   18,555 violations (M2 eolKeepOut 6,042, recheck 3,164,
+                  short 1,683, EOL 1,091), 28.6 min
+    iteration 3   147
+    iteration 4   58
+    iteration 6   48
+    iteration 8   36
+    iteration 13 to 17   30, about 3.5 min an iteration
+
+The interim report of iteration 15 (``5_route_drc.rpt-15``) holds only
+``Rect Only`` violations on M4 and M5, all on the core_clk trunk nets that
+carry the double-width rule (``clknet_0_core_clk`` 6, ``clknet_2_0_0`` 6,
+``net13722`` 9, ``clknet_1_1_1`` 3, ``clknet_2_2_0`` 3, ``core_clk`` 3),
+where the wide wire meets a via. The router does not clear them, and it runs
+to 64 iterations, so the run was stopped at iteration 17 and wrote no
+database.
+
+A timing session on the same global-route database (func at SS, placement
+wires) showed why setup was -561.7 ps: the scan stitch joins the scan ports
+to the partitions' scan pins after the flow's port buffers, so
+``u_port3/scan_out[1]`` drives ``scan_out[7]`` across the die with no
+repeater (81.9 fF, 1,565 ps of slew)::
+
+    u_port3/scan_out[1] (sarod_port)   537.4   560.1
+    scan_out[7] (out)                  491.4  1051.4   slack -561.7
+
+Every scan_out port lacks a buffer of its own in the same way, which the
+sign-off's electrical check asks for at each switching port. Even buffered,
+the chain leaves the partition 404 ps after rx_clk (the view's clock to
+output) and 300 um from the west edge, so the 485 ps func budget cannot be
+met (-271.5 ps with five repeaters, trial session). The other misses were
+-36 to -5 ps from ``deliver_valid`` and ``deliver_data[128]`` into log_ctrl.
+
+Fixes for the next run (top-route-2):
+
+- The trunk rule doubles the width on M6 and M7 only; spacing stays double
+  on every layer.
+- ``flow/top/eco.tcl`` runs between global and detailed routing: a buffer at
+  every switching port without one, an AND with ``test_mode`` behind each
+  scan port (in func the ports hold 0, as the RTL ties scan_out), repair of
+  slew and capacitance, and setup repair at SS with placement wires. In a
+  trial on this database it left setup at +4.9 ps.
+- Detailed routing stops after 20 iterations (``DETAILED_ROUTE_END_ITERATION``).
+
+7 Not run
 =========
 
 Detailed routing of ``cfgfix`` was stopped in its first pass (8,830 interim

@@ -22,7 +22,8 @@ FLAT_THREADS=${FLAT_THREADS:-4}
 FLAT_MODES=${FLAT_MODES:-func shift}
 FLAT_CORNERS=${FLAT_CORNERS:-slow typical fast}
 
-PORT_RESULTS=build/flow/port/results/asap7/sarod_port/base
+# The partition's final database is its ECO variant (flow/port/eco_hold.tcl)
+PORT_RESULTS=build/flow/port/results/asap7/sarod_port/eco
 TOP_RESULTS=build/flow/top/results/asap7/sarod_ckpt/base
 
 # ----------------------------------------------------------------------------

@@ -6,7 +6,7 @@ include = "signoff/sarod_ckpt.limits.toml"
 design  = "design.json"
 
 [vars]
-port_views = "build/flow/port/results/asap7/sarod_port/base"
+port_views = "build/flow/port/views"
 
 [files]
 synth = "build/flow/top/results/asap7/sarod_ckpt/base/1_2_yosys.v"
@@ -65,7 +65,7 @@ reason = "the flow swaps the top's flip-flops for scan flip-flops and stitches c
 # Power
 # ----------------------------------------------------------------------------
 # Bumps 50 um apart on each rail, staggered, on the M9 straps of the
-# 334.8 x 197.1 um die (VDD at x = 8.3 + 25k, VSS at x = 5.1 + 25k)
+# 336.1 x 197.9 um die (VDD at x = 8.3 + 25k, VSS at x = 5.1 + 25k)
 [power]
 sources.VDD = [
   ["M9",   8.3,  25.0], ["M9",   8.3,  75.0], ["M9",   8.3, 125.0], ["M9",   8.3, 175.0],

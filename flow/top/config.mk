@@ -13,7 +13,7 @@ ASAP7_DIR          = $(FLOW_HOME)/platforms/asap7
 # ----------------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------------
-PORT_VIEWS    ?= $(SAROD_ROOT)/build/flow/port/results/asap7/sarod_port/base
+PORT_VIEWS    ?= $(SAROD_ROOT)/build/flow/port/views
 PORT_LEF      ?= $(PORT_VIEWS)/sarod_port.lef
 PORT_LIB_SLOW ?= $(PORT_VIEWS)/sarod_port_slow.lib
 PORT_LIB_FAST ?= $(PORT_VIEWS)/sarod_port_fast.lib
@@ -133,6 +133,9 @@ export MIN_ROUTING_LAYER     = M2
 export MAX_ROUTING_LAYER     = M7
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/route_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/route_finish.tcl
+# Detailed routing stops after 20 iterations: violations that the router
+# cannot clear would otherwise run it to 64, about 3.5 minutes each here
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # ----------------------------------------------------------------------------
 # Finish

@@ -3,8 +3,11 @@
 # ============================================================================
 
 # The trunk runs from the core_clk port through the long-wire buffers to
-# the tree's second level. Its nets get double width and spacing.
-create_ndr -name clock_trunk -width { *2 } -spacing { *2 }
+# the tree's second level. Its nets get double spacing, and double width on
+# M6 and M7, where the trunk runs. Double width on M4 and M5 too left 30
+# Rect Only violations at the trunk's vias that detailed routing never
+# cleared (run top-route-1, iterations 8 to 17).
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing { *2 }
 set block [ord::get_db_block]
 set rule  [$block findNonDefaultRule clock_trunk]
 

@@ -54,17 +54,29 @@ top-cts:
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/cts_check.tcl RUN_LOG_NAME_STEM=4_4_cts_check
 	cp $(TOP_RESULTS_DIR)/4_4_cts_check.odb $(TOP_RESULTS_DIR)/4_cts.odb
 
-# Each stage target reruns its stage from the previous one's results
+# Each stage target reruns its stage from the previous one's results. After
+# global route, eco.tcl gives the scan ports their buffers and test_mode
+# gates and repairs slew and setup (5_1_grt_flow.odb keeps the flow's
+# database), then detailed routing takes the result.
 top-route:
-	$(TOP_FLOW_MAKE) do-route
+	$(TOP_FLOW_MAKE) do-5_1_grt
+	$(MAKE) top-route-eco
+	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+.PHONY: top-route-eco
+top-route-eco:
+	cp -p $(TOP_RESULTS_DIR)/5_1_grt.odb $(TOP_RESULTS_DIR)/5_1_grt_flow.odb
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_1_grt_eco \
+	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_1_grt_flow.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_1_grt.odb
+	test $(TOP_RESULTS_DIR)/5_1_grt.odb -nt $(TOP_RESULTS_DIR)/5_1_grt_flow.odb
 
 # Congestion map of the global route, in the reports folder
 top-route-picture:
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/route_picture.tcl RUN_LOG_NAME_STEM=5_1_grt_picture
 
-# The GDS stops at a missing partition layout, which exists once the
-# partition is routed
-TOP_PORT_GDS = $(or $(PORT_VIEWS),build/flow/port/results/asap7/sarod_port/base)/6_final.gds
+# The GDS stops at a missing partition layout, which the partition's views
+# folder holds once it is routed
+TOP_PORT_GDS = $(or $(PORT_VIEWS),build/flow/port/views)/6_final.gds
 
 top-final:
 	$(TOP_FLOW_MAKE) do-finish
