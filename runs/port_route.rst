@@ -155,3 +155,56 @@ with 11 ps to spare, so delay added at the rd_data pins would break func
 timing, and the fix must add it on the entry side of the read multiplexer.
 Flat timing of the routed partition alone (``scripts/flat_sta.tcl``) gave
 the same figures as sign-off in every mode and corner.
+
+7 port-eco-1: shift-hold ECO on the routed partition
+====================================================
+
+``make port-eco`` (``flow/port/eco_hold.tcl``, commit 2c8c24b) on the
+routed database of port-route-2, in the flow variant ``eco``. Three
+sessions, each with one mode and one corner loaded:
+
+- cone, shift at FF: 107 failing endpoints, 2,605 pins in their fan-in
+  with hold slack under 8 ps.
+- setup, func at SS: setup slack at each of those pins. The failing rd_data
+  pins had 22 to 150 ps (median 101 ps) through read_select, so most of the
+  delay could go on the endpoint itself.
+- insert, shift at FF: a delay cell where the func setup slack at SS pays
+  for it, counting a cell's SS delay as 2.2 times its FF delay, on the
+  endpoint first and on the multiplexer's inputs where the endpoint cannot.
+  217 cells (HB1 117, HB2 21, HB3 24, HB4 55); the worst shift hold at FF
+  rose from -47.25 ps to +0.32 ps before routing.
+
+Routing. Routing only the touched nets and the nets of their neighbours
+stopped twice in detailed routing's third iteration::
+
+    [ERROR DRT-1231] Pin u_fifo.g_entry\[1\].entry_word\[91\]$_DFF_P_/SI does not have access point
+
+once with the new cells abutted and once with a site of padding beside
+them and that pin's net routed again: the kept wires of other nets covered
+the pin's access points. The stage now destroys every signal and clock
+wire and routes the partition again from the global routes of the routed
+database: 4,246, 543, 349, 7, 2, 2 and 0 violations, 48 minutes at 6
+threads.
+
+Figures from own sessions on the result (``6_final.odb`` with its
+extracted SPEF, the same numbers as sign-off gave on port-route-2's
+database), before sign-off:
+
+===========================  ================  ================
+Figure                       port-route-2      port-eco-1
+===========================  ================  ================
+Hold, shift, FF              -47.25 ps (107)   -0.26 ps (1)
+Hold, shift, TT              -37.7 ps (66)     +4.39 ps
+Hold, shift, SS              -24.3 ps (13)     +13.98 ps
+Setup, func, SS              +11.1 ps          -25.9 ps (4)
+Hold buffers                 6.92%             7.53% (cross-domain 4.18%)
+Utilization                  58.50%            58.88%
+===========================  ================  ================
+
+The four setup misses run from ``u_fifo.read_select[10]`` and ``[8]`` to
+``rd_data[56]``, ``[46]``, ``[11]`` and ``[20]``. On ``rd_data[56]`` the
+ECO put three cells at the endpoint, whose SS delays in place are 42.9,
+106.5 and 37.9 ps, against the 33, 84 and 33 ps that the factor of 2.2
+allowed: HB4 at SS is 2.8 times its FF delay at these loads and slews, and
+the full reroute moved the rest of the path too. The next round keeps these
+four bits' delay on the entry side of the multiplexer, and counts 2.8.

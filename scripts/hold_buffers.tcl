@@ -10,7 +10,10 @@
 # tree roots.
 #
 # The rule is structural, so no timing is run. Hold buffers are the
-# instances named hold*, as repair_timing -hold names them. Clock trees are
+# instances named hold*, as repair_timing -hold names them, and eco_hold*,
+# the delay cells of the partition's hold ECO (flow/port/eco_hold.tcl); the
+# top ECO's port buffers and scan gates (eco_port*, eco_scan_gate*) are not
+# hold buffers. Clock trees are
 # traced from their roots through buffers, inverters and clock gates: the
 # clock ports (inputs named *clk*) and the clock gate in u_clkdiv, which
 # starts cfg_clk. Trees under one clock port are synchronous (core_clk and
@@ -378,7 +381,7 @@ proc measure {block sdc} {
     set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     dict incr result cells
     dict set result cell_area [expr {[dict get $result cell_area] + $inst_area}]
-    if {![string match hold* [$inst getName]]} continue
+    if {![string match hold* [$inst getName]] && ![string match eco_hold* [$inst getName]]} continue
 
     set trees {}
     foreach input [input_nets $inst] {

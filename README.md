@@ -124,8 +124,8 @@ The test command, which CI runs, is `make ci`.
 | `make ci` | sign-off checks lock, design, bench, coverage and mutants at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan checks |
 | `make model` | the two Murphi models (outside CI) |
 | `make port-place`, `make top-place` | one level through placement |
-| `make port-final`, `make port-views` | the partition to GDS, and its LEF and Liberty views at SS, TT and FF |
-| `make top-layout` | the top from floorplan to GDS on the partition's views |
+| `make port-final`, `make port-eco`, `make port-views` | the partition to GDS, its shift-hold ECO on the routed database (`flow/port/eco_hold.tcl`), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
+| `make top-layout` | the top from floorplan to GDS on the partition's views, with `flow/top/eco.tcl` (scan port buffers and test_mode gates, slew and setup repair) between global and detailed routing |
 | `make metrics`, `make clock-report`, `make scan-shift`, `make xprop` | the project's own scripts on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
 
