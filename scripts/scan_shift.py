@@ -404,8 +404,8 @@ class Tracer:
         return net
 
     def reach(self, module, start):
-        # Scan inputs, sub-chains and scan outputs reached through buffers
-        # and inverters from one net
+        # Scan inputs, sub-chains and scan outputs reached through buffers,
+        # inverters and test_mode gates from one net
         found = []
         self.blind = []
         pending = [(start, 0)]
@@ -431,7 +431,9 @@ class Tracer:
                     continue
                 if pin == "SI" and "SE" in model[1]:
                     found.append(("flop", number, parity))
-                elif re.match(r"^(BUF|HB|INV|CKINV)", cell) and pin == "A":
+                elif re.match(r"^(BUF|HB|INV|CKINV|AND2)", cell) and pin == "A":
+                    # AND2: the top's scan port gates, whose B is test_mode,
+                    # which the simulation holds at 1
                     invert = 1 if re.match(r"^(INV|CKINV)", cell) else 0
                     pending.append((self.output_net(module, number, "Y"), parity ^ invert))
         return found

@@ -41,8 +41,15 @@ lib  = { slow = "$port_views/sarod_port_slow.lib", typical = "$port_views/sarod_
 # Crossings
 # ----------------------------------------------------------------------------
 [[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+to     = ["u_port*"]
+modes  = ["func"]
+reason = "each partition releases its resets through its own two-stage synchronizers, which the partition's own crossings check verifies; the inside of a hardened block is not searched here"
+
+[[crossing]]
 scheme = "reset"
-from   = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
+from   = ["rst_core_n", "rst_cfg_n"]
 modes  = ["func"]
 reason = "asynchronous resets, released through a two-stage synchronizer in each level"
 
@@ -51,6 +58,19 @@ scheme = "other"
 from   = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst_rx3_n"]
 modes  = ["shift"]
 reason = "test_mode passes each raw reset around its synchronizer, so scan controls every reset"
+
+# ----------------------------------------------------------------------------
+# Constant outputs and unread inputs (interface document, sections 4 and 7)
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["axi_bresp[0]", "axi_rresp[0]", "fabric_out*_data[128]", "fabric_out*_data[129]"]
+reason = "responses are OKAY or SLVERR only, and fabric_out delivers data flits only, whose type is always 01"
+
+[[allow]]
+what   = "unread_input"
+names  = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]", "axi_wstrb", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "registers are word-aligned, no writable field lies above bit 15, and wstrb is ignored: every write writes the whole register"
 
 # ----------------------------------------------------------------------------
 # Scan
