@@ -14,7 +14,8 @@ worst hold over both modes and all corners.
 A dot means the stage was not reached, so the figure does not exist yet.
 Top-level figures rest on the partition's abstract and on the SRAM's
 typical-only model and are estimates. The records are in
-``port_place.rst``, ``top_place.rst`` and ``port_route.rst``.
+``port_place.rst``, ``top_place.rst``, ``port_route.rst`` and
+``top_route.rst``.
 
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 Run             Commit   Stage       WNS ps   TNS ps   Hold ps  Overflow  DRC  Area
@@ -26,7 +27,19 @@ top-place-2     39af659  placement   -3.3     -17.7    .        .         .    6
 top-place-3     caeeafd  placement   -8.2     -22.7    .        .         .    6,864 um2, 34.8%
 port-route-1    cea3c70  final       +16.9    0        -188.4   0         0    2,352 um2, 66.95%
 port-route-2    3f42a28  final       +11.1    0        -47.2    0         0    2,456 um2, 58.50%
+port-eco-1      2c8c24b  ECO final   -25.9    -59.6    -0.008   0         0    2,454 um2, 58.88%
+top-route-2     2c8c24b  final       -28.1    -885.2   +0.3     0         .    7,669 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
+
+top-route-2 is the first routed top (``top_route.rst`` section 7), on
+port-eco-1's views; its setup and hold are sign-off's, its DRC column is
+filled in once sign-off's drc check has run, and its area is the top's own
+standard cells. top-route-1 (section 6 there) was stopped in detailed
+routing and has no row.
+
+port-eco-1 is the shift-hold ECO on port-route-2's routed database
+(``port_route.rst`` section 7); its figures are sign-off's, and its DRC
+column is sign-off's drc check (the router ended with 0 as well).
 
 port-route-1 stood on the outline of port-place-2 (79.95 x 47.21 um);
 port-route-2 on 80.23 x 56.06 um. Their area is after the tree for

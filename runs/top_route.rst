@@ -175,7 +175,63 @@ Fixes for the next run (top-route-2):
   trial on this database it left setup at +4.9 ps.
 - Detailed routing stops after 20 iterations (``DETAILED_ROUTE_END_ITERATION``).
 
-7 Not run
+7 Run top-route-2: the routed top
+=================================
+
+``make top-route`` and ``make top-final`` from the tree database of
+section 5 at 8 threads, on commit 2c8c24b, with the partition views of
+port-eco-1 for the final report and GDS (the partition's LEF did not
+change). The final report's renaming of the clock tap nets came at commit
+fbdd08e (below).
+
+Global route: 0 overflow, 21.4% usage, 751.7 mm of wire; the stage's own
+repair inserted 23 buffers on 15 slew nets and 291 hold buffers. The ECO
+between global and detailed routing (``5_1_grt_eco.log``)::
+
+    eco: before, func at SS     worst slack -561.7 ps, tns -1734.7 ps
+    eco: 11 port buffers
+    eco: 22 scan ports gated by test_mode
+    RSZ-0038 Inserted 32 buffers in 13 nets
+    RSZ-0094 Found 81 endpoints with setup violations
+    eco: after the edits        worst slack +5.0 ps, tns 0   (placement wires)
+
+Its first attempt with global-route parasitics stopped in the detailed
+placer (signal 8 in ``Opendp::pointOffMacro`` under ``insert_buffer``), so
+it uses placement parasitics. Detailed routing, with the trunk rule wide on
+M6 and M7 only: 18,438, 2,533, 1,634, 104, 12 and 0 violations, 88 minutes.
+
+Sign-off's first run on the final database failed its parasitics check: 37
+clock tap nets had no parasitics, because each net carried the name of the
+tap buffer that drives it, and a SPEF's name map then holds one name for
+both (the flat session's 1,798 warnings on ``clktap_*`` pins were the same
+fault). ``final_prepare.tcl`` now renames such nets before the final SPEF
+and netlist are written, with no change of shape, and the final report and
+GDS were written again. The run was stopped and started again on that
+database.
+
+The own scripts on the routed top:
+
+=============================  ===============================================
+Figure                         top-route-2
+=============================  ===============================================
+Standard cells                 58,430 at the top, 115,738 with the partitions
+Hold buffers                   top 6.85% (SRAM input 0.04%, cross-domain
+                               0.26%, scan shift 0.37%, other 6.18%), total
+                               7.23%
+SLVT                           0%
+Widest channel                 10.846 um of 34
+core_clk at SS, flat           331.7 to 470.1 ps, skew 138.5 ps (limit 100)
+cfg_clk at SS, flat            455.7 to 465.7 ps
+rx_clkN at SS, flat            242.2 to 271.3 ps, skew 29.0 ps
+Flat timing, func SS           setup -37.4 ps (tns -4,838.8 ps), hold +28.5 ps
+Flat timing, FF                hold -4.4 ps in func and shift
+Scan shift                     11 of 11 chains
+=============================  ===============================================
+
+The pictures are ``sarod_ckpt_final.png`` (routed layout) and
+``sarod_ckpt_congestion.png`` (the global route after the ECO).
+
+8 Not run
 =========
 
 Detailed routing of ``cfgfix`` was stopped in its first pass (8,830 interim

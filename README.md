@@ -11,7 +11,7 @@ The top level `sarod_ckpt` holds four placements of the hardened partition
 `sarod_port`, sixteen 256 x 128 SRAMs (four banks a port, 1,024 flits a log),
 the log control, the coordinator and the register file.
 
-![Top level placed: four partitions along the south edge, sixteen SRAMs in facing pairs, log control in the middle channel, shared logic in the north region (run top-place-3)](runs/sarod_ckpt_place.png)
+![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs, log control in the middle channel, shared logic in the north region (run top-route-2)](runs/sarod_ckpt_final.png)
 
 ## Targets and results
 
@@ -23,42 +23,53 @@ so they are estimates. A dash means the figure does not exist yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, partition, routed | 0 ps | +11.1 ps func, +399 ps shift (sign-off) | port-route-2, 3f42a28 | met |
-| Hold at SS, TT, FF, partition, routed | 0 ps | func +1.3 ps; shift -24.3 / -37.7 / -47.2 ps on 13 / 66 / 107 crossing-buffer read paths | port-route-2, 3f42a28 | open (signoff/pending) |
-| Setup and hold, top, routed | 0 ps | -561.7 ps setup at SS after the tree (scan_out[7]); not yet routed | top-layout on port-route-2 | open |
+| Setup at SS, partition, routed | 0 ps | func -25.9 ps on 4 rd_data endpoints (read_select paths; +11.1 ps before the ECO) (sign-off) | port-eco-1, 2c8c24b | open (signoff/pending) |
+| Hold at SS, TT, FF, partition, routed | 0 ps | shift and func: -0.008 ps at FF on one input port path (send_data[27]); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed (sign-off) | port-eco-1, 2c8c24b | open (signoff/pending) |
+| Setup and hold, top, routed | 0 ps | func setup -28.1 ps at SS on 90 endpoints (u_port1/deliver_valid to log_ctrl); hold met in both modes at SS, TT and FF (sign-off, on the partition's views) | top-route-2, 2c8c24b (final report fbdd08e) | open (signoff/pending) |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
-| Partition utilization | 58% | 58.50% routed (`scripts/utilization.tcl`) | port-route-2, 3f42a28 | met |
+| Partition utilization | 58% | 58.88% routed after the ECO (`scripts/utilization.tcl`) | port-eco-1, 2c8c24b | met |
 | Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top floorplan on port-route-2 views | met |
-| Top channels | at most 12 um | widest 10.846 um (middle channel) of 34, pin channels 6.0 um | top-layout on port-route-2, global route | met |
-| SLVT share | at most 25% | 0% of 114,677 cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-route-2 and the top at global route | met |
-| rx_clk insertion and skew, partition | 350 ps, 80 ps | 241 to 270 ps (late 293 ps), 28.8 ps at SS (`scripts/clock_report.tcl`) | port-route-2, 3f42a28 | met in the partition; top not routed |
-| core_clk insertion and skew | 595 ps, 100 ps | partition 163 to 180 ps, 16.9 ps; across the hierarchy 398 to 515 ps, 116.8 ps at the tree (placement wires) | port-route-2; top-layout on port-route-2 | open (skew) |
-| cfg_clk insertion | 714 ps | 431.5 to 442.6 ps at the tree | top-layout on port-route-2 | met at the tree, open until routed |
-| Hold buffers, partition | under 8% | 6.92% (cross-domain 4.1%, scan shift 2.2%, other 0.6%) | port-route-2, 3f42a28 | met |
-| Hold buffers, top and total | under 10% | top 6.74%, total 6.84% after global route (SRAM input 0.04%, cross-domain 0.22%, scan shift 0.37%, other 6.12% at the top) | top-layout on port-route-2 | met at global route, open until routed |
-| Static IR drop, partition | 0.5% | passes sign-off's ir check | port-route-2 | met |
-| DRC, LVS, antennas, partition | clean | drc and lvs pass; the kit has no antenna rules | port-route-2 | met |
+| Top channels | at most 12 um | widest 10.846 um (middle channel) of 34, pin channels 6.0 um | top-route-2, routed | met |
+| SLVT share | at most 25% | 0% of 115,738 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-1 and top-route-2 | met |
+| rx_clk insertion and skew | 350 ps, 80 ps | 242.2 to 271.3 ps (late 294.1 ps), 29.0 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-1 in top-route-2 | met |
+| core_clk insertion and skew | 595 ps, 100 ps | 331.7 to 470.1 ps (late 504.1 ps), skew 138.5 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat) | top-route-2 | open (skew) |
+| cfg_clk insertion | 714 ps | 455.7 to 465.7 ps at SS, routed | top-route-2 | met |
+| Hold buffers, partition | under 8% | 7.53% (cross-domain 4.18%, scan shift 2.63%, other 0.71%) | port-eco-1, 2c8c24b | met |
+| Hold buffers, top and total | under 10% | top 6.85%, total 7.23% routed (top: SRAM input 0.04%, cross-domain 0.26%, scan shift 0.37%, other 6.18%) | top-route-2 and port-eco-1 | met |
+| Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | port-eco-1 | met |
+| DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | port-eco-1 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation, partition | every run, three random starts and all ones | 20 of 20 | port-route-1 netlists, 470ea52 | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops) | port-route-2 | met in the partition |
-| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off at every mode and corner (for example shift FF hold -47.2 ps); the flat top on its global-route database stopped at 296 SPEF warnings on the clock tap buffers' pins | port-route-2; top-layout on port-route-2 | open at the top |
+| Gate-level simulation, partition | every run, three random starts and all ones | 20 of 20 (sign-off gatesim) | port-eco-1 | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | port-eco-1, top-route-2 | met |
+| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup -25.9 ps, hold 0.0 ps at FF); flat top, routed: func setup -37.4 ps at SS (sign-off on the views: -28.1 ps), hold -4.4 ps at FF in func and shift (sign-off on the views: met), so the views hide 4.4 ps of hold inside the hierarchy | port-eco-1, top-route-2 | open |
 | No control output unknown after reset | none | 0 unknown cycles in 500 (`tests/xprop`) | 470ea52 | met |
 
 ## Status
 
-The design is not signed off. The partition is routed and streamed to GDS
-(run port-route-2), and the whole sign-off runs on it with one open item,
-the shift-mode hold of the crossing buffer's read paths (signoff/pending).
-The top has its clock tree, routing and finish stages (`make top-layout`),
-which were taken to global route on the first partition outline and rerun
-on port-route-2's views through global route (no overflow), with detailed
-routing running at the end of this pass. `make signoff` rebuilds both levels to
-GDS and runs the command and the project's own scripts.
+The design is not signed off. Both levels are routed, streamed to GDS and
+run through the whole sign-off in both modes:
+
+- Partition (run port-eco-1: port-route-2 and the shift-hold ECO
+  `flow/port/eco_hold.tcl` on its routed database): 25 checks pass, slack
+  fails on func setup at SS (-25.9 ps, 4 rd_data endpoints that the ECO's
+  delay cells overloaded) and on one input port's hold at FF (-0.008 ps).
+  The crossing buffer's shift hold, -47.2 ps on 107 endpoints before, is
+  closed.
+- Top (run top-route-2, on the ECO'd partition's views): routed with 0
+  router violations after `flow/top/eco.tcl` between global and detailed
+  routing (scan port buffers and test_mode gates, slew and setup repair).
+  The full sign-off run failed structure and crossings on declarations that
+  were then added to the configuration (a partial run of those two checks
+  passes), and fails on setup, slew, equivalence of the partitions'
+  scan_in pins and the items listed in signoff/pending.
+
+`make signoff` rebuilds both levels to GDS and runs the command and the
+project's own scripts.
 
 RTL freeze is declared at commit 470ea52: the RTL is unchanged since
 955e972, and no report of the first full pass called for an RTL change.
@@ -81,23 +92,38 @@ Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
 
 Open items and known weaknesses:
 
-- Partition shift hold (signoff/pending): 107 read paths of the crossing
-  buffer are up to 47 ps short at FF after routing, although the flow's
-  shift session repaired them to +5 ps with placement wires. The same
-  endpoints close func setup with 11 ps to spare, so the fix is an ECO that
-  adds delay on the entry side of the read multiplexer.
-- Top core_clk skew was 113.5 ps at the tree on the trial run, against 100
-  ps, from a slow tail of log_ctrl leaves under the SRAM row; only 4 of 16
-  SRAM clock pins were within the planned 55 to 60 ps lead at SS.
-- The partitions' scan ports leave the top on the west edge, so in func the
-  chains of `u_port3` miss their 485 ps budget by up to 562 ps
-  (`scan_out[7]`) at the tree. Scan pins beside each partition, or a
-  func-mode exception with its reason, are the candidates.
-- The top's hold buffers are mostly on the partitions' receive inputs, where
-  the view asks for about 115 ps of data delay at FF behind the rx_clk tree.
+- Partition func setup (signoff/pending): the shift-hold ECO costed a delay
+  cell's SS delay at 2.2 times its FF delay, but HB4 in place is 2.8 times,
+  so four rd_data bits that took their delay at the endpoint miss setup at
+  SS by up to 25.9 ps. Their delay belongs on the entry side of the read
+  multiplexer, at a larger area cost.
+- The ECO's detailed route of the touched nets alone stopped twice with
+  DRT-1231 (a flop's SI pin without an access point under other nets'
+  wires), so the stage routes the whole partition again from its guides,
+  which moved other wires: one input port path lost its hold margin
+  (-0.008 ps at FF).
+- Top core_clk skew is 138.5 ps at SS across the hierarchy, routed, against
+  100 ps; the SRAM clock pins' 55 to 60 ps lead was not measured on the
+  routed top.
+- Top func setup misses by up to 28.1 ps from the partitions'
+  `deliver_valid` into log_ctrl (90 endpoints), and 117 pins break the
+  0.32 ns slew limit at SS, on the test_mode net that the top's ECO gave 22
+  more loads with placement wires. Both need a repair on the routed top.
+- The top's ECO gates the partitions' scan_in pins with test_mode, so
+  sign-off's equivalence check finds 8 partition inputs that differ from the
+  synthesized netlist with scan_enable at 0. Gating scan_out alone would
+  keep the func budget and the equivalence.
+- Flat timing of the routed top shows -4.4 ps of hold at FF in both modes
+  that sign-off on the partition's views does not see, and -37.4 ps of func
+  setup at SS against the views' -28.1 ps.
+- The func budget of 485 ps that the specification's limits give every
+  other west-edge port also covers the scan ports, for which the
+  requirements give only a shift budget; the chains of `u_port3` leave 300
+  um from the west edge after 404 ps inside the partition. The top holds
+  the scan ports at 0 in func (test_mode gates), so no func path exists.
 - OpenSTA passes no rising edge through an ICG whose SE pin is constant 1,
-  so every own shift-mode session (flow repair, flat timing, clock report)
-  leaves the SE pins unknown, as sign-off times the gated registers.
+  so every own shift-mode session (flow repair, flat timing, clock report,
+  ECO) leaves the SE pins unknown, as sign-off times the gated registers.
 - The partition's `deliver_ready` reaches 131 flip-flops through one
   multiplexer level and its buffer tree, which strains the rule of one gate
   between a port and a flip-flop.
@@ -108,10 +134,6 @@ Open items and known weaknesses:
 - Surviving mutants: partition, the clock polarity of one entry gate and the
   overrun pulse spacing; top, the reset of link 2's transmit pipeline stuck
   inactive, which a planted copy of the fault does not reproduce.
-- The flat session could not read the SPEF that it estimates from the top's
-  global-route database: 296 warnings on pins of the clock tap buffers
-  (`clktap_*`) that the netlist does not hold, so the flat top has not been
-  timed yet.
 - The four-state check does not see a skipped rx reset at the outputs with
   quiet inputs, and RTL X-checks are optimistic.
 
