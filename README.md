@@ -63,10 +63,15 @@ run through the whole sign-off in both modes:
 - Top (run top-route-2, on the ECO'd partition's views): routed with 0
   router violations after `flow/top/eco.tcl` between global and detailed
   routing (scan port buffers and test_mode gates, slew and setup repair).
-  The full sign-off run failed structure and crossings on declarations that
-  were then added to the configuration (a partial run of those two checks
-  passes), and fails on setup, slew, equivalence of the partitions'
-  scan_in pins and the items listed in signoff/pending.
+  The full sign-off run on the final database failed structure and
+  crossings on declarations that were then added to the configuration (a
+  partial run of those two checks passes), and setup, slew and the
+  equivalence of the partitions' scan_in pins (signoff/pending); bench and
+  the other checks that had finished passed. The kernel then stopped that
+  run out of memory (the command's own process at 43 GB, beside CI and the
+  flat sessions), before drc, lvs, ir, power, routing, gatesim, coverage,
+  mutants and rtl had reported. A second run alone was still in progress at
+  this commit, so those checks have no top-level figure here yet.
 
 `make signoff` rebuilds both levels to GDS and runs the command and the
 project's own scripts.
