@@ -68,10 +68,12 @@ run through the whole sign-off in both modes:
   partial run of those two checks passes), and setup, slew and the
   equivalence of the partitions' scan_in pins (signoff/pending); bench and
   the other checks that had finished passed. The kernel then stopped that
-  run out of memory (the command's own process at 43 GB, beside CI and the
-  flat sessions), before drc, lvs, ir, power, routing, gatesim, coverage,
-  mutants and rtl had reported. A second run alone was still in progress at
-  this commit, so those checks have no top-level figure here yet.
+  run out of memory, and a second run with nothing else on the machine the
+  same way: the command's own process grows past 41 GB in its routing check
+  of the top, on a 47 GB machine. That stays open as a 'tool:' row in
+  signoff/pending; the router's own report (0 violations) stands in for the
+  routing check, and the other checks run as partial runs (`signoff run
+  --only`), which are no sign-off.
 
 `make signoff` rebuilds both levels to GDS and runs the command and the
 project's own scripts.
