@@ -32,9 +32,10 @@ top-route-2     2c8c24b  final       -28.1    -885.2   +0.3     0         .    7
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 top-route-2 is the first routed top (``top_route.rst`` section 7), on
-port-eco-1's views; its setup and hold are sign-off's, its DRC column is
-filled in once sign-off's drc check has run, and its area is the top's own
-standard cells. top-route-1 (section 6 there) was stopped in detailed
+port-eco-1's views. Its layout is void: its database held the partition
+footprint of an earlier outline (47.21 um tall instead of 56.058 um). Its
+setup and hold are sign-off's on that database, its DRC has no figure, and
+its area is the top's own standard cells. top-route-1 (section 6 there) was stopped in detailed
 routing and has no row.
 
 port-eco-1 is the shift-hold ECO on port-route-2's routed database

@@ -231,6 +231,29 @@ Scan shift                     11 of 11 chains
 The pictures are ``sarod_ckpt_final.png`` (routed layout) and
 ``sarod_ckpt_congestion.png`` (the global route after the ECO).
 
+The run is void as a layout. A partial sign-off run's macros check::
+
+    fail lef/sarod_port: 595 differences from the LEF that the layout was
+    made with: the size, the obstructions on LVTN, ...
+    PLACED  the size  79949 47210
+    GIVEN   the size  80231 56058
+
+The top's ``1_synth.odb`` was written at 02:48, before port-route-2's LEF
+(04:14), and holds the partition master of port-route-1's outline. The
+final top run of section 5 started at do-floorplan, which loads that
+database without checking the LEF's date, while ``config.mk`` sized the die
+from the new LEF. So the top placed and routed around partitions 8.85 um
+shorter than they are; the router's 0 violations and the channel widths
+were measured against the stale footprint, and the merged GDS lays the
+real partitions over top-level cells and wires. The check lists 595 differences, pins among them (the partition's
+north-edge pins sit 8.85 um higher in the real block), so the layout must
+be made again: ``make top-layout`` now starts with ``do-1_synth``.
+
+Sign-off on this database: the first full run was stopped by the kernel out
+of memory, and so was a second one with nothing else running, in the
+routing check (the command's own process past 41 GB of 47). A partial run
+of the other checks was stopped once the macros check had failed.
+
 8 Not run
 =========
 

@@ -83,9 +83,14 @@ top-final:
 	test -f $(TOP_PORT_GDS) || { echo "top-final: no partition layout $(TOP_PORT_GDS)"; exit 1; }
 	$(TOP_FLOW_MAKE) do-gds
 
-# The whole layout again from the synthesized netlist, for example on new
+# The whole layout again from the synthesized netlist. 1_synth.odb is made
+# again first: it holds the partition's master as the LEF gave it then, and
+# do-floorplan does not check its inputs' dates, so top-route-2 was laid out
+# on the footprint of an earlier outline (79.949 x 47.21 um for 80.231 x
+# 56.058 um), which sign-off's macros check found. For example, on new
 # partition views: make top-layout NUM_CORES=6 PORT_VIEWS=DIR
 top-layout:
+	$(TOP_FLOW_MAKE) do-1_synth
 	$(TOP_FLOW_MAKE) do-floorplan
 	$(TOP_FLOW_MAKE) do-place
 	$(TOP_FLOW_MAKE) do-3_6_place_repair_timing

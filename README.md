@@ -25,14 +25,14 @@ so they are estimates. A dash means the figure does not exist yet.
 | --- | --- | --- | --- | --- |
 | Setup at SS, partition, routed | 0 ps | func -25.9 ps on 4 rd_data endpoints (read_select paths; +11.1 ps before the ECO) (sign-off) | port-eco-1, 2c8c24b | open (signoff/pending) |
 | Hold at SS, TT, FF, partition, routed | 0 ps | shift and func: -0.008 ps at FF on one input port path (send_data[27]); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed (sign-off) | port-eco-1, 2c8c24b | open (signoff/pending) |
-| Setup and hold, top, routed | 0 ps | func setup -28.1 ps at SS on 90 endpoints (u_port1/deliver_valid to log_ctrl); hold met in both modes at SS, TT and FF (sign-off, on the partition's views) | top-route-2, 2c8c24b (final report fbdd08e) | open (signoff/pending) |
+| Setup and hold, top, routed | 0 ps | func setup -28.1 ps at SS on 90 endpoints (u_port1/deliver_valid to log_ctrl); hold met in both modes at SS, TT and FF (sign-off, on the partition's views) | top-route-2 (void layout, see Status), 2c8c24b | open (relayout) |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
 | Partition utilization | 58% | 58.88% routed after the ECO (`scripts/utilization.tcl`) | port-eco-1, 2c8c24b | met |
 | Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top floorplan on port-route-2 views | met |
-| Top channels | at most 12 um | widest 10.846 um (middle channel) of 34, pin channels 6.0 um | top-route-2, routed | met |
+| Top channels | at most 12 um | widest 10.846 um of 34 on top-route-2, measured against the stale partition footprint (47.21 um tall), so void | top-route-2 | open (relayout) |
 | SLVT share | at most 25% | 0% of 115,738 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-1 and top-route-2 | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 242.2 to 271.3 ps (late 294.1 ps), 29.0 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-1 in top-route-2 | met |
 | core_clk insertion and skew | 595 ps, 100 ps | 331.7 to 470.1 ps (late 504.1 ps), skew 138.5 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat) | top-route-2 | open (skew) |
@@ -63,6 +63,14 @@ run through the whole sign-off in both modes:
 - Top (run top-route-2, on the ECO'd partition's views): routed with 0
   router violations after `flow/top/eco.tcl` between global and detailed
   routing (scan port buffers and test_mode gates, slew and setup repair).
+  **This layout is not valid.** Sign-off's macros check found that its
+  database holds the partition's master of an earlier outline (79.949 x
+  47.21 um instead of 80.231 x 56.058 um): `1_synth.odb` had been made
+  before the partition grew, and the floorplan step reused it while the die
+  was sized from the new LEF. So the top's cells and wires were placed in
+  the partitions' upper 8.85 um, and every physical figure of the top
+  (channels, routing, GDS, wire-dependent timing) is void until the top is
+  laid out again; `make top-layout` now makes `1_synth.odb` first.
   The full sign-off run on the final database failed structure and
   crossings on declarations that were then added to the configuration (a
   partial run of those two checks passes), and setup, slew and the
@@ -99,6 +107,11 @@ Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
 
 Open items and known weaknesses:
 
+- The top must be laid out again from synthesis: run top-route-2 stood on
+  a stale partition footprint (Status), so its figures in the table above
+  are void as layout figures and serve only to locate the next run's work.
+- The sign-off command's own process runs out of this machine's 47 GB in
+  its routing check of the top (signoff/pending, a 'tool:' row).
 - Partition func setup (signoff/pending): the shift-hold ECO costed a delay
   cell's SS delay at 2.2 times its FF delay, but HB4 in place is 2.8 times,
   so four rd_data bits that took their delay at the endpoint miss setup at
