@@ -30,11 +30,13 @@ set out    $::env(RESULTS_DIR)
 
 # Targets, ps. Hold at FF in shift: 8 ps, since hold inside the partition
 # reads a few ps worse in flat timing than alone. Functional setup at SS
-# keeps 10 ps. A cell's delay at SS is taken as 2.2 times its delay at FF
-# (the kit's HB tables give 1.85 to 2.0, and the derates 1.05 / 0.95).
+# keeps 10 ps. A cell's delay at SS is taken as 3.0 times its delay at FF:
+# in place, at their routed loads, HB4 and HB1 read 2.8 to 2.9 times in
+# sign-off (run port-eco-1, where the factor of 2.2 taken from the kit's
+# tables at light load left 4 rd_data endpoints 25.9 ps short at SS).
 set hold_target  8.0
 set setup_keep   10.0
-set slow_to_fast 2.2
+set slow_to_fast 3.0
 # Delay cells, largest first, with their FF delay at a light load (ps)
 set delay_cells {HB4xp67_ASAP7_75t_R 38.0 HB3xp67_ASAP7_75t_R 29.0 HB2xp67_ASAP7_75t_R 22.0 HB1xp67_ASAP7_75t_R 15.0}
 

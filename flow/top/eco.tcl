@@ -105,10 +105,13 @@ puts "eco: $added port buffers"
 # ----------------------------------------------------------------------------
 
 # Partition 3's chains leave 300 um from the west edge after a 404 ps clock
-# to output inside the partition, so in func the scan ports cannot meet the
-# west edge's 485 ps budget. They carry nothing in func: an AND with
-# test_mode behind each port buffer holds them at 0 there, as the RTL ties
-# scan_out, and passes the chains in shift and capture.
+# to output inside the partition, so in func the scan_out ports cannot meet
+# the west edge's 485 ps budget. They carry nothing in func: an AND with
+# test_mode ahead of each scan_out port buffer holds them at 0 there, as the
+# RTL ties scan_out, and passes the chains in shift and capture. The scan_in
+# ports stay ungated: a gate there changes the function seen at the
+# partitions' scan_in pins, which the equivalence of the partition copies
+# does not allow (8 scan_in pins in sign-off's equiv check, run top-route-2).
 set and_cell AND2x2_ASAP7_75t_R
 set and_master [[ord::get_db] findMaster $and_cell]
 if {$and_master eq "NULL"} { fail "no master $and_cell" }
@@ -123,7 +126,7 @@ if {[llength $test_loads] == 1 && [is_buffer [[[lindex $test_loads 0] getInst] g
 set gated 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  if {![string match scan_in* $name] && ![string match scan_out* $name]} continue
+  if {![string match scan_out* $name]} continue
   set port_net [$bterm getNet]
   set iterms [$port_net getITerms]
   if {[llength $iterms] != 1} { fail "port $name has [llength $iterms] pins after buffering" }
@@ -163,7 +166,14 @@ puts "eco: $gated scan ports gated by test_mode ($test_net)"
 # Slew, capacitance, then functional setup at SS
 # ----------------------------------------------------------------------------
 
+# test_mode and scan_enable hold constants in func, so their nets carry no
+# slew there and repair_design passes them by; the gates above load
+# test_mode further (117 pins over the slew limit at SS, run top-route-2).
+# Both are freed for the slew repair and held again for setup.
+unset_case_analysis [get_ports {scan_enable test_mode}]
 repair_design -verbose
+report_check_types -max_slew -max_capacitance -violators
+set_case_analysis 0 [get_ports {scan_enable test_mode}]
 repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
 
 # ----------------------------------------------------------------------------

@@ -62,6 +62,7 @@ top-route:
 	$(TOP_FLOW_MAKE) do-5_1_grt
 	$(MAKE) top-route-eco
 	$(TOP_FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp -p $(TOP_RESULTS_DIR)/5_route.odb $(TOP_RESULTS_DIR)/5_route_flow.odb
 
 .PHONY: top-route-eco
 top-route-eco:
@@ -69,6 +70,16 @@ top-route-eco:
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_1_grt_eco \
 	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_1_grt_flow.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_1_grt.odb
 	test $(TOP_RESULTS_DIR)/5_1_grt.odb -nt $(TOP_RESULTS_DIR)/5_1_grt_flow.odb
+
+# Setup and slew repair on the routed top with extracted wires
+# (eco_routed.tcl): 5_route_flow.odb keeps the flow's routed database, and
+# the repaired one is written as 5_route.odb, from which top-final goes on
+.PHONY: top-route-fix
+top-route-fix:
+	test -f $(TOP_RESULTS_DIR)/5_route_flow.odb
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_route_eco \
+	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route.odb
+	test $(TOP_RESULTS_DIR)/5_route.odb -nt $(TOP_RESULTS_DIR)/5_route_flow.odb
 
 # Congestion map of the global route, in the reports folder
 top-route-picture:
@@ -96,6 +107,7 @@ top-layout:
 	$(TOP_FLOW_MAKE) do-3_6_place_repair_timing
 	$(MAKE) top-cts
 	$(MAKE) top-route
+	$(MAKE) top-route-fix
 	$(MAKE) top-final
 
 top-clean:
