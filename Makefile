@@ -47,8 +47,8 @@ mutants:
 
 PORT_GPL_ODB = $(PORT_RESULTS)/3_3_place_gp.odb
 TOP_RESULTS  = $(TOP_WORK)/results/asap7/sarod_ckpt/base
-# Final databases: the partition after its routed ECO, the top
-PORT_FINAL   = $(PORT_ECO_RESULTS)
+# Final databases: the partition after its two routed ECO rounds, the top
+PORT_FINAL   = $(PORT_ECO2_RESULTS)
 TOP_FINAL    = $(TOP_RESULTS)
 TOP_SYNTH_V  = $(TOP_RESULTS)/1_2_yosys.v
 
@@ -171,10 +171,10 @@ ci-layout: early
 # make signoff rebuilds both levels to GDS and runs the command and the
 # project's own checks. Each step runs after a miss, so every figure is
 # printed, and the target fails if any step failed.
-signoff-port: port-eco
+signoff-port: port-eco2
 	signoff run $(PORT_CFG) -j $(JOBS)
 
-port-handoff: port-eco
+port-handoff: port-eco2
 	$(MAKE) port-views
 
 signoff-top: port-handoff

@@ -1,15 +1,15 @@
 name,figure,value
 sarod_port,bench_replay_cycles,1024
-sarod_port,cell_area_um2,2453.46
+sarod_port,cell_area_um2,2462.28
 sarod_port,core_area_um2,4201.26
 sarod_port,die_area_um2,4497.59
 sarod_port,excepted_endpoints,1616
 sarod_port,exceptions,12
-sarod_port,hold_slack_ns,-8e-06
+sarod_port,hold_slack_ns,-0.000948
 sarod_port,max_delays_ns,0.888
 sarod_port,period_ns,0.888
-sarod_port,power_mw,7.02022
-sarod_port,setup_slack_ns,-0.025862
+sarod_port,power_mw,7.02515
+sarod_port,setup_slack_ns,0.011484
 sarod_port,synth_cells,10479
 sarod_port,timed_endpoints,14896
-sarod_port,wire_length_um,65484.3
+sarod_port,wire_length_um,65774

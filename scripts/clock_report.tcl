@@ -249,6 +249,39 @@ foreach tree [lsort [dict keys $trees]] {
   puts $table_file $row
   puts $row
 }
+# SRAM clock lead (design review R12: 55 to 60 ps at SS): how far each
+# SRAM clock pin's insertion lies before the mean of the same tree's flops
+# outside the partitions. Reported, not judged.
+set memory_pins {}
+foreach pattern $memory_cells {
+  foreach cell [get_cells -quiet -hierarchical -filter "ref_name =~ $pattern" *] {
+    foreach pin [get_pins -quiet -of_objects $cell] {
+      if {[get_property $pin is_register_clock]} { lappend memory_pins [get_full_name $pin] }
+    }
+  }
+}
+set lead_lines {}
+foreach tree [lsort [dict keys $trees]] {
+  set flops {}
+  set memories {}
+  foreach value [dict get $trees $tree] {
+    lassign $value insertion name
+    if {$name in $memory_pins} {
+      lappend memories $insertion
+    } elseif {![string match u_port* $name]} {
+      lappend flops $insertion
+    }
+  }
+  if {![llength $memories] || ![llength $flops]} continue
+  set mean [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$flops]] / [llength $flops]}]
+  set leads [lsort -real [lmap insertion $memories { expr {$mean - $insertion} }]]
+  lappend lead_lines [format "SRAM lead %s %s %s %s: %d SRAM clock pins, %.1f to %.1f ps before the mean of %d flops (%.1f ps)" \
+    $level $mode $corner $tree [llength $memories] [lindex $leads 0] [lindex $leads end] [llength $flops] $mean]
+}
+foreach line $lead_lines {
+  puts $table_file $line
+  puts $line
+}
 # A sink that no clock reaches cannot be measured, so it fails the report
 if {[llength $unclocked]} {
   set row [format "%-6s %-6s %-8s %-10s %-16s %6d  no clock reaches these sinks (clock_sinks.txt)" \

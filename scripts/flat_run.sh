@@ -22,8 +22,8 @@ FLAT_THREADS=${FLAT_THREADS:-4}
 FLAT_MODES=${FLAT_MODES:-func shift}
 FLAT_CORNERS=${FLAT_CORNERS:-slow typical fast}
 
-# The partition's final database is its ECO variant (flow/port/eco_hold.tcl)
-PORT_RESULTS=build/flow/port/results/asap7/sarod_port/eco
+# The partition's final database is its second ECO round (flow/port/eco_hold.tcl)
+PORT_RESULTS=build/flow/port/results/asap7/sarod_port/eco2
 TOP_RESULTS=build/flow/top/results/asap7/sarod_ckpt/base
 
 # ----------------------------------------------------------------------------

@@ -10,8 +10,8 @@ related_clocks = [["scan_clk", "scan_clk_core"]]
 
 [files]
 synth = "build/flow/port/results/asap7/sarod_port/base/1_2_yosys.v"
-odb   = "build/flow/port/results/asap7/sarod_port/eco/6_final.odb"
-gds   = "build/flow/port/results/asap7/sarod_port/eco/6_final.gds"
+odb   = "build/flow/port/results/asap7/sarod_port/eco2/6_final.odb"
+gds   = "build/flow/port/results/asap7/sarod_port/eco2/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

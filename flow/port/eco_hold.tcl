@@ -35,6 +35,18 @@ set out    $::env(RESULTS_DIR)
 # sign-off (run port-eco-1, where the factor of 2.2 taken from the kit's
 # tables at light load left 4 rd_data endpoints 25.9 ps short at SS).
 set hold_target  8.0
+# A later round on a database that an earlier round left a few ps short
+# takes smaller figures from the environment: ECO_HOLD_TARGET for the slack
+# to reach, ECO_FIX_BELOW for the endpoints to take up (by default those
+# under the target), and ECO_ROUTE=touched to route again only the nets that
+# the round changed, so that the rest of the routing and its slack stay as
+# they are
+if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
+set fix_below $hold_target
+if {[info exists ::env(ECO_FIX_BELOW)]} { set fix_below $::env(ECO_FIX_BELOW) }
+set route_scope all
+if {[info exists ::env(ECO_ROUTE)]} { set route_scope $::env(ECO_ROUTE) }
+if {$route_scope ni {all touched}} { puts "eco_hold: FAIL ECO_ROUTE is '$route_scope', not all or touched"; exit 1 }
 set setup_keep   10.0
 set slow_to_fast 3.0
 # Delay cells, largest first, with their FF delay at a light load (ps)
@@ -234,8 +246,8 @@ proc fix {pin need chain} {
 }
 
 for {set round 1} {$round <= 6} {incr round} {
-  set ends [hold_ends $hold_target]
-  puts "eco_hold: round $round, [llength $ends] endpoints under $hold_target ps"
+  set ends [hold_ends $fix_below]
+  puts "eco_hold: round $round, [llength $ends] endpoints under $fix_below ps"
   report_worst_slack -min -digits 2
   if {[llength $ends] == 0} break
   set before $count
@@ -280,7 +292,13 @@ source flow/common/eco_route.tcl
 foreach name [lsort -unique $touched_nets] {
   if {[$block findNet $name] eq "NULL"} { fail "net $name not found" }
 }
-::eco_route::route $block [::eco_route::all_nets $block] $::env(REPORTS_DIR)/eco_hold_drc.rpt $::env(NUM_CORES)
+if {$route_scope eq "all"} {
+  set route_nets [::eco_route::all_nets $block]
+} else {
+  set route_nets [dict create]
+  foreach name [lsort -unique $touched_nets] { dict set route_nets $name [$block findNet $name] }
+}
+::eco_route::route $block $route_nets $::env(REPORTS_DIR)/eco_hold_drc.rpt $::env(NUM_CORES)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -43,28 +43,44 @@ port-final: port-route
 # its own: its 6_1_fill.odb goes through the flow's final report and GDS
 # ----------------------------------------------------------------------------
 
+# Each round is a variant: its cone, setup and insert sessions, then the
+# flow's final report and GDS. $(1) names the variant, $(2) the routed
+# database that it starts from, $(3) settings of eco_hold.tcl. The router
+# runs on a pinned thread count, since its result depends on the count.
+PORT_ECO_THREADS = 6
+define port_eco_round
+$(PORT_WORK)/results/asap7/sarod_port/$(1)/eco_cone.tsv: $(2) flow/port/eco_hold.tcl flow/common/eco_route.tcl constraints/sarod_port_shift.sdc
+	mkdir -p $$(dir $$@)
+	$(PORT_FLOW) NUM_CORES=$(PORT_ECO_THREADS) FLOW_VARIANT=$(1) ECO_SOURCE=$(abspath $(2)) $(3) run RUN_SCRIPT=flow/port/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_cone ECO_STEP=cone
+	test -s $$@
+
+$(PORT_WORK)/results/asap7/sarod_port/$(1)/eco_setup.tsv: $(PORT_WORK)/results/asap7/sarod_port/$(1)/eco_cone.tsv constraints/sarod_port_func.sdc
+	$(PORT_FLOW) NUM_CORES=$(PORT_ECO_THREADS) FLOW_VARIANT=$(1) ECO_SOURCE=$(abspath $(2)) $(3) run RUN_SCRIPT=flow/port/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_setup ECO_STEP=setup
+	test -s $$@
+
+$(PORT_WORK)/results/asap7/sarod_port/$(1)/6_1_fill.odb: $(PORT_WORK)/results/asap7/sarod_port/$(1)/eco_setup.tsv
+	$(PORT_FLOW) NUM_CORES=$(PORT_ECO_THREADS) FLOW_VARIANT=$(1) ECO_SOURCE=$(abspath $(2)) $(3) run RUN_SCRIPT=flow/port/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_insert ECO_STEP=insert
+	test -f $$@
+	cp $(PORT_RESULTS)/6_1_fill.sdc $$(dir $$@)6_1_fill.sdc
+
+$(PORT_WORK)/results/asap7/sarod_port/$(1)/6_final.gds: $(PORT_WORK)/results/asap7/sarod_port/$(1)/6_1_fill.odb
+	$(PORT_FLOW) FLOW_VARIANT=$(1) do-6_report do-gds
+endef
+
+# Round one (eco): delay cells for the crossing buffer's shift hold, to 8 ps
+# at FF, and the whole partition routed again from its guides
 PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/sarod_port/eco
-PORT_ECO_FLOW    = $(PORT_FLOW) FLOW_VARIANT=eco ECO_SOURCE=$(abspath $(PORT_RESULTS))/6_final.odb
+$(eval $(call port_eco_round,eco,$(PORT_RESULTS)/6_final.odb,))
 
-.PHONY: port-eco
+# Round two (eco2): the endpoints that round one's full reroute left under
+# 0 ps (run port-eco-2: one, -0.95 ps in shift at FF) are taken to 4 ps, and
+# only the nets that it changes are routed again
+PORT_ECO2_RESULTS = $(PORT_WORK)/results/asap7/sarod_port/eco2
+$(eval $(call port_eco_round,eco2,$(PORT_ECO_RESULTS)/6_final.odb,ECO_HOLD_TARGET=4 ECO_FIX_BELOW=0 ECO_ROUTE=touched))
+
+.PHONY: port-eco port-eco2
 port-eco: $(PORT_ECO_RESULTS)/6_final.gds
-
-$(PORT_ECO_RESULTS)/eco_cone.tsv: $(PORT_RESULTS)/6_final.odb flow/port/eco_hold.tcl constraints/sarod_port_shift.sdc
-	mkdir -p $(PORT_ECO_RESULTS)
-	$(PORT_ECO_FLOW) run RUN_SCRIPT=flow/port/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_cone ECO_STEP=cone
-	test -s $@
-
-$(PORT_ECO_RESULTS)/eco_setup.tsv: $(PORT_ECO_RESULTS)/eco_cone.tsv constraints/sarod_port_func.sdc
-	$(PORT_ECO_FLOW) run RUN_SCRIPT=flow/port/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_setup ECO_STEP=setup
-	test -s $@
-
-$(PORT_ECO_RESULTS)/6_1_fill.odb: $(PORT_ECO_RESULTS)/eco_setup.tsv
-	$(PORT_ECO_FLOW) run RUN_SCRIPT=flow/port/eco_hold.tcl RUN_LOG_NAME_STEM=6_eco_insert ECO_STEP=insert
-	test -f $@
-	cp $(PORT_RESULTS)/6_1_fill.sdc $(PORT_ECO_RESULTS)/6_1_fill.sdc
-
-$(PORT_ECO_RESULTS)/6_final.gds: $(PORT_ECO_RESULTS)/6_1_fill.odb
-	$(PORT_ECO_FLOW) do-6_report do-gds
+port-eco2: $(PORT_ECO2_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Views for the top
@@ -75,7 +91,7 @@ $(PORT_ECO_RESULTS)/6_final.gds: $(PORT_ECO_RESULTS)/6_1_fill.odb
 # Each corner is written in a session of its own. The views, and the GDS of
 # a final database, go to build/flow/port/views, which the top reads.
 PORT_VIEWS_DIR = $(PORT_WORK)/views
-PORT_VIEW_ODB ?= $(lastword $(wildcard $(PORT_RESULTS)/3_place.odb $(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.odb))
+PORT_VIEW_ODB ?= $(lastword $(wildcard $(PORT_RESULTS)/3_place.odb $(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/6_final.odb $(PORT_ECO_RESULTS)/6_final.odb $(PORT_ECO2_RESULTS)/6_final.odb))
 
 .PHONY: port-views
 port-views:
