@@ -5,10 +5,10 @@ sarod_port,core_area_um2,4201.26
 sarod_port,die_area_um2,4497.59
 sarod_port,excepted_endpoints,1616
 sarod_port,exceptions,12
-sarod_port,hold_slack_ns,-0.000948
+sarod_port,hold_slack_ns,0.001343
 sarod_port,max_delays_ns,0.888
 sarod_port,period_ns,0.888
-sarod_port,power_mw,7.02515
+sarod_port,power_mw,7.02514
 sarod_port,setup_slack_ns,0.011484
 sarod_port,synth_cells,10479
 sarod_port,timed_endpoints,14896

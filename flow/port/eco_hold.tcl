@@ -38,15 +38,17 @@ set hold_target  8.0
 # A later round on a database that an earlier round left a few ps short
 # takes smaller figures from the environment: ECO_HOLD_TARGET for the slack
 # to reach, ECO_FIX_BELOW for the endpoints to take up (by default those
-# under the target), and ECO_ROUTE=touched to route again only the nets that
-# the round changed, so that the rest of the routing and its slack stay as
-# they are
+# under the target), and ECO_FIX=swap to swap LVT cells on those hold paths
+# for their RVT twins in place of inserting delay cells. The twins have the
+# same layout, so the routing and every other net's slack stay as they are.
+# (Routing only an inserted cell's nets again did not converge: it stalled
+# at 51 M1 and M2 spacing violations, run port-eco-3.)
 if {[info exists ::env(ECO_HOLD_TARGET)]} { set hold_target $::env(ECO_HOLD_TARGET) }
 set fix_below $hold_target
 if {[info exists ::env(ECO_FIX_BELOW)]} { set fix_below $::env(ECO_FIX_BELOW) }
-set route_scope all
-if {[info exists ::env(ECO_ROUTE)]} { set route_scope $::env(ECO_ROUTE) }
-if {$route_scope ni {all touched}} { puts "eco_hold: FAIL ECO_ROUTE is '$route_scope', not all or touched"; exit 1 }
+set fix_mode insert
+if {[info exists ::env(ECO_FIX)]} { set fix_mode $::env(ECO_FIX) }
+if {$fix_mode ni {insert swap}} { puts "eco_hold: FAIL ECO_FIX is '$fix_mode', not insert or swap"; exit 1 }
 set setup_keep   10.0
 set slow_to_fast 3.0
 # Delay cells, largest first, with their FF delay at a light load (ps)
@@ -159,13 +161,6 @@ if {$step ne "insert"} { fail "unknown ECO_STEP '$step'" }
 load_timing fast shift
 set block [ord::get_db_block]
 
-# Routing guides of the loaded database; only nets changed from here on are
-# routed again
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route -start_incremental
-remove_fillers
-
 array set setup0 {}
 set fh [open $out/eco_setup.tsv]
 while {[gets $fh line] >= 0} {
@@ -188,6 +183,72 @@ proc free_delay {name chain} {
   }
   return [expr {($::setup0($name) - $::setup_keep) / $::slow_to_fast - $used}]
 }
+
+# ----------------------------------------------------------------------------
+# swap: LVT cells on the failing hold paths become their RVT twins
+# ----------------------------------------------------------------------------
+# Each LVT cell on an endpoint's worst hold path, from the endpoint back, is
+# swapped; the hold slack that the swap gains at FF is its delay, charged to
+# the functional setup at SS of the cell's input pin on that path and of the
+# next pin after the cell, as in free_delay. A swap that the setup cannot pay
+# for is undone.
+if {$fix_mode eq "swap"} {
+  set swapped 0
+  foreach end [hold_ends $fix_below] {
+    set end_name [get_full_name $end]
+    set path [lindex [sta::find_timing_paths -path_delay min -to $end -group_path_count 1 -endpoint_path_count 1] 0]
+    set chain {}
+    foreach path_pin [lreverse [[$path path] pins]] {
+      set name [get_full_name $path_pin]
+      set pin [get_pins -quiet $name]
+      # ports and output pins are passed by
+      if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+      set inst [get_cells -of_objects $pin]
+      set master_name [get_property $inst ref_name]
+      if {[is_register $inst] || ![regexp {^(.*_ASAP7_75t_)L$} $master_name -> stem]} {
+        set chain [concat [list $name] $chain]
+        continue
+      }
+      set slower [[ord::get_db] findMaster ${stem}R]
+      if {$slower eq "NULL"} { fail "no RVT twin ${stem}R of $master_name" }
+      set db_inst [sta::sta_to_db_inst $inst]
+      set before [get_property $end slack_min]
+      set faster [$db_inst getMaster]
+      $db_inst swapMaster $slower
+      set gain [expr {[get_property $end slack_min] - $before}]
+      # A swap slows every arc of the cell, so the pin after it on the path,
+      # whose worst setup path passes the cell's output, pays as well
+      set free [free_delay $name $chain]
+      if {[llength $chain]} {
+        set free [expr {min($free, [free_delay [lindex $chain 0] [lrange $chain 1 end]])}]
+      }
+      if {$gain > 0 && $gain <= $free} {
+        set inserted($name) [expr {([info exists inserted($name)] ? $inserted($name) : 0.0) + $gain}]
+        incr swapped
+        puts "eco_hold: [$db_inst getName] $master_name to ${stem}R, +[format %.2f $gain] ps at $end_name"
+      } else {
+        $db_inst swapMaster $faster
+      }
+      set chain [concat [list $name] $chain]
+      if {[get_property $end slack_min] >= $hold_target} break
+    }
+  }
+  puts "eco_hold: $swapped cells swapped; shift hold at FF:"
+  report_worst_slack -min -digits 2
+  foreach end [hold_ends 0.0] {
+    puts "eco_hold: still failing [get_full_name $end] [format %.2f [get_property $end slack_min]] ps"
+  }
+  if {$swapped == 0} { fail "no cell could be swapped" }
+  write_db $out/6_1_fill.odb
+  exit 0
+}
+
+# Routing guides of the loaded database; only nets changed from here on are
+# routed again
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
+remove_fillers
 
 set new_cells {}
 set touched_nets {}
@@ -292,13 +353,7 @@ source flow/common/eco_route.tcl
 foreach name [lsort -unique $touched_nets] {
   if {[$block findNet $name] eq "NULL"} { fail "net $name not found" }
 }
-if {$route_scope eq "all"} {
-  set route_nets [::eco_route::all_nets $block]
-} else {
-  set route_nets [dict create]
-  foreach name [lsort -unique $touched_nets] { dict set route_nets $name [$block findNet $name] }
-}
-::eco_route::route $block $route_nets $::env(REPORTS_DIR)/eco_hold_drc.rpt $::env(NUM_CORES)
+::eco_route::route $block [::eco_route::all_nets $block] $::env(REPORTS_DIR)/eco_hold_drc.rpt $::env(NUM_CORES)
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -73,10 +73,10 @@ PORT_ECO_RESULTS = $(PORT_WORK)/results/asap7/sarod_port/eco
 $(eval $(call port_eco_round,eco,$(PORT_RESULTS)/6_final.odb,))
 
 # Round two (eco2): the endpoints that round one's full reroute left under
-# 0 ps (run port-eco-2: one, -0.95 ps in shift at FF) are taken to 4 ps, and
-# only the nets that it changes are routed again
+# 0 ps (run port-eco-2: one, -0.95 ps in shift at FF) are taken towards 3 ps
+# by swapping LVT cells on their paths for RVT twins, with no new routing
 PORT_ECO2_RESULTS = $(PORT_WORK)/results/asap7/sarod_port/eco2
-$(eval $(call port_eco_round,eco2,$(PORT_ECO_RESULTS)/6_final.odb,ECO_HOLD_TARGET=4 ECO_FIX_BELOW=0 ECO_ROUTE=touched))
+$(eval $(call port_eco_round,eco2,$(PORT_ECO_RESULTS)/6_final.odb,ECO_HOLD_TARGET=3 ECO_FIX_BELOW=0 ECO_FIX=swap))
 
 .PHONY: port-eco port-eco2
 port-eco: $(PORT_ECO_RESULTS)/6_final.gds
