@@ -208,3 +208,59 @@ ECO put three cells at the endpoint, whose SS delays in place are 42.9,
 allowed: HB4 at SS is 2.8 times its FF delay at these loads and slews, and
 the full reroute moved the rest of the path too. The next round keeps these
 four bits' delay on the entry side of the multiplexer, and counts 2.8.
+
+8 port-eco-2 to port-eco-4: the ECO in two rounds, signed off
+=============================================================
+
+``make port-eco2`` (``flow/port/port.mk``, ``port_eco_round``), commits
+6fe85c5 to 7327cef, router at 6 threads.
+
+Round one, port-eco-2 (variant ``eco``, from port-route-2's routed
+database). The same three sessions as port-eco-1, with a cell's SS delay
+counted as 3.0 times its FF delay (sign-off's paths in port-eco-1 showed 2.8
+to 2.9 in place). 382 delay cells (HB1 280, HB2 39, HB3 49, HB4 14), more
+of them on the entry side of the read multiplexer and smaller ones at the
+endpoints; 657 endpoints stayed under the 8 ps target because their func
+setup could not pay. The whole partition was routed again from its guides:
+4,306, 569, 290, 5, 2, 2 and 0 violations, 39 minutes. Sign-off (full run):
+setup +11.5 ps at SS, hold -0.95 ps in shift at FF on one endpoint
+(``u_fifo.g_entry[1].entry_word[68]`` to ``u_fifo.rd_data[68]``), every
+other check passed.
+
+Round two, first form, port-eco-3 (stopped). One HB cell on that path and
+only its nets routed again. The router stopped with DRT-1231 on a
+neighbouring flop's SE pin, took that pin's net (the scan enable tree) as
+well, and then stalled at 51 M1 and M2 spacing violations for five
+iterations of four minutes each, so the run was stopped.
+
+Round two, port-eco-4 (variant ``eco2``, from round one's database). The
+LVT cells on the failing path are swapped for their RVT twins, which have
+the same layout, so no wire changes: ``_11384_`` AND4x1 L to R gave +4.24
+ps at FF, charged against the func setup at SS of its input and of the pin
+after it (24.5 ps, of which 3.0 x 4.24 = 12.7 ps was spent). The flow's
+final report and GDS then ran on the result.
+
+Sign-off of port-eco-4 (``signoff run signoff/sarod_port.toml --record``):
+**SIGNOFF PASS**, 26 checks passed, none failed or pending.
+
+===========================  =========================================
+Figure                       port-eco-4 (sign-off)
+===========================  =========================================
+Setup, func, SS              +11.5 ps (read_select to rd_data[101])
+Setup, func, TT / FF         +108.1 ps / +156.8 ps
+Setup, shift, SS             +396.9 ps
+Hold, func and shift, FF     +1.3 ps (entry_word to entry_word, rx_clk)
+Hold, func and shift, TT     +4.8 ps (send_data[122])
+Hold, func and shift, SS     +14.3 ps (send_data[122])
+DRC                          0 violations (13,202 markers in 15 rules
+                             that stock blocks break, not judged)
+LVS                          pass
+IR drop                      0.34% (2.41 mV, VSS)
+Gate-level simulation        pass (gatesim)
+===========================  =========================================
+
+Own scripts on port-eco-4 (``make metrics``): hold buffers 7.86% of
+standard-cell area (cross-domain 4.52%, scan shift 2.62%, other 0.71%,
+SRAM input 0), under the 8% limit; SLVT 0%; utilization 59.09%, which is
+outside the script's band of 58% +/- 1 point, so ``utilization.tcl`` fails
+(signoff/pending, key utilization). Scan shift: 2 of 2 chains.

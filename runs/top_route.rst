@@ -254,7 +254,111 @@ of memory, and so was a second one with nothing else running, in the
 routing check (the command's own process past 41 GB of 47). A partial run
 of the other checks was stopped once the macros check had failed.
 
-8 Not run
+8 Run top-route-3: the top laid out again
+========================================
+
+``make top-layout NUM_CORES=12`` at commit 6d3c876 from synthesis to the
+tree (so that ``1_synth.odb`` holds the partition master of 80.231 x 56.058
+um), then ``make top-route NUM_CORES=8`` at 6fe85c5 and ``make top-final``,
+on the partition views of port-eco-1 for routing and of port-eco-4 for the
+final report, GDS and sign-off (the partition's LEF is the same for both).
+
+Global route: 0 overflow, 21.6% usage, 705.4 mm of wire. The ECO between
+global and detailed routing (``5_1_grt_eco.log``), now with test_mode gates
+on the 11 scan_out ports only and scan_enable and test_mode freed for the
+slew repair::
+
+    eco: before, func at SS     worst slack -434.9 ps, tns -2112.7 ps
+    eco: 9 port buffers
+    eco: 11 scan ports gated by test_mode
+    RSZ-0038 Inserted 22 buffers in 7 nets
+    eco: after the edits        worst slack -31.6 ps, tns -574.7 ps   (placement wires)
+
+The setup repair stopped on ``u_port3/deliver_valid`` into log_ctrl: the
+partition's output leaves 396.6 ps after its core_clk pin at SS, and the
+path then crosses 500 ps of top logic and wire (RSZ-0062). Detailed
+routing: 18,009, 2,475, 1,872, 75 and 0 violations, 78 minutes at 8
+threads, 22.7 GB at its peak.
+
+Routed-top ECO (``make top-route-fix``, ``flow/top/eco_routed.tcl``): with
+the database's wires extracted by the kit's rules, func setup at SS read
+-40.4 ps (49 endpoints), and slew misses remained on the test_mode gates
+(eco_scan_gate_10/B 566 ps). repair_design (59 slew nets, 20 buffers) and
+repair_timing took setup to -14.0 ps (9 endpoints) with 53 cells new or
+resized; the detailed route of the 168 changed nets then stopped on a
+segmentation fault in the router's first iteration. The stage did not write
+a database, so ``5_route.odb`` is the flow's own (``5_route_flow.odb``),
+and the final report and GDS were made from it. A trial of the same stage
+in ``ECO_TRIAL`` mode on top-route-2's database had reached +2.7 ps.
+
+Sign-off (``signoff run signoff/sarod_ckpt.toml -j 2 --record``; metrics,
+scan shift and flat timing ran beside it once its memory allowed): lock, size, design, placement, structure,
+crossings, lvs, grid, parasitics, corners and power pass. equiv passes on
+every item; it fails only on the pending row of the scan_in gates, which
+this layout no longer has. Slack:
+
+===================  =========  ============================================
+Item                 Slack      Worst path
+===================  =========  ============================================
+setup, func, SS      -40.4 ps   u_port3/deliver_valid to u_log3.u_ctrl.in_ready
+                                (46 endpoints, tns -386.2 ps)
+output setup, SS     -6.1 ps    u_clkdiv.cfg_phase to cfg_phase
+hold, func, SS/TT    -21.9 ps,  scan_in[3] to u_port1/scan_in[1]
+                     -17.1 ps
+hold, func, FF       -13.5 ps   the same (35 endpoints: SRAM address and write
+                                data inputs of u_log0 and u_log3)
+hold, shift, FF      -13.1 ps   u_log0.u_ctrl.ram_address[19] to
+                                u_log0.u_bank2.u_ram (33 endpoints)
+hold, shift, SS/TT   +33.4 ps,
+                     +9.6 ps
+===================  =========  ============================================
+
+The routing check did not run out of memory this time (13.7 GB at its
+peak so far), but it checks the die in strips of 45 minutes each on one
+thread. Its first two tile sizes found 27 and 15 markers, in a half-die
+strip 29: Corner Spacing, Metal Spacing, end-of-line keep-out and Min
+Width on M2 to M4, most along y = 182.95 um (the north edge of the SRAM
+field) and x = 275.9 um; the router had ended with 0 violations. The run
+had not ended when this record was written; the checks after it (macros,
+electrical, drc, ir, bench and those that follow) have no figure from it.
+
+Own scripts on top-route-3 (``make metrics``, ``make scan-shift``,
+``make clock-report FLAT_JOBS=1``):
+
+=============================  ===============================================
+Figure                         top-route-3
+=============================  ===============================================
+Standard cells                 58,485 at the top, 116,453 with the partitions
+Hold buffers                   top 7.33% (SRAM input 0.05%, cross-domain
+                               0.52%, scan shift 0.50%, other 6.26%), total
+                               7.63%
+SLVT                           0%
+Widest channel                 10.830 um of 34 (limit 12)
+core_clk at SS, flat           287.8 to 518.3 ps, skew 230.4 ps (limit 100);
+                               u_port0 501 to 518 ps, u_port3 459 to 476 ps,
+                               u_port1 and u_port2 368 to 396 ps, top flops
+                               331 to 464 ps
+SRAM clock lead at SS          -22.2 to 84.4 ps before the mean of the top's
+                               flops (372.2 ps); the plan asks 55 to 60 ps
+cfg_clk at SS, flat            428.1 to 438.4 ps
+rx_clkN at SS, flat            243.6 to 272.1 ps, skew 28.3 ps
+Flat timing, func              setup -47.2 ps at SS; hold +26.6 ps at SS,
+                               +9.6 ps at TT, -13.1 ps at FF
+Flat timing, shift             hold -35.3 ps at SS, -38.1 ps at TT, -39.8 ps
+                               at FF; 61 unconstrained endpoints
+Scan shift                     11 of 11 chains
+=============================  ===============================================
+
+The largest open item is the core_clk tree: the partitions' pins are not
+balanced against the 180 ps that each partition adds inside, and u_port0
+and u_port3, at the ends of the row, get theirs 90 to 130 ps after the
+middle two. The tree step must be run again with those latencies given,
+which means routing the top again.
+
+The pictures are ``sarod_ckpt_final.png`` (routed layout) and
+``sarod_ckpt_congestion.png`` (the global route).
+
+9 Not run
 =========
 
 Detailed routing of ``cfgfix`` was stopped in its first pass (8,830 interim

@@ -73,7 +73,10 @@ top-route-eco:
 
 # Setup and slew repair on the routed top with extracted wires
 # (eco_routed.tcl): 5_route_flow.odb keeps the flow's routed database, and
-# the repaired one is written as 5_route.odb, from which top-final goes on
+# the repaired one is written as 5_route.odb, from which top-final goes on.
+# Not part of top-layout: on top-route-3 its detailed route of the changed
+# nets stopped on a segmentation fault, and that run's final database is
+# the flow's own.
 .PHONY: top-route-fix
 top-route-fix:
 	test -f $(TOP_RESULTS_DIR)/5_route_flow.odb
@@ -107,7 +110,6 @@ top-layout:
 	$(TOP_FLOW_MAKE) do-3_6_place_repair_timing
 	$(MAKE) top-cts
 	$(MAKE) top-route
-	$(MAKE) top-route-fix
 	$(MAKE) top-final
 
 top-clean:

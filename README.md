@@ -11,7 +11,7 @@ The top level `sarod_ckpt` holds four placements of the hardened partition
 `sarod_port`, sixteen 256 x 128 SRAMs (four banks a port, 1,024 flits a log),
 the log control, the coordinator and the register file.
 
-![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs, log control in the middle channel, shared logic in the north region (run top-route-2)](runs/sarod_ckpt_final.png)
+![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-3)](runs/sarod_ckpt_final.png)
 
 ## Targets and results
 
@@ -23,65 +23,64 @@ so they are estimates. A dash means the figure does not exist yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, partition, routed | 0 ps | func -25.9 ps on 4 rd_data endpoints (read_select paths; +11.1 ps before the ECO) (sign-off) | port-eco-1, 2c8c24b | open (signoff/pending) |
-| Hold at SS, TT, FF, partition, routed | 0 ps | shift and func: -0.008 ps at FF on one input port path (send_data[27]); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed (sign-off) | port-eco-1, 2c8c24b | open (signoff/pending) |
-| Setup and hold, top, routed | 0 ps | func setup -28.1 ps at SS on 90 endpoints (u_port1/deliver_valid to log_ctrl); hold met in both modes at SS, TT and FF (sign-off, on the partition's views) | top-route-2 (void layout, see Status), 2c8c24b | open (relayout) |
+| Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | port-eco-4, 7327cef | met |
+| Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | port-eco-4, 7327cef | met |
+| Setup and hold, top, routed | 0 ps | func setup -40.4 ps at SS on 46 endpoints (u_port3/deliver_valid into log_ctrl); func hold -21.9 ps at SS (scan_in[3] into u_port1), -13.5 ps at FF on 35 endpoints; shift hold -13.1 ps at FF on 33 endpoints (SRAM inputs); output setup -6.1 ps (cfg_phase) (sign-off, on the partition's views) | top-route-3, 6fe85c5 | open (signoff/pending) |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
-| Partition utilization | 58% | 58.88% routed after the ECO (`scripts/utilization.tcl`) | port-eco-1, 2c8c24b | met |
+| Partition utilization | 58% | 59.09% routed after the two ECO rounds, outside the script's band of one point (`scripts/utilization.tcl`); 58.50% before the ECO | port-eco-4, 7327cef | open (signoff/pending) |
 | Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top floorplan on port-route-2 views | met |
-| Top channels | at most 12 um | widest 10.846 um of 34 on top-route-2, measured against the stale partition footprint (47.21 um tall), so void | top-route-2 | open (relayout) |
-| SLVT share | at most 25% | 0% of 115,738 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-1 and top-route-2 | met |
-| rx_clk insertion and skew | 350 ps, 80 ps | 242.2 to 271.3 ps (late 294.1 ps), 29.0 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-1 in top-route-2 | met |
-| core_clk insertion and skew | 595 ps, 100 ps | 331.7 to 470.1 ps (late 504.1 ps), skew 138.5 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat) | top-route-2 | open (skew) |
-| cfg_clk insertion | 714 ps | 455.7 to 465.7 ps at SS, routed | top-route-2 | met |
-| Hold buffers, partition | under 8% | 7.53% (cross-domain 4.18%, scan shift 2.63%, other 0.71%) | port-eco-1, 2c8c24b | met |
-| Hold buffers, top and total | under 10% | top 6.85%, total 7.23% routed (top: SRAM input 0.04%, cross-domain 0.26%, scan shift 0.37%, other 6.18%) | top-route-2 and port-eco-1 | met |
-| Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | port-eco-1 | met |
-| DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | port-eco-1 | met |
+| Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
+| SLVT share | at most 25% | 0% of 116,453 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-4 and top-route-3 | met |
+| rx_clk insertion and skew | 350 ps, 80 ps | 243.6 to 272.1 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-4 in top-route-3 | met |
+| core_clk insertion and skew | 595 ps, 100 ps | 287.8 to 518.3 ps (late 554.5 ps), skew 230.4 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat); SRAM clock lead -22.2 to 84.4 ps where the plan asks 55 to 60 | top-route-3 | open (skew, signoff/pending) |
+| cfg_clk insertion | 714 ps | 428.1 to 438.4 ps at SS, routed | top-route-3 | met |
+| Hold buffers, partition | under 8% | 7.86% (cross-domain 4.52%, scan shift 2.62%, other 0.71%) | port-eco-4, 7327cef | met |
+| Hold buffers, top and total | under 10% | top 7.33%, total 7.63% routed (top: SRAM input 0.05%, cross-domain 0.52%, scan shift 0.50%, other 6.26%) | top-route-3 and port-eco-4 | met |
+| Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | port-eco-4 | met |
+| DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | port-eco-4 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation, partition | every run, three random starts and all ones | 20 of 20 (sign-off gatesim) | port-eco-1 | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | port-eco-1, top-route-2 | met |
-| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup -25.9 ps, hold 0.0 ps at FF); flat top, routed: func setup -37.4 ps at SS (sign-off on the views: -28.1 ps), hold -4.4 ps at FF in func and shift (sign-off on the views: met), so the views hide 4.4 ps of hold inside the hierarchy | port-eco-1, top-route-2 | open |
+| Gate-level simulation, partition | every run, three random starts and all ones | 20 of 20 (sign-off gatesim) | port-eco-4 | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | port-eco-4, top-route-3 | met |
+| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -47.2 ps at SS (sign-off on the views: -40.4 ps), func hold -13.1 ps at FF, shift hold -35.3 ps at SS and -39.8 ps at FF (sign-off on the views: +33.4 ps and -13.1 ps), so the views hide up to 27 ps of hold inside the hierarchy | port-eco-4, top-route-3 | open |
 | No control output unknown after reset | none | 0 unknown cycles in 500 (`tests/xprop`) | 470ea52 | met |
 
 ## Status
 
-The design is not signed off. Both levels are routed, streamed to GDS and
-run through the whole sign-off in both modes:
+The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
 
-- Partition (run port-eco-1: port-route-2 and the shift-hold ECO
-  `flow/port/eco_hold.tcl` on its routed database): 25 checks pass, slack
-  fails on func setup at SS (-25.9 ps, 4 rd_data endpoints that the ECO's
-  delay cells overloaded) and on one input port's hold at FF (-0.008 ps).
-  The crossing buffer's shift hold, -47.2 ps on 107 endpoints before, is
-  closed.
-- Top (run top-route-2, on the ECO'd partition's views): routed with 0
-  router violations after `flow/top/eco.tcl` between global and detailed
-  routing (scan port buffers and test_mode gates, slew and setup repair).
-  **This layout is not valid.** Sign-off's macros check found that its
-  database holds the partition's master of an earlier outline (79.949 x
-  47.21 um instead of 80.231 x 56.058 um): `1_synth.odb` had been made
-  before the partition grew, and the floorplan step reused it while the die
-  was sized from the new LEF. So the top's cells and wires were placed in
-  the partitions' upper 8.85 um, and every physical figure of the top
-  (channels, routing, GDS, wire-dependent timing) is void until the top is
-  laid out again; `make top-layout` now makes `1_synth.odb` first.
-  The full sign-off run on the final database failed structure and
-  crossings on declarations that were then added to the configuration (a
-  partial run of those two checks passes), and setup, slew and the
-  equivalence of the partitions' scan_in pins (signoff/pending); bench and
-  the other checks that had finished passed. The kernel then stopped that
-  run out of memory, and a second run with nothing else on the machine the
-  same way: the command's own process grows past 41 GB in its routing check
-  of the top, on a 47 GB machine. That stays open as a 'tool:' row in
-  signoff/pending; the router's own report (0 violations) stands in for the
-  routing check, and the other checks run as partial runs (`signoff run
-  --only`), which are no sign-off.
+- Partition (run port-eco-4): **SIGNOFF PASS**, 26 checks passed, none
+  pending. It is port-route-2 with the shift-hold ECO
+  (`flow/port/eco_hold.tcl`) in two rounds: 382 delay cells where the
+  functional setup at SS could pay for them, counted at 3.0 times their FF
+  delay, and a full reroute (port-eco-2); then one LVT cell on the last
+  failing hold path swapped for its RVT twin, which needs no new routing
+  (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF. The project's
+  utilization script fails on it: 59.09% against 58% within one point.
+- Top (run top-route-3): laid out again from synthesis on the right
+  partition footprint, routed with 0 router violations and streamed to GDS.
+  The sign-off run passed lock, size, design, placement, structure,
+  crossings, lvs, grid, parasitics, corners and power, and equiv on every
+  item. Slack fails: func setup -40.4 ps at SS (46 endpoints from the
+  partitions' `deliver_valid` into log_ctrl), func hold -21.9 ps at SS on
+  the ungated scan_in ports, hold at FF on SRAM inputs in both modes
+  (-13.5 ps and -13.1 ps) and cfg_phase's output setup (-6.1 ps), all in
+  signoff/pending. Its routing check no longer ran out of memory, but it
+  checks the die in strips of 45 minutes each and had found 27 to 29
+  markers (spacing, end-of-line and width on M2 to M4) that the router did
+  not report; the run had not ended when the figures were recorded, so
+  macros, electrical, drc, ir, bench and the checks after them have no
+  figure on this layout. The earlier 'tool:' row on memory stays until a
+  whole run ends.
+- The core_clk tree is the largest open item: 230.4 ps of skew across the
+  hierarchy against 100 ps, since the partitions' clock pins are not
+  balanced against the 180 ps inside each partition, and the SRAM clock
+  lead is -22 to 84 ps where the plan asks 55 to 60 ps. That needs the
+  tree built again and the top routed again.
 
 `make signoff` rebuilds both levels to GDS and runs the command and the
 project's own scripts.
@@ -107,40 +106,42 @@ Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
 
 Open items and known weaknesses:
 
-- The top must be laid out again from synthesis: run top-route-2 stood on
-  a stale partition footprint (Status), so its figures in the table above
-  are void as layout figures and serve only to locate the next run's work.
-- The sign-off command's own process runs out of this machine's 47 GB in
-  its routing check of the top (signoff/pending, a 'tool:' row).
-- Partition func setup (signoff/pending): the shift-hold ECO costed a delay
-  cell's SS delay at 2.2 times its FF delay, but HB4 in place is 2.8 times,
-  so four rd_data bits that took their delay at the endpoint miss setup at
-  SS by up to 25.9 ps. Their delay belongs on the entry side of the read
-  multiplexer, at a larger area cost.
-- The ECO's detailed route of the touched nets alone stopped twice with
-  DRT-1231 (a flop's SI pin without an access point under other nets'
-  wires), so the stage routes the whole partition again from its guides,
-  which moved other wires: one input port path lost its hold margin
-  (-0.008 ps at FF).
-- Top core_clk skew is 138.5 ps at SS across the hierarchy, routed, against
-  100 ps; the SRAM clock pins' 55 to 60 ps lead was not measured on the
-  routed top.
-- Top func setup misses by up to 28.1 ps from the partitions'
-  `deliver_valid` into log_ctrl (90 endpoints), and 117 pins break the
-  0.32 ns slew limit at SS, on the test_mode net that the top's ECO gave 22
-  more loads with placement wires. Both need a repair on the routed top.
-- The top's ECO gates the partitions' scan_in pins with test_mode, so
-  sign-off's equivalence check finds 8 partition inputs that differ from the
-  synthesized netlist with scan_enable at 0. Gating scan_out alone would
-  keep the func budget and the equivalence.
-- Flat timing of the routed top shows -4.4 ps of hold at FF in both modes
-  that sign-off on the partition's views does not see, and -37.4 ps of func
-  setup at SS against the views' -28.1 ps.
+- Top core_clk skew 230.4 ps at SS across the hierarchy, routed, against
+  100 ps; the SRAM clock lead is -22.2 to 84.4 ps where the plan asks 55 to
+  60 ps (signoff/pending, key clock_report).
+- Top func setup misses by up to 40.4 ps from `u_port3/deliver_valid` into
+  log_ctrl: the partition's output leaves 397 ps after its clock pin. The
+  routed-top ECO (`make top-route-fix`, `flow/top/eco_routed.tcl`) took it
+  to -14.0 ps with extracted wires, but its detailed route of the changed
+  nets stopped on a segmentation fault, so the routed database is the
+  flow's own.
+- Top hold: the scan_in ports are no longer gated (which keeps the
+  partitions' equivalence), and their paths into the partitions' scan_in
+  pins miss hold in func by up to 21.9 ps; SRAM inputs miss hold at FF by
+  up to 13.5 ps. The flow's hold repair ran before the global-route ECO
+  added the port buffers.
+- Sign-off's routing check of the top finds 27 to 29 markers where the
+  router reported none, and takes 45 minutes a strip; its full result, and
+  drc, ir, macros and electrical on this layout, are not known yet. The
+  earlier run of the command stopped out of memory in that check
+  (signoff/pending, a 'tool:' row), which this run did not.
+- Flat timing of the routed top shows up to 39.8 ps of shift hold and 13.1
+  ps of func hold at FF that sign-off on the partition's views does not
+  see, and 47.2 ps of func setup at SS against the views' 40.4 ps.
+- Partition utilization is 59.09% after the ECO's delay cells, one tenth of
+  a point outside the band that the project's script allows around the
+  specification's 58% (signoff/pending, key utilization).
+- Routing an ECO's touched nets alone fails on this partition: once on
+  DRT-1231 (a flop pin without an access point under other nets' wires),
+  and once stalled at 51 spacing violations after the scan enable net was
+  taken as well. So the insert round routes the whole partition again, and
+  the last round only swaps cells of the same layout.
 - The func budget of 485 ps that the specification's limits give every
   other west-edge port also covers the scan ports, for which the
   requirements give only a shift budget; the chains of `u_port3` leave 300
   um from the west edge after 404 ps inside the partition. The top holds
-  the scan ports at 0 in func (test_mode gates), so no func path exists.
+  the scan_out ports at 0 in func (test_mode gates), so no func path exists
+  there; the scan_in ports are not gated.
 - OpenSTA passes no rising edge through an ICG whose SE pin is constant 1,
   so every own shift-mode session (flow repair, flat timing, clock report,
   ECO) leaves the SE pins unknown, as sign-off times the gated registers.
@@ -166,8 +167,8 @@ The test command, which CI runs, is `make ci`.
 | `make ci` | sign-off checks lock, design, bench, coverage and mutants at both levels, the partition flow through global placement, `signoff run --early` at both levels, and the floorplan checks |
 | `make model` | the two Murphi models (outside CI) |
 | `make port-place`, `make top-place` | one level through placement |
-| `make port-final`, `make port-eco`, `make port-views` | the partition to GDS, its shift-hold ECO on the routed database (`flow/port/eco_hold.tcl`), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
-| `make top-layout` | the top from floorplan to GDS on the partition's views, with `flow/top/eco.tcl` (scan port buffers and test_mode gates, slew and setup repair) between global and detailed routing |
+| `make port-final`, `make port-eco2`, `make port-views` | the partition to GDS, its shift-hold ECO in two rounds on the routed database (`flow/port/eco_hold.tcl`: delay cells and a full reroute, then LVT to RVT swaps), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
+| `make top-layout` | the top from synthesis to GDS on the partition's views, with `flow/top/eco.tcl` (port buffers, test_mode gates on scan_out, slew and setup repair) between global and detailed routing; `make top-route-fix` runs `flow/top/eco_routed.tcl` (slew and setup repair with extracted wires) on the routed database, outside top-layout since its router stopped on a segmentation fault in run top-route-3 |
 | `make metrics`, `make clock-report`, `make scan-shift`, `make xprop` | the project's own scripts on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own scripts |
 
