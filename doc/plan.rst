@@ -299,4 +299,6 @@ partition this is 4.32 + 56.06 + 10.8 + 84 + 36 + 1.08 = 192.3 um, still
 below the 197.5 um that the 1.7:1 ratio sets for the die width of four
 partition pitches (4 x (80.23 + 3) + 2.88 = 335.8 um). The die is therefore
 about 335.8 x 197.5 um (66,300 um2), and the north region takes the remaining
-41 um. This die area becomes a goal at RTL freeze.
+41 um. Since RTL freeze these areas are goals of the sign-off
+configurations: die_area_um2 at most 66,520 um2 for the top (336.1 x 197.9
+um as laid out) and 4,500 um2 for the partition (80.231 x 56.058 um).

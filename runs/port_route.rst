@@ -241,7 +241,9 @@ after it (24.5 ps, of which 3.0 x 4.24 = 12.7 ps was spent). The flow's
 final report and GDS then ran on the result.
 
 Sign-off of port-eco-4 (``signoff run signoff/sarod_port.toml --record``):
-**SIGNOFF PASS**, 26 checks passed, none failed or pending.
+**SIGNOFF PASS**, 26 checks passed, none failed or pending; a second run
+with the die area goal of the plan (4,500 um2) added passed 27, the goal
+among them (4,497.6 um2).
 
 ===========================  =========================================
 Figure                       port-eco-4 (sign-off)

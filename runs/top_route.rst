@@ -313,14 +313,23 @@ hold, shift, SS/TT   +33.4 ps,
                      +9.6 ps
 ===================  =========  ============================================
 
-The routing check did not run out of memory this time (13.7 GB at its
-peak so far), but it checks the die in strips of 45 minutes each on one
-thread. Its first two tile sizes found 27 and 15 markers, in a half-die
-strip 29: Corner Spacing, Metal Spacing, end-of-line keep-out and Min
-Width on M2 to M4, most along y = 182.95 um (the north edge of the SRAM
-field) and x = 275.9 um; the router had ended with 0 violations. The run
-had not ended when this record was written; the checks after it (macros,
-electrical, drc, ir, bench and those that follow) have no figure from it.
+The routing check did not run out of memory this time (13.7 GB for the
+whole run at its peak). It checks the die in tiles and then in strips of
+45 minutes each on one thread: its first two tile sizes found 27 and 15
+markers and a half-die strip 29 (Corner Spacing, Metal Spacing, end-of-line
+keep-out and Min Width on M2 to M4, most along y = 182.95 um), and its
+final verdict was a pass with an empty violation list (6 of 6 items, after
+77 minutes), so the tile markers did not stand. The 'tool:' row of the
+earlier out-of-memory stop was removed. IR drop fails::
+
+    fail drop/VDD: 5.1029 % (at most 1.5), 35.7 mV at place12064 (228.798, 70.47)
+    fail drop/VSS: 5.3893 % (at most 1.5), 37.7 mV at place11240 (65.61, 70.74)
+
+with the 28 VDD and 21 VSS bump points of the configuration as sources.
+The lowest rail voltages lie in the 10.8 um channel between the partitions
+and the SRAM row (VDD down to 0.664 V), but the north region's rails also
+read 20 to 30 mV of drop, so the grid as a whole is short; the cause is not
+yet diagnosed. Coverage, bench, power and routing passed.
 
 Own scripts on top-route-3 (``make metrics``, ``make scan-shift``,
 ``make clock-report FLAT_JOBS=1``):

@@ -105,3 +105,12 @@ sources.VSS = [
   ["M9", 280.1,  50.0], ["M9", 280.1, 100.0], ["M9", 280.1, 150.0],
   ["M9", 330.1,  50.0], ["M9", 330.1, 100.0], ["M9", 330.1, 150.0],
 ]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# The die that the partition outline and the 1.7:1 ratio give (plan,
+# section 6.2): 336.1 x 197.9 um
+[[goal]]
+figure = "die_area_um2"
+max    = 66520

@@ -101,3 +101,12 @@ reason = "the flow swaps every flip-flop for a scan flip-flop and stitches the c
 top      = "sarod_port_tb"
 files    = ["tests/port/sarod_port_tb.sv"]
 plusargs = ["+test=overrun +seed=1", "+test=near_full +seed=1", "+test=rx_reset +seed=1", "+test=core_reset +seed=1"]
+
+# ----------------------------------------------------------------------------
+# Goals
+# ----------------------------------------------------------------------------
+# The partition outline that the 58% utilization gives (plan, section 6.2):
+# 80.231 x 56.058 um
+[[goal]]
+figure = "die_area_um2"
+max    = 4500

@@ -31,7 +31,8 @@ so they are estimates. A dash means the figure does not exist yet.
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
 | Partition utilization | 58% | 59.09% routed after the two ECO rounds, outside the script's band of one point (`scripts/utilization.tcl`); 58.50% before the ECO | port-eco-4, 7327cef | open (signoff/pending) |
-| Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top floorplan on port-route-2 views | met |
+| Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top-route-3 | met |
+| Die area (goal from the plan, section 6.2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2 (layout); partition 4,497.6 um2 (sign-off goals check) | top-route-3, port-eco-4 | partition met, top not yet judged by sign-off |
 | Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
 | SLVT share | at most 25% | 0% of 116,453 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-4 and top-route-3 | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 243.6 to 272.1 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-4 in top-route-3 | met |
@@ -53,7 +54,7 @@ so they are estimates. A dash means the figure does not exist yet.
 
 The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
 
-- Partition (run port-eco-4): **SIGNOFF PASS**, 26 checks passed, none
+- Partition (run port-eco-4): **SIGNOFF PASS**, 27 checks passed, none
   pending. It is port-route-2 with the shift-hold ECO
   (`flow/port/eco_hold.tcl`) in two rounds: 382 delay cells where the
   functional setup at SS could pay for them, counted at 3.0 times their FF
@@ -69,13 +70,9 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   partitions' `deliver_valid` into log_ctrl), func hold -21.9 ps at SS on
   the ungated scan_in ports, hold at FF on SRAM inputs in both modes
   (-13.5 ps and -13.1 ps) and cfg_phase's output setup (-6.1 ps), all in
-  signoff/pending. Its routing check no longer ran out of memory, but it
-  checks the die in strips of 45 minutes each and had found 27 to 29
-  markers (spacing, end-of-line and width on M2 to M4) that the router did
-  not report; the run had not ended when the figures were recorded, so
-  macros, electrical, drc, ir, bench and the checks after them have no
-  figure on this layout. The earlier 'tool:' row on memory stays until a
-  whole run ends.
+  signoff/pending. Static IR drop fails at 5.1% (VDD) and 5.4% (VSS)
+  against 1.5%. The routing check, which had run out of memory on the
+  earlier layout, ran to its end and passed.
 - The core_clk tree is the largest open item: 230.4 ps of skew across the
   hierarchy against 100 ps, since the partitions' clock pins are not
   balanced against the 180 ps inside each partition, and the SRAM clock
@@ -120,11 +117,9 @@ Open items and known weaknesses:
   pins miss hold in func by up to 21.9 ps; SRAM inputs miss hold at FF by
   up to 13.5 ps. The flow's hold repair ran before the global-route ECO
   added the port buffers.
-- Sign-off's routing check of the top finds 27 to 29 markers where the
-  router reported none, and takes 45 minutes a strip; its full result, and
-  drc, ir, macros and electrical on this layout, are not known yet. The
-  earlier run of the command stopped out of memory in that check
-  (signoff/pending, a 'tool:' row), which this run did not.
+- Top static IR drop is 5.1% on VDD and 5.4% on VSS against 1.5%, worst in
+  the channel between the partitions and the SRAM row; the grid's shortfall
+  is not yet diagnosed (signoff/pending).
 - Flat timing of the routed top shows up to 39.8 ps of shift hold and 13.1
   ps of func hold at FF that sign-off on the partition's views does not
   see, and 47.2 ps of func setup at SS against the views' 40.4 ps.
