@@ -329,7 +329,25 @@ with the 28 VDD and 21 VSS bump points of the configuration as sources.
 The lowest rail voltages lie in the 10.8 um channel between the partitions
 and the SRAM row (VDD down to 0.664 V), but the north region's rails also
 read 20 to 30 mV of drop, so the grid as a whole is short; the cause is not
-yet diagnosed. Coverage, bench, power and routing passed.
+yet diagnosed. Coverage, bench, power, routing, exceptions, constrained,
+sdc, rtl and gatesim (20 of 20) passed. The macros check passed on every
+item (the partition master is the right one now) and failed only on the
+stale pending row of top-route-2. The clocks check fails on port skew::
+
+    fail port_skew/func/SS/core_clk: 0.080125 ns (at most 0.0444),
+      u_send1.marker_epoch[13]$_DFFE_PP_/CLK at 0.4523, mean 0.3722;
+      34 of 2192 port registers over
+
+(74.8 ps at TT, 71.5 ps at FF). The drc check cut the top into 136
+windows and checks every one, at about two minutes a window on two
+workers; it had checked 48 after 100 minutes, so the run could not end in
+this session and was stopped, and drc, mutants and goals have no figure
+from it. A partial run of electrical (``--only electrical,goals``, its own
+``--out``) found 74 pins over the 0.32 ns slew limit at SS and 3 at TT and
+FF in both modes, worst 0.566 ns at ``eco_scan_gate_10/B``: the test_mode
+net to the scan_out gates, repaired with placement wires only. Its goals
+check could not judge the die area outside a whole run (no figure measured).
+
 
 Own scripts on top-route-3 (``make metrics``, ``make scan-shift``,
 ``make clock-report FLAT_JOBS=1``):

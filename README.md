@@ -26,6 +26,8 @@ so they are estimates. A dash means the figure does not exist yet.
 | Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | port-eco-4, 7327cef | met |
 | Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | port-eco-4, 7327cef | met |
 | Setup and hold, top, routed | 0 ps | func setup -40.4 ps at SS on 46 endpoints (u_port3/deliver_valid into log_ctrl); func hold -21.9 ps at SS (scan_in[3] into u_port1), -13.5 ps at FF on 35 endpoints; shift hold -13.1 ps at FF on 33 endpoints (SRAM inputs); output setup -6.1 ps (cfg_phase) (sign-off, on the partition's views) | top-route-3, 6fe85c5 | open (signoff/pending) |
+| Static IR drop, top | 1.5% | 5.10% VDD, 5.39% VSS (sign-off) | top-route-3 | open (signoff/pending) |
+| DRC, LVS, top | clean | lvs pass; drc not finished (48 of 136 windows when the run was stopped) | top-route-3 | open |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
@@ -45,7 +47,7 @@ so they are estimates. A dash means the figure does not exist yet.
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation, partition | every run, three random starts and all ones | 20 of 20 (sign-off gatesim) | port-eco-4 | met |
+| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-4, top-route-3 | met |
 | Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | port-eco-4, top-route-3 | met |
 | Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -47.2 ps at SS (sign-off on the views: -40.4 ps), func hold -13.1 ps at FF, shift hold -35.3 ps at SS and -39.8 ps at FF (sign-off on the views: +33.4 ps and -13.1 ps), so the views hide up to 27 ps of hold inside the hierarchy | port-eco-4, top-route-3 | open |
 | No control output unknown after reset | none | 0 unknown cycles in 500 (`tests/xprop`) | 470ea52 | met |
@@ -71,8 +73,13 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   the ungated scan_in ports, hold at FF on SRAM inputs in both modes
   (-13.5 ps and -13.1 ps) and cfg_phase's output setup (-6.1 ps), all in
   signoff/pending. Static IR drop fails at 5.1% (VDD) and 5.4% (VSS)
-  against 1.5%. The routing check, which had run out of memory on the
-  earlier layout, ran to its end and passed.
+  against 1.5%, the port registers' core_clk skew at 80.1 ps against 44.4
+  ps, and (in a partial run) 74 pins break the slew limit at SS on the
+  test_mode net. Macros, rtl, gatesim, bench, coverage and the routing
+  check (which had run out of memory on the earlier layout) passed. The
+  drc check checks all 136 windows of the top at about two minutes each;
+  the run was stopped after 48, so the top has no DRC figure, and
+  mutants and goals were not reported either.
 - The core_clk tree is the largest open item: 230.4 ps of skew across the
   hierarchy against 100 ps, since the partitions' clock pins are not
   balanced against the 180 ps inside each partition, and the SRAM clock
@@ -117,6 +124,11 @@ Open items and known weaknesses:
   pins miss hold in func by up to 21.9 ps; SRAM inputs miss hold at FF by
   up to 13.5 ps. The flow's hold repair ran before the global-route ECO
   added the port buffers.
+- The top has no DRC figure from sign-off: its drc check takes over four
+  hours at two workers, and the run was stopped with 48 of 136 windows
+  checked. The next run needs the machine for that long.
+- Top slew: 74 pins over 0.32 ns at SS on the test_mode net to the scan_out
+  gates (signoff/pending).
 - Top static IR drop is 5.1% on VDD and 5.4% on VSS against 1.5%, worst in
   the channel between the partitions and the SRAM row; the grid's shortfall
   is not yet diagnosed (signoff/pending).
