@@ -31,7 +31,7 @@ port-eco-1      2c8c24b  ECO final   -25.9    -59.6    -0.008   0         0    2
 top-route-2     2c8c24b  final       -28.1    -885.2   +0.3     0         .    7,669 um2 top
 port-eco-2      6fe85c5  ECO final   +11.5    0        -0.95    0         0    .
 port-eco-4      7327cef  ECO final   +11.5    0        +1.3     0         0    2,462 um2, 59.09%
-top-route-3     6fe85c5  final       -40.4    -386.2   -21.9    0         .    7,680 um2 top
+top-route-3     6fe85c5  final       -40.4    -386.2   -21.9    0         0    7,680 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 port-eco-2 and port-eco-4 are the two ECO rounds on port-route-2
@@ -45,9 +45,8 @@ again, stopped when the router stalled at 51 violations; it has no row.
 top-route-3 is the top laid out again from synthesis on the right
 partition footprint (``top_route.rst`` section 8). Its setup and hold are
 sign-off's worst over both modes and all corners (hold: scan_in[3] into
-u_port1 in func at SS); its DRC has no figure, since the sign-off run had
-not reached its drc check, and its routing check found markers that the
-router had not (section 8).
+u_port1 in func at SS); its DRC column is sign-off's drc check in a
+partial run of its own, and the routing check passed as well (section 8).
 
 top-route-2 is the first routed top (``top_route.rst`` section 7), on
 port-eco-1's views. Its layout is void: its database held the partition

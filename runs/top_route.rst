@@ -338,11 +338,15 @@ stale pending row of top-route-2. The clocks check fails on port skew::
       u_send1.marker_epoch[13]$_DFFE_PP_/CLK at 0.4523, mean 0.3722;
       34 of 2192 port registers over
 
-(74.8 ps at TT, 71.5 ps at FF). The drc check cut the top into 136
-windows and checks every one, at about two minutes a window on two
-workers; it had checked 48 after 100 minutes, so the run could not end in
-this session and was stopped, and drc, mutants and goals have no figure
-from it. A partial run of electrical (``--only electrical,goals``, its own
+(74.8 ps at TT, 71.5 ps at FF). The drc check draws 136 of the die's 680
+windows and takes about two minutes a window; on the run's two workers it
+had checked 48 after 100 minutes. A partial run of drc alone at 12 workers
+(``--only drc -j 12``, its own ``--out``, 23 minutes) passed::
+
+    PASS  drc          3 of 3 items passed, 1375 s
+        note: the deck ran on 136 of the die's 680 windows; --seed draws others
+        note: 53473 markers lie in 18 rules that stock blocks break too, and are not judged
+ A partial run of electrical (``--only electrical,goals``, its own
 ``--out``) found 74 pins over the 0.32 ns slew limit at SS and 3 at TT and
 FF in both modes, worst 0.566 ns at ``eco_scan_gate_10/B``: the test_mode
 net to the scan_out gates, repaired with placement wires only. Its goals
