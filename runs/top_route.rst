@@ -341,7 +341,8 @@ stale pending row of top-route-2. The clocks check fails on port skew::
 (74.8 ps at TT, 71.5 ps at FF). The drc check draws 136 of the die's 680
 windows and takes about two minutes a window; on the run's two workers it
 had checked 48 after 100 minutes. A partial run of drc alone at 12 workers
-(``--only drc -j 12``, its own ``--out``, 23 minutes) passed::
+(``--only drc -j 12``, its own ``--out``, 23 minutes) passed, and the
+whole run's own drc passed in the same way after 10,450 s::
 
     PASS  drc          3 of 3 items passed, 1375 s
         note: the deck ran on 136 of the die's 680 windows; --seed draws others
@@ -351,6 +352,15 @@ had checked 48 after 100 minutes. A partial run of drc alone at 12 workers
 FF in both modes, worst 0.566 ns at ``eco_scan_gate_10/B``: the test_mode
 net to the scan_out gates, repaired with placement wires only. Its goals
 check could not judge the die area outside a whole run (no figure measured).
+The whole run then ended: mutants, levels and goals (bench replay; the die
+area goal was added after the run had started) passed, and the verdict was::
+
+    SIGNOFF FAIL sarod_ckpt (not signed off): 23 passed; failed: equiv, macros,
+    ir, slack, clocks; open: electrical
+
+equiv and macros failed only on pending rows of top-route-2, which were
+removed; its figures are in ``signoff.csv`` (die 66,516.8 um2, cell area
+7,624.8 um2, 157.7 mW).
 
 
 Own scripts on top-route-3 (``make metrics``, ``make scan-shift``,

@@ -27,14 +27,14 @@ so they are estimates. A dash means the figure does not exist yet.
 | Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | port-eco-4, 7327cef | met |
 | Setup and hold, top, routed | 0 ps | func setup -40.4 ps at SS on 46 endpoints (u_port3/deliver_valid into log_ctrl); func hold -21.9 ps at SS (scan_in[3] into u_port1), -13.5 ps at FF on 35 endpoints; shift hold -13.1 ps at FF on 33 endpoints (SRAM inputs); output setup -6.1 ps (cfg_phase) (sign-off, on the partition's views) | top-route-3, 6fe85c5 | open (signoff/pending) |
 | Static IR drop, top | 1.5% | 5.10% VDD, 5.39% VSS (sign-off) | top-route-3 | open (signoff/pending) |
-| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (53,473 markers in 18 rules that stock blocks break, not judged; partial run `--only drc`), lvs pass; the kit has no antenna rules (sign-off) | top-route-3 | met |
+| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (53,473 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-3 | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
 | Partition utilization | 58% | 59.09% routed after the two ECO rounds, outside the script's band of one point (`scripts/utilization.tcl`); 58.50% before the ECO | port-eco-4, 7327cef | open (signoff/pending) |
 | Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top-route-3 | met |
-| Die area (goal from the plan, section 6.2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2 (layout); partition 4,497.6 um2 (sign-off goals check) | top-route-3, port-eco-4 | partition met, top not yet judged by sign-off |
+| Die area (goal from the plan, section 6.2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2 (sign-off figure; the goal was added after that run had started, so it is not yet judged); partition 4,497.6 um2 (sign-off goals check) | top-route-3, port-eco-4 | partition met, top within the bound, not yet judged |
 | Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
 | SLVT share | at most 25% | 0% of 116,453 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-4 and top-route-3 | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 243.6 to 272.1 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-4 in top-route-3 | met |
@@ -76,9 +76,10 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   against 1.5%, the port registers' core_clk skew at 80.1 ps against 44.4
   ps, and (in a partial run) 74 pins break the slew limit at SS on the
   test_mode net. Macros, rtl, gatesim, bench, coverage and the routing
-  check (which had run out of memory on the earlier layout) passed. The
-  drc check, slow at two workers, passed in a partial run of its own at 12
-  (0 violations on 136 of 680 windows).
+  check (which had run out of memory on the earlier layout) passed, and so
+  did drc (0 violations on 136 of 680 windows), mutants, levels and goals.
+  The whole run ended SIGNOFF FAIL with 23 checks passed; equiv and macros
+  failed only on pending rows of the earlier layout, which are removed.
 - The core_clk tree is the largest open item: 230.4 ps of skew across the
   hierarchy against 100 ps, since the partitions' clock pins are not
   balanced against the 180 ps inside each partition, and the SRAM clock
@@ -124,8 +125,8 @@ Open items and known weaknesses:
   up to 13.5 ps. The flow's hold repair ran before the global-route ECO
   added the port buffers.
 - The top's whole sign-off run, at two workers to keep its memory down,
-  takes over three hours, most of it in drc; its drc passed in a partial
-  run at 12 workers (136 of 680 windows, which the command draws).
+  took 2 h 55 min, most of it in drc; a partial run of drc alone at 12
+  workers took 23 minutes.
 - Top slew: 74 pins over 0.32 ns at SS on the test_mode net to the scan_out
   gates (signoff/pending).
 - Top static IR drop is 5.1% on VDD and 5.4% on VSS against 1.5%, worst in
