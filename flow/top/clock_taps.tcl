@@ -15,6 +15,7 @@ set ::tap_tolerance  5.0
 set ::tap_reach      160.0
 set ::tap_wire_delay 0.004
 set ::tap_rounds     8
+set ::tap_chain_max  7
 
 # ----------------------------------------------------------------------------
 # Arrivals at the slow corner
@@ -185,6 +186,7 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 set ::branch_late 25.0
 set target [mean_arrival $core_registers]
 set branches 0
+set early {}
 foreach inst [$::block getInsts] {
   set name [$inst getName]
   if {![regexp {^clkbuf_6_[0-9]+_[0-9]+_core_clk$} $name]} continue
@@ -193,7 +195,12 @@ foreach inst [$::block getInsts] {
     if {$pin in $core_registers} { lappend flops $pin }
   }
   if {![llength $flops]} continue
-  set earliest [tcl::mathfunc::min {*}[lmap pin $flops {pin_arrival $pin}]]
+  set arrivals [lmap pin $flops {pin_arrival $pin}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  if {[tcl::mathfunc::max {*}$arrivals] < $target - $::branch_late} {
+    lappend early [list $inst [expr {$target - [mean_arrival $flops]}]]
+    continue
+  }
   if {$earliest < $target + $::branch_late} continue
   set input [$inst findITerm A]
   set behind [expr {[mean_arrival $flops] - [pin_arrival $name/A]}]
@@ -204,6 +211,25 @@ foreach inst [$::block getInsts] {
   incr branches
 }
 puts [format "cts: %d late branches, register mean %.1f ps" $branches $target]
+
+# A last-level branch whose every register is as early is delayed by whole
+# buffers ahead of it, as the register tree's root is (top flops from
+# 406.0 ps against a mean of 443.1 ps at SS, run top-route-4)
+set padded 0
+foreach entry $early {
+  lassign $entry inst behind
+  set count [expr {round($behind / $stage)}]
+  if {$count < 1} continue
+  lassign [iterm_xy [$inst findITerm A]] x y
+  insert_ahead [$inst findITerm A] $::pad_master clkearly_[$inst getName] $count \
+    [expr {$x / double($::dbu) + 1.0}] [expr {$y / double($::dbu)}]
+  puts [format "cts: early branch %s, %.1f ps before the mean, %d buffers" [$inst getName] $behind $count]
+  incr padded
+}
+if {$padded} {
+  estimate_parasitics -placement
+}
+puts "cts: $padded early branches delayed"
 
 # Effective arrival of a sink
 proc sink_arrival {name sink} {
@@ -324,7 +350,7 @@ proc choose_tap {name sink} {
     lassign $candidate net arrival cx cy
     set distance [expr {(abs($cx - $x) + abs($cy - $y)) / double($::dbu)}]
     if {$distance > $reach} continue
-    for {set count 1} {$count <= 5} {incr count} {
+    for {set count 1} {$count <= $::tap_chain_max} {incr count} {
       if {[list $net $count] in [dict get $sink tried]} continue
       set estimate [expr {$arrival + $::wire_delay * $distance * $distance / $count + $count * $stage + [dict get $sink behind]}]
       set error [expr {abs($estimate - [dict get $sink target])}]
@@ -487,6 +513,21 @@ if {$restored} {
   refresh_targets
 }
 puts "cts: $restored late branches back on their parent"
+
+# Spur nodes that no tap and no later node loads are removed, from the end
+set pruned 0
+foreach node [lreverse $::spur_nodes] {
+  set net [trunk_net $node]
+  if {[llength [$net getITerms]] > 1} break
+  odb::dbInst_destroy [$::block findInst clktrunk_$node]
+  odb::dbNet_destroy $net
+  incr pruned
+}
+if {$pruned} {
+  estimate_parasitics -placement
+  refresh_targets
+}
+puts "cts: [expr {[llength $::spur_nodes] - $pruned}] of [llength $::spur_nodes] spur nodes kept"
 
 puts "cts: clock taps at the slow corner (ps)"
 puts [format "  %-26s %-5s %8s %8s %7s  %s" sink kind target arrival error tap]

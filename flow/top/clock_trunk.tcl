@@ -13,6 +13,7 @@
 set ::trunk_master  BUFx12f_ASAP7_75t_L
 set ::pad_master    BUFx12_ASAP7_75t_L
 set ::trunk_rounds  4
+set ::spur_stages   4
 
 proc um {value} {
   expr {round($value * $::dbu)}
@@ -73,6 +74,21 @@ set nodes [list \
 foreach {name xy} $port_pins {
   lassign $xy x y
   lappend nodes $name [expr {$x < $centre ? "left" : "right"}] $x $channel_y
+}
+
+# A spur west from the north node along the SRAM row's top edge gives the
+# log control's branches north of the row an early net within reach. Without
+# it the branch at the northwest corner (clkbuf_6_6_0, x = 29.7 um) had no
+# net near enough and came 71 ps late (tree trial trunk4). Nodes that no tap
+# takes are removed again (clock_taps.tcl).
+set west_x [expr {[lindex $xs 0] - 10.0}]
+set ::spur_nodes {}
+set parent north
+for {set index 1} {$index <= $::spur_stages} {incr index} {
+  set x [expr {$east_x - ($east_x - $west_x) * $index / double($::spur_stages)}]
+  lappend nodes spur$index $parent $x $north_y
+  lappend ::spur_nodes spur$index
+  set parent spur$index
 }
 
 proc trunk_net {node} {

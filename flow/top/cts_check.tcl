@@ -7,7 +7,7 @@
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_3_cts_shift.odb
+read_db $::env(RESULTS_DIR)/4_3_cts_removal.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_FLOW_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl

@@ -8,6 +8,10 @@
 
 set source $::env(ECO_SOURCE)
 set out    $::env(RESULTS_DIR)
+# Setup is repaired up to this slack (ps). Detailed routing took 25 to 45 ps
+# from paths that passed here: fabric_outN_ready into the out_data enables
+# ended at -23.8 ps after passing this stage (run top-route-4).
+set setup_margin 30
 
 proc fail {text} {
   puts "eco: FAIL $text"
@@ -15,16 +19,23 @@ proc fail {text} {
 }
 
 # ECO_MODE=hold runs the hold repair of the same stage at FF alone, after
-# the setup round has added its buffers
+# the setup round has added its buffers, and ECO_MODE=removal the removal
+# chains of removal_chains.tcl in shift timing at FF
 set mode [expr {[info exists ::env(ECO_MODE)] ? $::env(ECO_MODE) : "setup"}]
-set corner [dict get {setup slow hold fast} $mode]
+set corner [dict get {setup slow hold fast removal fast} $mode]
 foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $source
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-set ::env(SIGNOFF_ROLE) $corner
-read_sdc $::env(SAROD_ROOT)/constraints/sarod_ckpt_func.sdc
-unset ::env(SIGNOFF_ROLE)
+if {$mode eq "removal"} {
+  read_sdc $::env(TOP_SHIFT_SDC)
+  # As in cts_shift.tcl: with SE held at 1 the divider gate passes no edge
+  set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+} else {
+  set ::env(SIGNOFF_ROLE) $corner
+  read_sdc $::env(SAROD_ROOT)/constraints/sarod_ckpt_func.sdc
+  unset ::env(SIGNOFF_ROLE)
+}
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -36,7 +47,7 @@ estimate_parasitics -placement
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-puts "eco: before, func at $corner"
+puts "eco: before, [expr {$mode eq "removal" ? "shift" : "func"}] at $corner"
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
@@ -71,12 +82,28 @@ remove_fillers
 # Both are freed for the slew repair and held again for setup.
 if {$mode eq "setup"} {
   unset_case_analysis [get_ports {scan_enable test_mode}]
+  # The clock nets are held, as in cts.tcl: a BUFx24 added here on a
+  # last-level branch made the late capture clock of the worst hold path
+  # (run top-route-4)
+  set clock_nets {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
+  }
+  set_dont_touch [get_nets $clock_nets]
   repair_design -verbose
+  unset_dont_touch [get_nets $clock_nets]
   report_check_types -max_slew -max_capacitance -violators
   set_case_analysis 0 [get_ports {scan_enable test_mode}]
-  repair_timing -setup -setup_margin 5 -repair_tns 100 -skip_buffer_removal -verbose
-} else {
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
+} elseif {$mode eq "hold"} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+} else {
+  source $::env(SAROD_ROOT)/flow/top/removal_chains.tcl
+  # Routed wires took 22 ps of removal slack from global route's figure
+  # (run top-route-4) and 31 ps from the tree stage's (trial trunk5), on
+  # u_rst_cfg at FF in shift
+  set removal_margin [expr {$::env(HOLD_SLACK_MARGIN) + 30.0}]
+  removal_chains eco_removal $removal_margin
 }
 
 # ----------------------------------------------------------------------------
@@ -122,7 +149,8 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $changed] instances new, moved or resized; [dict size $nets] nets changed"
 
-puts "eco: after the edits, func at $corner"
+puts "eco: after the edits, [expr {$mode eq "removal" ? "shift" : "func"}] at $corner"
+if {$mode eq "removal"} { removal_report $removal_margin }
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1

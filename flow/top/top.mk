@@ -50,13 +50,14 @@ top-cts:
 	$(TOP_FLOW_MAKE) do-4_1_cts
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/cts_cfg_hold.tcl RUN_LOG_NAME_STEM=4_2_cts_cfg_hold CORNERS=fast
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/cts_shift.tcl RUN_LOG_NAME_STEM=4_3_cts_shift
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/cts_removal.tcl RUN_LOG_NAME_STEM=4_3_cts_removal CORNERS=fast
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/cts_check.tcl RUN_LOG_NAME_STEM=4_4_cts_check
 	cp $(TOP_RESULTS_DIR)/4_4_cts_check.odb $(TOP_RESULTS_DIR)/4_cts.odb
 
 # Each stage target reruns its stage from the previous one's results. After
 # global route, eco.tcl repairs slew and setup at SS, then hold at FF alone
-# on what that added (5_1_grt_flow.odb keeps the flow's database), and
-# detailed routing takes the result.
+# on what that added, then removal in shift at FF (5_1_grt_flow.odb keeps
+# the flow's database), and detailed routing takes the result.
 top-route:
 	$(TOP_FLOW_MAKE) do-5_1_grt
 	$(MAKE) top-route-eco
@@ -70,15 +71,19 @@ top-route-eco:
 	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_1_grt_flow.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_1_grt_setup.odb
 	test $(TOP_RESULTS_DIR)/5_1_grt_setup.odb -nt $(TOP_RESULTS_DIR)/5_1_grt_flow.odb
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_1_grt_eco_hold ECO_MODE=hold \
-	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_1_grt_setup.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_1_grt.odb
-	test $(TOP_RESULTS_DIR)/5_1_grt.odb -nt $(TOP_RESULTS_DIR)/5_1_grt_setup.odb
+	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_1_grt_setup.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_1_grt_hold.odb
+	test $(TOP_RESULTS_DIR)/5_1_grt_hold.odb -nt $(TOP_RESULTS_DIR)/5_1_grt_setup.odb
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco.tcl RUN_LOG_NAME_STEM=5_1_grt_eco_removal ECO_MODE=removal \
+	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_1_grt_hold.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_1_grt.odb
+	test $(TOP_RESULTS_DIR)/5_1_grt.odb -nt $(TOP_RESULTS_DIR)/5_1_grt_hold.odb
 
 # Functional setup repair on the routed top by threshold-voltage swaps
 # alone (eco_routed.tcl), with extracted wires, so that no net is routed
 # again. On top-route-3 the incremental detailed route stopped on a
 # segmentation fault. Each round's swaps are judged in a session per mode
 # and corner (eco_check.tcl), and the swapped cells on paths that they broke
-# are kept out of the next round. 5_route_flow.odb keeps the flow's routed
+# are kept out of the next round; the six sessions of a round run side by
+# side, each with its log in the logs folder. 5_route_flow.odb keeps the flow's routed
 # database, and the swapped one is written as 5_route.odb, from which
 # top-final goes on. ECO_TRIAL=1 runs the rounds and writes no 5_route.odb.
 ECO_CHECKS = func:slow func:typical func:fast shift:slow shift:typical shift:fast
@@ -89,14 +94,16 @@ ECO_FLOW   = $(TOP_FLOW_MAKE) run ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb
 top-route-fix:
 	test -f $(TOP_RESULTS_DIR)/5_route_flow.odb
 	rm -f $(TOP_RESULTS_DIR)/eco_keep.txt $(TOP_RESULTS_DIR)/eco_check_*.txt $(TOP_RESULTS_DIR)/eco_reject_*.txt \
-	  $(TOP_RESULTS_DIR)/5_route_swap.odb
+	  $(TOP_RESULTS_DIR)/5_route_swap.odb $(TOP_RESULTS_DIR)/5_route_eco.spef
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/top/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$$round || exit 1; \
+	  pids=""; \
 	  for check in $(ECO_CHECKS); do \
 	    $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/top/eco_check.tcl \
 	      RUN_LOG_NAME_STEM=5_4_route_eco_$${round}_$$(echo $$check | tr : _) \
-	      ECO_MODE=$${check%:*} ECO_CORNER=$${check#*:} || exit 1; \
+	      ECO_MODE=$${check%:*} ECO_CORNER=$${check#*:} > /dev/null & pids="$$pids $$!"; \
 	  done; \
+	  for pid in $$pids; do wait $$pid || exit 1; done; \
 	  test $$(cat $(TOP_RESULTS_DIR)/eco_check_*.txt | wc -l) -eq $(words $(ECO_CHECKS)) || exit 1; \
 	  cat $(TOP_RESULTS_DIR)/eco_check_*.txt; \
 	  grep -q '^fail' $(TOP_RESULTS_DIR)/eco_check_*.txt || break; \
@@ -132,6 +139,7 @@ top-layout:
 	$(TOP_FLOW_MAKE) do-3_6_place_repair_timing
 	$(MAKE) top-cts
 	$(MAKE) top-route
+	$(MAKE) top-route-fix
 	$(MAKE) top-final
 
 top-clean:
