@@ -187,9 +187,22 @@ set ::branch_late 25.0
 set target [mean_arrival $core_registers]
 set branches 0
 set early {}
-foreach inst [$::block getInsts] {
+# The stock tree step's repair_clock_nets puts a wire buffer on a branch
+# net that crosses the SRAM row, at the far end. Those buffers are judged
+# first, as branches of their own: two such buffers of the northwest
+# branches brought the log control's leaves in the middle channel 90 ps after
+# the register mean (567.2 ps at SS, tree trials trunk5 and trunk6).
+set branch_insts {}
+foreach pattern {{^wire[0-9]+$} {^clkbuf_6_[0-9]+_[0-9]+_core_clk$}} {
+  foreach inst [$::block getInsts] {
+    if {![regexp $pattern [$inst getName]]} continue
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || ![string match clknet_* [$input getName]]} continue
+    lappend branch_insts $inst
+  }
+}
+foreach inst $branch_insts {
   set name [$inst getName]
-  if {![regexp {^clkbuf_6_[0-9]+_[0-9]+_core_clk$} $name]} continue
   set flops {}
   foreach pin [tree_sinks [$inst findITerm Y]] {
     if {$pin in $core_registers} { lappend flops $pin }

@@ -10,27 +10,11 @@ estimate_parasitics -placement
 
 source [file join [file dirname [info script]] clock_taps.tcl]
 
-# Nets of the built trees, the trunk and the taps
-proc clock_net_names {} {
-  set names {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net getSigType] eq "CLOCK"} { lappend names [$net getName] }
-  }
-  if {![llength $names]} { error "cts: no clock net" }
-  return $names
-}
-
 source [file join [file dirname [info script]] scan_ports.tcl]
 
 # scan_enable and test_mode are free in the flow constraints, so their nets
-# get buffer trees here. The clock nets are held: repair_design put BUFx24
-# wire buffers on two last-level branches that cross the SRAM row, which
-# brought their leaves in the middle channel 90 ps after the register mean
-# behind the taps' backs (567.2 ps at SS, tree trial trunk5).
-set clock_nets [clock_net_names]
-set_dont_touch [get_nets $clock_nets]
+# get buffer trees here
 repair_design
-unset_dont_touch [get_nets $clock_nets]
 detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup

@@ -82,16 +82,7 @@ remove_fillers
 # Both are freed for the slew repair and held again for setup.
 if {$mode eq "setup"} {
   unset_case_analysis [get_ports {scan_enable test_mode}]
-  # The clock nets are held, as in cts.tcl: a BUFx24 added here on a
-  # last-level branch made the late capture clock of the worst hold path
-  # (run top-route-4)
-  set clock_nets {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK"} { lappend clock_nets [$net getName] }
-  }
-  set_dont_touch [get_nets $clock_nets]
   repair_design -verbose
-  unset_dont_touch [get_nets $clock_nets]
   report_check_types -max_slew -max_capacitance -violators
   set_case_analysis 0 [get_ports {scan_enable test_mode}]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose
