@@ -181,23 +181,29 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 # ----------------------------------------------------------------------------
 # The tree reaches the log control's registers in the channel above the
 # partitions over the SRAM row, and those leaves came 40 to 55 ps after the
-# register mean. A last-level branch whose every register is that late is
+# register mean. A branch, wire buffer or leaf whose every register is that late is
 # taken off its parent and tapped again like an SRAM, aiming at the mean.
 set ::branch_late 25.0
 set target [mean_arrival $core_registers]
 set branches 0
 set early {}
+set early_flops {}
 # The stock tree step's repair_clock_nets puts a wire buffer on a branch
 # net that crosses the SRAM row, at the far end. Those buffers are judged
 # first, as branches of their own: two such buffers of the northwest
 # branches brought the log control's leaves in the middle channel 90 ps after
 # the register mean (567.2 ps at SS, tree trials trunk5 and trunk6).
+# Leaves come last: a wire buffer in the middle channel drove leaves up to
+# 80 um apart there, so that only the far ones came late (572.5 ps at SS,
+# run top-route-5 before this pass), and a northern branch drove a leaf
+# there across the row unbuffered (541.1 ps).
 set branch_insts {}
-foreach pattern {{^wire[0-9]+$} {^clkbuf_6_[0-9]+_[0-9]+_core_clk$}} {
+foreach pattern {{^wire[0-9]+$} {^clkbuf_6_[0-9]+_[0-9]+_core_clk$} {^clkbuf_leaf_[0-9]+_core_clk$}} {
   foreach inst [$::block getInsts] {
     if {![regexp $pattern [$inst getName]]} continue
     set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL" || ![string match clknet_* [$input getName]]} continue
+    if {$input eq "NULL"} continue
+    if {![string match clkbuf_leaf_* [$inst getName]] && ![string match clknet_* [$input getName]]} continue
     lappend branch_insts $inst
   }
 }
@@ -208,10 +214,14 @@ foreach inst $branch_insts {
     if {$pin in $core_registers} { lappend flops $pin }
   }
   if {![llength $flops]} continue
-  set arrivals [lmap pin $flops {pin_arrival $pin}]
+  # Registers behind a branch taken off above have no arrival
+  if {[catch {lmap pin $flops {pin_arrival $pin}} arrivals]} continue
+  # and those behind an early branch wait for its delay
+  if {[dict exists $early_flops [lindex $flops 0]]} continue
   set earliest [tcl::mathfunc::min {*}$arrivals]
   if {[tcl::mathfunc::max {*}$arrivals] < $target - $::branch_late} {
     lappend early [list $inst [expr {$target - [mean_arrival $flops]}]]
+    foreach pin $flops { dict set early_flops $pin 1 }
     continue
   }
   if {$earliest < $target + $::branch_late} continue
