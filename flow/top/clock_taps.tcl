@@ -188,6 +188,11 @@ set target [mean_arrival $core_registers]
 set branches 0
 set early {}
 set early_flops {}
+# The database escapes bus brackets in names, so the tree's sinks are
+# matched by their timing names: matched by database name, only the
+# registers without brackets counted, one or two a branch
+set core_register_set {}
+foreach pin $core_registers { dict set core_register_set $pin 1 }
 # The stock tree step's repair_clock_nets puts a wire buffer on a branch
 # net that crosses the SRAM row, at the far end. Those buffers are judged
 # first, as branches of their own: two such buffers of the northwest
@@ -211,7 +216,10 @@ foreach inst $branch_insts {
   set name [$inst getName]
   set flops {}
   foreach pin [tree_sinks [$inst findITerm Y]] {
-    if {$pin in $core_registers} { lappend flops $pin }
+    set sta_pin [get_pins -quiet $pin]
+    if {$sta_pin eq ""} continue
+    set pin [get_full_name $sta_pin]
+    if {[dict exists $core_register_set $pin]} { lappend flops $pin }
   }
   if {![llength $flops]} continue
   # Registers behind a branch taken off above have no arrival
