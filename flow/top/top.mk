@@ -85,7 +85,11 @@ top-route-eco:
 # are kept out of the next round; the six sessions of a round run side by
 # side, each with its log in the logs folder. 5_route_flow.odb keeps the flow's routed
 # database, and the swapped one is written as 5_route.odb, from which
-# top-final goes on. ECO_TRIAL=1 runs the rounds and writes no 5_route.odb.
+# top-final goes on. When the last round still breaks a path, no swap is
+# applied and 5_route.odb is the flow's (run top-route-6: round one gained
+# 5.8 ps of setup but broke hold at FF, and rounds two and three each broke
+# four setup endpoints at SS). ECO_TRIAL=1 runs the rounds and writes no
+# 5_route.odb.
 ECO_CHECKS = func:slow func:typical func:fast shift:slow shift:typical shift:fast
 ECO_ROUNDS = 3
 ECO_FLOW   = $(TOP_FLOW_MAKE) run ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb
@@ -107,11 +111,15 @@ top-route-fix:
 	  test $$(cat $(TOP_RESULTS_DIR)/eco_check_*.txt | wc -l) -eq $(words $(ECO_CHECKS)) || exit 1; \
 	  cat $(TOP_RESULTS_DIR)/eco_check_*.txt; \
 	  grep -q '^fail' $(TOP_RESULTS_DIR)/eco_check_*.txt || break; \
-	  test $$round -lt $(ECO_ROUNDS) || { echo "top-route-fix: swaps still break paths after $(ECO_ROUNDS) rounds"; exit 1; }; \
+	  if [ $$round -eq $(ECO_ROUNDS) ]; then \
+	    echo "top-route-fix: swaps still break paths after $(ECO_ROUNDS) rounds, so none is applied"; \
+	    rm -f $(TOP_RESULTS_DIR)/5_route_swap.odb; break; \
+	  fi; \
 	  cat $(TOP_RESULTS_DIR)/eco_reject_*.txt >> $(TOP_RESULTS_DIR)/eco_keep.txt; \
 	done
 	if [ -n "$(ECO_TRIAL)" ]; then echo "top-route-fix: trial run and no 5_route.odb written"; \
-	else cp -p $(TOP_RESULTS_DIR)/5_route_swap.odb $(TOP_RESULTS_DIR)/5_route.odb; fi
+	elif [ -f $(TOP_RESULTS_DIR)/5_route_swap.odb ]; then cp -p $(TOP_RESULTS_DIR)/5_route_swap.odb $(TOP_RESULTS_DIR)/5_route.odb; \
+	else cp -p $(TOP_RESULTS_DIR)/5_route_flow.odb $(TOP_RESULTS_DIR)/5_route.odb; fi
 
 # Congestion map of the global route, in the reports folder
 top-route-picture:
