@@ -81,11 +81,13 @@ The table lists every finding.
      - The partition's shift constraints give core_clk its planned top-level
        arrival as source latency at each corner.
      - partition shift constraints, and flat timing in shift mode on the
-       routed partition and on the routed top (top-route-4). The top holds
-       its crossing-buffer shift hold, but u_port0's core_clk arrives later
-       behind the top's tree than the constraints assume, which flat timing
-       showed at -15.2 ps at FF on top-route-3 (run record "Flat timing
-       against the partition views"). Open.
+       routed partition and on the routed top (top-route-6). Flat shift
+       hold misses -14.5 ps at FF on SRAM inputs of u_log2, and -12.1 ps at
+       FF and -2.3 ps at TT from tx0_ready into u_port0's tx_allowed
+       register, whose port budget counts from a top register. On
+       top-route-3 flat timing showed -15.2 ps at FF from u_port0's late
+       core_clk (run record "Flat timing against the partition views").
+       Open while flat shift hold misses.
    * - R9
      - The marker's source fields have no source in a partition placed four
        times.
@@ -110,10 +112,13 @@ The table lists every finding.
      - minor
      - The tap is 55 to 60 ps at SS, and SRAM hold is checked at FF.
      - ``scripts/clock_report.tcl`` at every corner on the routed top. On
-       top-route-4 the lead is -58.7 to 78.4 ps at SS, -50.5 to 49.2 ps at
-       TT and -44.2 to 32.5 ps at FF, so the window is not held. The worst
-       hold paths at FF in sign-off's reports are log control registers,
-       not SRAM inputs. Open.
+       top-route-6 the lead over the top's register mean is -4.0 to 87.2 ps
+       at SS, -2.6 to 54.9 ps at TT and -8.6 to 46.7 ps at FF
+       (top-route-4: -58.7 to 78.4 ps at SS), so the window is not held.
+       The taps are fitted at SS alone; the worst hold path at FF in
+       sign-off's reports is now an SRAM input (u_log2 bank 0, -14.5 ps),
+       whose seven-buffer tap lags its launching register by 23 ps at FF.
+       Open.
    * - R13
      - The kit's SRAM model ORs each write into the old data.
      - minor

@@ -170,21 +170,22 @@ mode. The limits are the specification's and hold at SS.
 ========  ======  ======  ======  ===========  =======  =============  ===========
 Clock     Corner  Min ps  Max ps  Late max ps  Skew ps  Limit ps       Run
 ========  ======  ======  ======  ===========  =======  =============  ===========
-core_clk  SS      364.6   547.1   583.2        182.5    595, skew 100  top-route-4
-core_clk  TT      286.3   434.6   463.3        148.4    .              top-route-4
-core_clk  FF      243.1   370.7   395.0        127.7    .              top-route-4
-cfg_clk   SS      542.8   552.6   590.5        9.8      714            top-route-4
-cfg_clk   TT      414.6   422.4   450.8        7.9      .              top-route-4
-cfg_clk   FF      342.4   349.3   372.1        6.8      .              top-route-4
-rx_clkN   SS      243.7   272.1   295.1        28.3     350, skew 80   top-route-4
-rx_clkN   TT      173.6   195.5   211.9        21.7     .              top-route-4
-rx_clkN   FF      133.9   152.3   165.1        18.4     .              top-route-4
+core_clk  SS      350.1   497.0   534.5        146.9    595, skew 100  top-route-6
+core_clk  TT      275.2   376.3   404.5        101.1    .              top-route-6
+core_clk  FF      224.2   316.2   337.9        92.1     .              top-route-6
+cfg_clk   SS      507.3   518.4   553.4        11.2     714            top-route-6
+cfg_clk   TT      378.4   387.3   413.3        8.9      .              top-route-6
+cfg_clk   FF      306.6   314.6   335.3        7.9      .              top-route-6
+rx_clkN   SS      243.7   272.2   295.1        28.3     350, skew 80   top-route-6
+rx_clkN   TT      173.6   195.5   211.9        21.7     .              top-route-6
+rx_clkN   FF      133.9   152.3   165.1        18.4     .              top-route-6
 ========  ======  ======  ======  ===========  =======  =============  ===========
 
-The ``core_clk`` skew misses its limit. The partitions hang on a trunk of
-their own and lie within 33 ps of each other, but one branch of the log
-control comes late and the SRAMs' early taps spread, so the tree will be
-built again and every ``core_clk`` figure above will change.
+The ``core_clk`` skew misses its limit at SS. The minimum is an SRAM clock
+pin, tapped early on purpose. The registers alone span 410.9 to 497.0 ps at
+SS (86.1 ps), with the partitions' registers (474.3 to 497.0 ps) about 50
+ps after the top's (410.9 to 482.6 ps), and the SRAM pins lead the top's
+register mean by -4.0 to 87.2 ps where the plan asks 55 to 60 ps.
 
 5 Port budgets
 ==============
@@ -212,10 +213,10 @@ Scan            scan_in, scan_out   chain's clock  0 to 485  0 to 485
 
 The reference edge of the ``core_clk`` and ``cfg_clk`` ports is the clock
 at the register nearest the mean arrival of its tree, chosen at each
-corner. In sign-off's constraints of top-route-4 these registers lie 443.1
-ps (``core_clk``) and 547.3 ps (``cfg_clk``) after the ``core_clk`` pin at
-SS, 335.4 ps and 418.2 ps at TT, and 275.6 ps and 345.6 ps at FF (clock
-report of the same run). The
+corner. On top-route-6 the mean of the top's ``core_clk`` registers lies
+437.3 ps after the ``core_clk`` pin at SS, 330.1 ps at TT and 270.8 ps at
+FF, and the ``cfg_clk`` registers lie 507.3 to 518.4 ps, 378.4 to 387.3 ps
+and 306.6 to 314.6 ps after it (clock report of the same run). The
 budgets hold as stated when the chip's registers on these interfaces are
 clocked that long after the edge at the block's pin, so the chip's tree
 must be balanced to these arrivals. The link receive ports refer to the
@@ -294,7 +295,8 @@ the longest chain loads in 4,430 cycles (22.2 us).
 
 The block has one supply pair, VDD and VSS. They have no pins on the die
 edge and are reached from above, on the M9 straps. The table gives the
-straps of the grid from ``flow/top/pdn.tcl``, as built in run top-route-4.
+straps of the grid from ``flow/top/pdn.tcl``, as built in runs top-route-4
+and top-route-6.
 Each net has one strap per pitch, and the VSS strap follows the VDD strap
 at the given spacing.
 
@@ -330,8 +332,8 @@ block's 2%. The table gives the measured drops.
 Level       Share      Measured (sign-off)          Run
 ==========  =========  ===========================  =====================
 sarod_port  0.5%       0.34% (2.41 mV, VSS)         port-eco-4
-sarod_ckpt  1.5%       1.13% VDD (7.9 mV),          top-route-4
-                       1.37% VSS (9.6 mV)
+sarod_ckpt  1.5%       1.28% VDD (9.0 mV),          top-route-6
+                       1.47% VSS (10.3 mV)
 ==========  =========  ===========================  =====================
 
 Both levels meet their shares. On the earlier grid (top-route-3) the top
@@ -386,18 +388,18 @@ all three corners.
 10.3 Open items
 ---------------
 
-The items below are open at the top after top-route-4 (signoff/pending), and
+The items below are open at the top after top-route-6 (signoff/pending), and
 each touches the chip.
 
-- ``core_clk`` skew is 182.5 ps against 100 ps across the hierarchy, and
-  the port registers spread 100.3 ps against 44.4 ps. The tree will be
-  built again, which changes section 4.2 and the reference arrivals of
-  section 5.
-- Functional setup misses by 44.3 ps at SS from ``scan_in[6]`` into
-  ``u_port3`` on the west edge's func budget, and by 23.8 ps from the
-  fabric ready inputs.
-- Hold misses by 30.8 ps at FF and 7.2 ps at TT in both modes inside the
-  block, on the log control of ``u_log1``, and the removal of ``rst_cfg_n``
-  misses by 10.9 ps at FF in shift.
-- 131 pins exceed the 0.32 ns slew limit at SS, most of them partition
+- ``core_clk`` skew is 146.9 ps against 100 ps across the hierarchy at SS,
+  counting the early SRAM clock pins; the registers alone span 86.1 ps.
+  The port registers now lie within sign-off's 44.4 ps.
+- Functional setup misses by 43.0 ps at SS from ``u_port3/deliver_valid``
+  into the log control, since the partitions' registers come 50 ps after
+  the top's once routed, then by 27.2 ps from ``scan_in[6]`` into
+  ``u_port3`` on the west edge's func budget and by 25.3 ps from
+  ``fabric_out3_ready``.
+- Hold misses by 14.5 ps at FF in both modes on SRAM write-data inputs of
+  ``u_log2``, and by 0.3 ps at TT.
+- 52 pins exceed the 0.32 ns slew limit at SS, most of them partition
   inputs.

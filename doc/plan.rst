@@ -355,8 +355,8 @@ inserted (named ``hold*``) or a delay cell of the partition's hold ECO
 Level       Budget  Measured  Run
 ==========  ======  ========  ==============================================
 sarod_port  < 8%    7.86%     port-eco-4
-sarod_ckpt  < 10%   7.33%     top-route-3, on the views of port-eco-4
-total       < 10%   7.63%     top-route-3 with four copies of port-eco-4
+sarod_ckpt  < 10%   7.22%     top-route-6, on the views of port-eco-4
+total       < 10%   7.58%     top-route-6 with four copies of port-eco-4
 ==========  ======  ========  ==============================================
 
 9.2 Split by cause
@@ -383,22 +383,22 @@ output port   an output port other than scan_out
 ============  ============================================================
 
 The table gives each class as area in um2 and as a share of the level's
-standard-cell area (2,482.67 um2 in the partition, 7,679.80 um2 at the top
-and 17,610.47 um2 in total), from the runs of section 9.1.
+standard-cell area (2,482.67 um2 in the partition, 7,716.84 um2 at the top
+and 17,647.52 um2 in total), from the runs of section 9.1.
 
 ============  ===============  ===============  =================
 Class         sarod_port       sarod_ckpt       total
 ============  ===============  ===============  =================
-SRAM input    0                3.94 (0.05%)     3.94 (0.02%)
-cross-domain  112.25 (4.52%)   0.07 (0.00%)     449.08 (2.55%)
-scan shift    65.13 (2.62%)    38.23 (0.50%)    298.74 (1.70%)
-link input    11.08 (0.45%)    364.79 (4.75%)   409.11 (2.32%)
-port input    6.56 (0.26%)     117.15 (1.53%)   143.39 (0.81%)
-reset         0                0.66 (0.01%)     0.66 (0.00%)
-boundary      0                37.84 (0.49%)    37.84 (0.21%)
-same clock    0                0.22 (0.00%)     0.22 (0.00%)
+SRAM input    0                24.70 (0.32%)    24.70 (0.14%)
+cross-domain  112.25 (4.52%)   0.15 (0.00%)     449.15 (2.55%)
+scan shift    65.13 (2.62%)    36.48 (0.47%)    296.99 (1.68%)
+link input    11.08 (0.45%)    364.79 (4.73%)   409.11 (2.32%)
+port input    6.56 (0.26%)     127.14 (1.65%)   153.38 (0.87%)
+reset         0                0.73 (0.01%)     0.73 (0.00%)
+boundary      0                3.13 (0.04%)     3.13 (0.02%)
+same clock    0                0.36 (0.00%)     0.36 (0.00%)
 output port   0                0                0
-all           195.02 (7.86%)   562.89 (7.33%)   1,342.98 (7.63%)
+all           195.02 (7.86%)   557.48 (7.22%)   1,337.57 (7.58%)
 ============  ===============  ===============  =================
 
 After a new run, ``make metrics`` prints both tables, and its figures and
@@ -406,6 +406,13 @@ the run's name replace the rows above.
 
 9.3 Causes
 ----------
+
+The causes below were traced on top-route-3. On top-route-6 two top classes
+changed with the new tree. The boundary class fell from 37.84 to 3.13 um2,
+since the partitions' registers now come after the log control's at every
+corner. The SRAM-input class grew from 3.94 to 24.70 um2 (332 buffers),
+since several SRAM taps lag their launching registers at FF (the taps are
+fitted at SS alone).
 
 The partition's share is mostly the crossing buffer's read paths, which are
 timed from ``rx_clk`` to ``core_clk`` in shift (section 4.3), and its scan

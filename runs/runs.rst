@@ -34,7 +34,18 @@ port-eco-4      7327cef  ECO final   +11.5    0        +1.3     0         0    2
 top-route-3     6fe85c5  final       -40.4    -386.2   -21.9    0         0    7,680 um2 top
 top-route-4     52c0093  final       -44.3    -1842.0  -30.8    0         0    7,766 um2 top
 top-eco-1       cea696e  ECO trial   -35.0    -72.3    -21.1    .         .    114 swaps
+top-route-6     c385ee6  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
+
+top-route-6 is the top with every late clock branch tapped again from the
+trunk and its north spur (``top_route.rst`` section 10), on the placement
+that ``make top-layout`` made at c9852c6; the tree and route stages ran at
+c385ee6 and the final stage at 5a6f829. Its figures are sign-off's (setup at
+SS in func, hold at FF), and its DRC column is the whole run's drc check.
+The routed ECO applied no swap. top-route-5 (c9852c6 to df53c27) was
+stopped after its tree each time, and once in detailed routing, since its
+trees kept the late leaves that section 10.1 of that record traces; it has
+no row.
 
 top-route-4 is the top laid out again with the core_clk trunk and the new
 grid (``top_route.rst`` section 9). Its figures are sign-off's (setup at SS

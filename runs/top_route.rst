@@ -619,7 +619,215 @@ again. The trial was not routed.
 The top's three failures are the pending rows of section 9.3, which the
 release bars do not accept.
 
-10 Not run
+10 Run top-route-6: every late branch on the trunk
+===================================================
+
+10.1 Tree trials
+----------------
+
+Section 9.4 left one branch late for want of an early net near the
+northwest corner. ``clock_trunk.tcl`` now runs a spur from the trunk's
+north node west along the SRAM row's top edge (four BUFx12f nodes about 75
+um apart, ``spur1`` to ``spur4``); nodes that no tap takes are removed
+again. A last-level branch whose every register is 25 ps early gets whole
+pad buffers ahead of it, as the register tree's root does, and a tap chain
+may have up to seven buffers. Trials on top-route-4's placement, tree step
+and its three repair sessions, placement wires, at SS:
+
+==================================  ==============  ==============  ==============
+Figure (ps)                         trunk4          trunk5          trunk7
+==================================  ==============  ==============  ==============
+clkbuf_6_6_0 against its target     +70.8           -4.8            (not late)
+SRAM taps against their targets     -8.5 to +10.6   -12.6 to +2.5   -7.8 to +4.6
+core_clk registers                  444.2 to 567.2  444.5 to 567.2  450.8 to 572.5
+==================================  ==============  ==============  ==============
+
+Trunk4 ran the tree step alone, so its register row is top-route-4's own
+tree stage on the same placement (section 9.1).
+
+The branch was mended, yet the latest registers did not move. They hang on
+BUFx24 wire buffers that the stock tree step's ``repair_clock_nets`` puts
+on branch nets that cross the SRAM row (``RSZ-0048 Inserted 3 buffers in
+3 nets``, ahead of the hook scripts): ``wire14015`` at (86, 70) um, under
+``clkbuf_6_6_0`` at (29, 156) um, drives eleven leaves spread along the
+middle channel up to x = 163 um, whose registers came at 558 to 572 ps. A
+trial that held the clock nets from ``repair_design`` (trunk6) gave the
+same figures to the digit, since that step had added nothing there, and
+the hold was taken out again. Trunk7 judged the wire buffers as branches
+of their own, and the run's first tree (top-route-5, stopped) judged the
+leaves too; both still left 572.5 ps.
+
+The cause was in the tap script itself. It matched a branch's registers
+by their database names against the timing names of the register list,
+and the database escapes bus brackets, so only registers without brackets
+in their names counted: one or two a branch. A late branch behind a wire
+buffer was therefore never seen, in this run or in top-route-3 and
+top-route-4. A session that builds the tree on top-route-5's placement and
+prints each branch's registers showed it (``wire14015``: 133 registers at
+558.1 to 572.0 ps against a mean of 477.6 ps, counted as 0 before). With
+the registers matched by their timing names, the same session found 11
+late branches where it had found 3 (commit c385ee6).
+
+top-route-5 (commits c9852c6 to df53c27) was stopped after the tree step
+each time, and once in detailed routing, since each of its trees still
+carried those late leaves; it has no row in the run table.
+
+10.2 Tree, global route and detailed route
+------------------------------------------
+
+The run (commits c385ee6 and 5a6f829, ``make top-cts``, ``top-route``,
+``top-route-fix`` and ``top-final`` at 14 threads on run top-route-5's
+placement, which ``make top-layout`` made from synthesis at c9852c6) took
+the tree step to 11 late branches (seven last-level branches of the north
+region, both wire buffers and two middle-channel leaves, all tapped from
+the spur or the trunk), 10 early leaves delayed by one buffer each, and
+three of the four spur nodes. Every branch met its target within 10.7 ps;
+the SRAM taps within -17.5 to +19.8 ps, wider than in trunk5, since the
+branch chains now load the trunk's nets. The partitions' registers came
+18 ps after the lower register mean. The table gives the arrivals after
+the tree, its hold repair, the removal chains and the functional check
+(``cts_check.tcl``, placement wires).
+
+================================  ===================  ===================
+Group at SS (FF), ps              top-route-4          top-route-6
+================================  ===================  ===================
+core_clk registers                444.2 to 567.2       452.3 to 501.9
+                                  (269.0 to 366.8)     (274.4 to 319.5)
+partition pins                    320.9 to 327.2       336.3 to 337.7
+                                  (197.4 to 201.6)     (205.6 to 206.3)
+partition registers               460.6 to 495.3       476.1 to 505.8
+SRAM lead over launch registers   33.0 to 62.5         41.5 to 74.9
+                                  (8.2 to 48.7)        (-13.5 to 57.8)
+cfg_clk registers                 461.5 to 469.5       464.1 to 472.2
+================================  ===================  ===================
+
+The register spread fell from 123 to 50 ps at SS. The SRAM lead at FF
+went below zero on three SRAMs whose taps are one buffer from an early
+trunk net (u_log0 bank 1, u_log3 banks 2 and 3): the taps are fitted at
+SS alone, and a chain that is mostly wire keeps less of its delay at FF
+than one that is mostly buffers.
+
+The removal chains put three BUFx2 ahead of each u_rst_cfg reset pin at
+the tree stage (16.9 ps against the 40 ps margin at FF in shift) and none
+after global route (50.2 ps there). Global routing had no overflow (22.5%
+usage, 35.0% on M3, 722 mm). The setup round after global route, repairing
+up to 30 ps, left func at SS from -70.9 to -59.5 ps, only scan_in[6] into
+u_port3 below zero; the hold round added 8 buffers, the removal round
+nothing. Detailed routing at 14 threads ended with 0 violations.
+
+10.3 Routed ECO
+---------------
+
+``make top-route-fix`` now runs inside ``make top-layout``, its six check
+sessions side by side. With extracted wires, func setup at SS read -43.0
+ps (TNS -1,262.4 ps) before any swap. Its rounds ended::
+
+    round 1: 280 swaps, setup -37.2 ps (TNS -620.4 ps); hold at FF broken
+             on 20 endpoints in both modes (-14.8 to -15.9 ps)
+    round 2: 256 swaps, setup -42.8 ps; 4 setup endpoints broken at SS
+    round 3: 238 swaps, setup -43.0 ps; 4 setup endpoints broken at SS
+
+The swap sets of rounds two and three each made four setup endpoints
+worse. A likely cause, not traced, is the LVT twins' larger input pins on
+the paths that feed them. The stage
+failed here as it was written, so ``top-final`` ran by hand on the flow's
+routed database; the stage now applies no swap when its last round still
+breaks a path, and the flow goes on (commit 5a6f829). The worst path,
+``u_port3/deliver_valid`` into the log control, has only LVT cells to
+swap.
+
+10.4 Sign-off and the project's scripts
+---------------------------------------
+
+The whole sign-off run (``signoff run -j 10 --record``, 48 minutes) ended::
+
+    SIGNOFF FAIL sarod_ckpt (not signed off): 26 passed; failed: slack,
+      clocks; open: electrical
+
+drc passed (0 violations on 136 of 680 windows, 114,608 markers in 18
+rules that stock blocks break), and so did lvs, ir, routing, equiv,
+macros, gatesim, mutants, coverage, bench and goals. clocks failed only on
+the pending row of port-register skew, which now passes, and slack also on
+the removal row, which now passes; both rows were removed. A partial run of
+slack, clocks and electrical against the rewritten list (its own ``--out``)
+then passed clocks, 13 of 13, and left slack and electrical open::
+
+    SIGNOFF PARTIAL sarod_ckpt (not signed off): 1 passed; open: slack,
+      electrical
+
+The drop::
+
+    VDD  Worstcase IR drop: 8.95e-03 V  Percentage drop: 1.28 %
+    VSS  Worstcase IR drop: 1.03e-02 V  Percentage drop: 1.47 %
+
+The slack check's lines::
+
+    fail setup/func/SS: -0.043044 ns, u_port3/deliver_valid to
+      u_log3.u_ctrl.ram_address[27]; 167 of 21555 endpoints miss, by 1.733 ns
+    fail hold/func/TT: -0.000299 ns, u_log2.u_ctrl.buffer_data[1][38] to
+      u_log2.u_ctrl.ram_write_data[47]/SI; 3 endpoints miss
+    fail hold/func/FF: -0.014493 ns, u_log2.u_ctrl.ram_write_data[34] to
+      u_log2.u_bank0.u_ram/wd_in[34]; 52 of 21545 endpoints miss
+
+The setup path shows the tree's open cause. u_port3's clock pin is reached
+at 353.4 ps at SS through the trunk, whose centre and middle nodes now
+drive 7 and 8 loads, and the capture register of the log control at 384.4
+ps through the register tree. At the tree stage, on placement wires, the
+register tree's mean was 471.8 ps and the partitions' registers 18 ps
+after it; routed, the top's registers lie 410.9 to 482.6 ps (mean 437.3
+ps) and the partitions' 474.3 to 497.0 ps, 50 ps after. The hold path at
+FF is an SRAM input: u_log2 bank 0's tap of seven buffers from the trunk's
+middle net reaches the SRAM at 289.2 ps, 23 ps after the launching
+register, and the SRAM needs 50 ps of hold.
+
+The views' standalone constraints read the port slacks of the same
+database (``make views``): scan_in[6] -27.2 ps and fabric_out3_ready -25.3
+ps at SS in func. The project's scripts on the routed top gave:
+
+=============================  ===============================================
+Figure                         top-route-6
+=============================  ===============================================
+core_clk at SS, flat           350.1 to 497.0 ps, skew 146.9 ps (limit 100);
+                               registers alone 410.9 to 497.0 ps
+partition registers at SS      u_port0 480.1 to 497.0, u_port1 474.3 to 491.2,
+                               u_port2 475.8 to 492.6, u_port3 479.3 to 496.2
+top flops at SS                410.9 to 482.6 ps, mean 437.3 ps
+SRAM clock lead                -4.0 to 87.2 ps at SS, -2.6 to 54.9 at TT,
+                               -8.6 to 46.7 at FF
+cfg_clk at SS                  507.3 to 518.4 ps
+rx_clkN at SS                  243.7 to 272.2 ps, skew 28.3 ps
+Flat timing                    func setup -140.7 ps at SS; hold -14.5 ps at
+                               FF in both modes, -0.3 ps (func) and -2.3 ps
+                               (shift) at TT
+Hold buffers                   top 7.22% (link input 4.73%, port input
+                               1.65%, scan shift 0.47%, SRAM input 0.32%,
+                               boundary 0.04%), total 7.58%
+Scan shift                     11 of 11 chains
+=============================  ===============================================
+
+The table gives the core_clk arrivals by group at each corner (flat clock
+report, routed, mean of early and late, ps).
+
+=======================  =====================  =====================  =====================
+Group                    SS                     TT                     FF
+=======================  =====================  =====================  =====================
+u_port0 registers        480.1 to 497.0         361.2 to 376.3         295.1 to 309.4
+u_port1 registers        474.3 to 491.2         355.8 to 371.0         289.9 to 304.2
+u_port2 registers        475.8 to 492.6         357.2 to 372.3         291.0 to 305.3
+u_port3 registers        479.3 to 496.2         360.4 to 375.6         294.1 to 308.4
+top flops                410.9 to 482.6         307.9 to 375.9         250.6 to 316.2
+SRAMs of u_log0          372.8 to 425.8         292.2 to 324.6         240.0 to 268.7
+SRAMs of u_log1          370.1 to 408.3         275.2 to 310.9         224.2 to 256.5
+SRAMs of u_log2          420.1 to 441.3         322.8 to 332.7         265.4 to 279.4
+SRAMs of u_log3          350.1 to 414.6         282.8 to 314.7         245.9 to 260.0
+=======================  =====================  =====================  =====================
+
+The next tree must be balanced on routed or extracted wires: the trunk's
+partition branches and the register tree differ by about 35 ps between
+placement wires and routed ones, and the SRAM taps need a check at FF as
+well as SS.
+
+11 Not run
 ===========
 
 Detailed routing of ``cfgfix`` was stopped in its first pass (8,830 interim

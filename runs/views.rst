@@ -26,9 +26,18 @@ and no SDC warning or unconstrained endpoint. The hand-off SDC gives the
 same worst slack as sign-off: func setup -44.3 ps at SS, hold -30.8 ps at
 FF and -7.2 ps at TT.
 
-The top is not signed off (sign-off verdict FAIL on slack, IR drop and port
-skew), so its views come from the best routed database and carry its open
-timing. Top figures rest on the partition's views and on the SRAM's
+Run views-3 built the top's views again on top-route-6's database, in 422
+s with three sessions side by side. Its first pass ran beside the sign-off
+run and stopped at the one step that needs that run's report (the netlist
+must be sign-off's, with lvs passed), after every other view had been built
+and read back. A second ``make views`` after the sign-off run rebuilt
+nothing else and passed in 8 s. The hand-off SDC gives the same worst
+slack as sign-off: func setup -43.0 ps at SS, hold -14.5 ps at FF and -0.3
+ps at TT.
+
+The top is not signed off (sign-off verdict FAIL on slack and clocks, where
+clocks failed only on a stale pending row), so its views come from the best
+routed database and carry its open timing. Top figures rest on the partition's views and on the SRAM's
 typical-only Liberty model, so they are estimates.
 
 2 Partition views
@@ -184,4 +193,5 @@ read-back.
   arcs and slew limits. The top views are consistent with the new partition
   views; the top itself is not rebuilt on them yet.
 - The top is not signed off, and its views carry its open timing (func
-  setup -40.4 ps at SS, hold misses at every corner).
+  setup -43.0 ps at SS, hold -14.5 ps at FF and -0.3 ps at TT, run
+  top-route-6).

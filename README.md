@@ -11,7 +11,7 @@ The top level `sarod_ckpt` holds four placements of the hardened partition
 `sarod_port`, sixteen 256 x 128 SRAMs (four banks a port, 1,024 flits a log),
 the log control, the coordinator and the register file.
 
-![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-4)](runs/sarod_ckpt_final.png)
+![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-6)](runs/sarod_ckpt_final.png)
 
 ## Targets and results
 
@@ -25,31 +25,31 @@ so they are estimates. A dash means the figure does not exist yet.
 | --- | --- | --- | --- | --- |
 | Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | port-eco-4, 7327cef | met |
 | Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | port-eco-4, 7327cef | met |
-| Setup and hold, top, routed | 0 ps | func setup -44.3 ps at SS on 248 endpoints (scan_in[6] into u_port3/scan_in[0] on the func budget, then fabric_outN_ready into out_data at -23.8 ps); hold -30.8 ps at FF (220 endpoints in func, 254 in shift) and -7.2 ps at TT, log_ctrl of u_log1 under one late clock branch; removal -10.9 ps at FF in shift (rst_cfg_n); cfg_phase output and the deliver_valid paths pass (sign-off, on the partition's views) | top-route-4, 52c0093 | open (signoff/pending) |
-| Static IR drop, top | 1.5% | 1.13% VDD (7.9 mV), 1.37% VSS (9.6 mV) (sign-off); 5.10% and 5.39% on the grid of top-route-3 | top-route-4, 52c0093 | met |
-| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (113,814 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-4 | met |
+| Setup and hold, top, routed | 0 ps | func setup -43.0 ps at SS on 167 endpoints (u_port3/deliver_valid into u_log3's log control, the partitions' registers 50 ps after the top's once routed; then scan_in[6] into u_port3 on the func budget at -27.2 ps and fabric_out3_ready at -25.3 ps); hold -14.5 ps at FF (52 endpoints in func, 51 in shift, SRAM write data of u_log2) and -0.3 ps at TT on 3; removal passes (sign-off, on the partition's views; top-route-4: -44.3, -30.8, -7.2 and -10.9 ps) | top-route-6, c385ee6 | open (signoff/pending) |
+| Static IR drop, top | 1.5% | 1.28% VDD (9.0 mV), 1.47% VSS (10.3 mV) (sign-off); 1.13% and 1.37% on top-route-4, 5.10% and 5.39% on the grid of top-route-3 | top-route-6, c385ee6 | met |
+| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,608 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-6 | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
 | Partition utilization | 58% | 59.09% routed after the two ECO rounds, outside the script's band of one point (`scripts/utilization.tcl`); 58.50% before the ECO | port-eco-4, 7327cef | open (signoff/pending) |
-| Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top-route-4 | met |
-| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2; partition 4,497.6 um2 (sign-off goals check) | top-route-4, port-eco-4 | met |
+| Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top-route-6 | met |
+| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2; partition 4,497.6 um2 (sign-off goals check) | top-route-6, port-eco-4 | met |
 | Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
-| SLVT share | at most 25% | 0% of 118,073 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-4 and top-route-4 | met |
-| rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.1 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-4 in top-route-4 | met |
-| core_clk insertion and skew | 595 ps, 100 ps | 364.6 to 547.1 ps (late 583.2 ps), skew 182.5 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat); the four partitions within 33 ps of each other (top-route-3: 230.4 ps, u_port0 and u_port3 90 to 130 ps late); SRAM clock lead -58.7 to 78.4 ps where the plan asks 55 to 60 | top-route-4 | open (skew, signoff/pending) |
-| cfg_clk insertion | 714 ps | 542.8 to 552.6 ps at SS, routed | top-route-4 | met |
+| SLVT share | at most 25% | 0% of 116,733 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-4 and top-route-6 | met |
+| rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.2 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-4 in top-route-6 | met |
+| core_clk insertion and skew | 595 ps, 100 ps | 350.1 to 497.0 ps (late 534.5 ps), skew 146.9 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat); the registers alone 410.9 to 497.0 ps (86.1 ps), the partitions' 50 ps after the top's; SRAM clock lead -4.0 to 87.2 ps at SS where the plan asks 55 to 60; port registers within sign-off's 44.4 ps (top-route-4: skew 182.5 ps, port registers 100.3 ps) | top-route-6 | open (skew, signoff/pending) |
+| cfg_clk insertion | 714 ps | 507.3 to 518.4 ps at SS, routed | top-route-6 | met |
 | Hold buffers, partition | under 8% | 7.86% (cross-domain 4.52%, scan shift 2.62%, SRAM input 0, link input 0.45%, port input 0.26%) | port-eco-4, 7327cef | met |
-| Hold buffers, top and total | under 10% | top 8.59% (SRAM input 0.12%, cross-domain 0.02%, scan shift 0.77%, link input 4.66%, port input 1.80%, partition boundary 1.20%, reset 0.01%, same clock 0.00%), total 8.18% routed (`scripts/hold_buffers.tcl`) | top-route-4 and port-eco-4 | met |
+| Hold buffers, top and total | under 10% | top 7.22% (SRAM input 0.32%, cross-domain 0.00%, scan shift 0.47%, link input 4.73%, port input 1.65%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.58% routed (`scripts/hold_buffers.tcl`) | top-route-6 and port-eco-4 | met |
 | Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | port-eco-4 | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | port-eco-4 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-4, top-route-4 | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | port-eco-4, top-route-4 | met |
-| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -127.8 ps at SS (sign-off on the views: -44.3 ps), hold -30.8 ps at FF and -7.2 ps at TT in both modes; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`) | port-eco-4, top-route-4 | open |
+| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-4, top-route-6 | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | port-eco-4, top-route-6 | met |
+| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -140.7 ps at SS (sign-off on the views: -43.0 ps), hold -14.5 ps at FF in both modes, -0.3 ps (func) and -2.3 ps (shift) at TT; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`) | port-eco-4, top-route-6 | open |
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
@@ -64,35 +64,39 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   failing hold path swapped for its RVT twin, which needs no new routing
   (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF. The project's
   utilization script fails on it: 59.09% against 58% within one point.
-- Top (run top-route-4, flow at 52c0093, partition views written with the
-  resets' arcs and input slew limits of a0724d1): laid out again from
-  synthesis with a new grid and a core_clk trunk to the partitions, routed
-  with 0 router violations and streamed to GDS. Static IR drop now passes
-  (1.13% VDD, 1.37% VSS against 1.5%; 5.1% and 5.4% before), and so do the
-  cfg_phase output and the partitions' deliver_valid paths. The four
-  partitions' registers now lie within 33 ps of each other at SS. Open:
-  func setup -44.3 ps at SS (the scan inputs' func budget into u_port3,
-  then the fabric ready inputs), hold -30.8 ps at FF and -7.2 ps at TT in
-  both modes on u_log1's log control, whose last-level clock branch the tap
-  search joined to the trunk 150 um away, a removal miss of 10.9 ps on
-  rst_cfg_n in shift, 131 pins over the slew limit at SS (now seen at the
-  partition pins), and port-register skew 100.3 ps against 44.4 ps.
-  The whole sign-off run (`signoff run -j 10`, 48 minutes) ended SIGNOFF
-  FAIL with 25 checks passed, among them drc (0 violations on 136 of 680
-  windows), lvs, routing, equiv, macros, gatesim, mutants, coverage and
-  goals (die 66,517 um2). It failed slack and ir, where ir failed only on
-  the pending row of the old grid (removed), and left clocks and
-  electrical open. A partial run of slack, ir, clocks and electrical against
-  the rewritten pending list then passed ir and left the other three open
+- Top (run top-route-6, flow at c385ee6 and 5a6f829 on the placement that
+  `make top-layout` made at c9852c6, partition views of port-eco-4): the
+  core_clk tree was rebuilt. The trunk gained a spur along the SRAM row's
+  top edge, and the tap script now finds every late branch: it had matched
+  branch registers by database names, whose escaped bus brackets left one
+  or two registers a branch, so no branch behind a wire buffer across the
+  SRAM row was ever seen. Eleven late branches were tapped again and ten
+  early leaves delayed. Routed with 0 router violations and streamed to
+  GDS. Against top-route-4: register spread at SS 86.1 ps (was 141),
+  port-register skew within 44.4 ps (was 100.3), hold -14.5 ps at FF on
+  52 endpoints (was -30.8 on 220), -0.3 ps at TT (was -7.2), removal passes
+  (removal chains on asynchronous pins), slew 52 pins at SS (was 131),
+  setup -43.0 ps on 167 endpoints (was -44.3 on 248). Static IR drop 1.28%
+  VDD and 1.47% VSS, within 1.5%.
+  The whole sign-off run (`signoff run -j 10 --record`, 48 minutes) ended
+  SIGNOFF FAIL with 26 checks passed, among them drc (0 violations on 136
+  of 680 windows), lvs, ir, routing, equiv, macros, gatesim, mutants,
+  coverage and goals. It failed slack and clocks, where clocks failed only
+  on the stale pending row of port-register skew and slack also on the
+  stale removal row, both removed, and left electrical open. A partial run
+  of slack, clocks and electrical against the rewritten pending list
+  then passed clocks (13 of 13) and left slack and electrical open
   (SIGNOFF PARTIAL with nothing failed), so every miss of this run is on
   the list.
-- The clock tree remains the largest open item. The trunk balanced the
-  partitions, but the register tree spreads 406 to 547 ps at SS on its own,
-  and the SRAM clock lead is -58.7 to 78.4 ps. The tap search now fits its
-  wire delay on each chain's last segment, which brought the SRAM taps
-  within 11 ps of their targets in a tree trial (trunk4, not routed), but
-  the branch at the northwest corner of the SRAM row stays 71 ps late for
-  want of an early net there. The tree must get one and be routed again.
+- The clock tree is still the main open item. It is balanced at the tree
+  stage with placement wires, and once routed the register tree came
+  about 35 ps earlier while the partitions' registers moved by about 5
+  ps, so the partitions' registers lie 50 ps after the top's at SS and
+  the deliver_valid paths from u_port3 miss setup. The SRAM taps are
+  fitted at SS alone: at FF one lags its launching registers by 23 ps,
+  which is the hold miss. The routed-top ECO of LVT swaps ran inside
+  `make top-layout` for the first time and found no swap set that breaks
+  no path in three rounds, so none was applied.
 
 `make signoff` rebuilds both levels to GDS and runs the command and the
 project's own scripts.
@@ -118,26 +122,28 @@ Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
 
 Open items and known weaknesses:
 
-- Top core_clk skew 182.5 ps at SS across the hierarchy, routed, against
-  100 ps, and the SRAM clock lead is -58.7 to 78.4 ps where the plan asks
-  55 to 60 ps (signoff/pending, key clock_report). One retapped branch of
-  u_log1's log control arrives 59 ps late after the tree (the tap search
-  fitted its wire delay from each chain's first segment, which now stands
-  at its driver), and its registers miss hold by up to 30.8 ps at FF.
-- Top func setup misses by 44.3 ps on the scan inputs' paths into
-  u_port3, which the locked func budget of the west edge covers although
-  the requirements give scan ports only a shift budget, and by 23.8 ps on
-  the fabric ready inputs into the out_data enables.
+- Top core_clk skew 146.9 ps at SS across the hierarchy, routed, against
+  100 ps, counting the SRAM clock pins that lead on purpose; the registers
+  alone span 86.1 ps, with the partitions 50 ps after the top's registers
+  (signoff/pending, key clock_report). The tree is balanced on placement
+  wires at the tree stage and is not balanced again after routing.
+- Top func setup misses by 43.0 ps at SS from u_port3/deliver_valid into
+  the log control, by 27.2 ps on the scan inputs' paths into u_port3, which
+  the locked func budget of the west edge covers although the requirements
+  give scan ports only a shift budget, and by 25.3 ps on fabric_out3_ready.
+- Top hold misses by 14.5 ps at FF on u_log2's SRAM write data, whose clock
+  tap is fitted at SS alone, and by 0.3 ps at TT.
 - The routed-top ECO (`make top-route-fix`, `flow/top/eco_routed.tcl`)
   swaps RVT cells on failing setup paths for their LVT twins and needs no
-  router. On a copy of top-route-3 it took func setup from -40.4 to -35.0
-  ps (run top-eco-1). It is not part of `make top-layout` and was not run
-  on top-route-4. The router's incremental route after the earlier ECO's
-  edits left 1,826 kept nets open and crashed (`runs/top_eco.rst`).
-- Top slew: 131 pins over 0.32 ns at SS, most at the partitions' inputs,
-  which the partition views now limit (signoff/pending).
-- Flat timing of the routed top reads func setup -127.8 ps at SS against
-  the views' -44.3 ps. The views count the port budgets from a top
+  router. It runs in `make top-layout` now; on top-route-6 round one took
+  func setup from -43.0 to -37.2 ps but broke hold at FF, and rounds two
+  and three each broke four setup endpoints, so no swap was applied. The
+  router's incremental route after the earlier ECO's edits left 1,826 kept
+  nets open and crashed (`runs/top_eco.rst`).
+- Top slew: 52 pins over 0.32 ns at SS (18 at TT, 11 at FF), most at the
+  partitions' inputs, which the partition views limit (signoff/pending).
+- Flat timing of the routed top reads func setup -140.7 ps at SS against
+  the views' -43.0 ps. The views count the port budgets from a top
   register, take their checks at ideal input slews and leave out the
   checks' variation (`runs/flat_views.rst`).
 - Partition utilization is 59.09% after the ECO's delay cells, one tenth of
@@ -221,7 +227,7 @@ The test command, which CI runs, is `make ci`.
 | `make model` | the two Murphi models (outside CI) |
 | `make port-place`, `make top-place` | one level through placement |
 | `make port-final`, `make port-eco2`, `make port-views` | the partition to GDS, its shift-hold ECO in two rounds on the routed database (`flow/port/eco_hold.tcl`: delay cells and a full reroute, then LVT to RVT swaps), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
-| `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk, taps and scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, then hold at FF alone); `make top-route-fix` swaps RVT cells on failing setup paths for their LVT twins on the routed database (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner), outside top-layout and not run on top-route-4 |
+| `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk with its north spur, the taps of SRAMs, the cfg_clk gate and every late branch, and the scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), removal chains on asynchronous pins (`removal_chains.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, hold at FF alone, removal in shift at FF), and after detailed routing `make top-route-fix`, which swaps RVT cells on failing setup paths for their LVT twins on the routed database (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner, six sessions side by side) |
 | `make metrics`, `make clock-report`, `make scan-shift`, `make xprop` | the project's own scripts on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's own scripts and the hand-off views (`make views`) |
 
@@ -251,10 +257,10 @@ changes. `make views-cases` shows each read-back rejecting a bad input from
 The SDC stands alone: port delays are numbers for each corner, where the
 project's constraints refer to a register's clock arrival through the
 sign-off command's helper. The kit's extraction rules have one model, so one
-SPEF serves all three corners. The top is not signed off, so its views come
-from the best routed database (top-route-4) and carry its open timing. Its
-GDS labels no supply pin, and its LEF gives VDD and VSS on the M8 and M9
-straps.
+SPEF serves all three corners. The top is not signed off, so its views
+come from the best routed database (top-route-6, run views-3) and carry its
+open timing. Its GDS labels no supply pin, and its LEF gives VDD and VSS on
+the M8 and M9 straps.
 
 ## Release
 
@@ -267,7 +273,8 @@ the partition passes, the top fails on the items listed under Status.
 top-route-4, commit 890464f's checkout) gave SIGNOFF PASS for `sarod_port`
 (28 checks) and SIGNOFF FAIL for `sarod_ckpt` (27 passed; slack, clocks and
 electrical failed, since the release bars allow no pending row). The
-release run left nothing open beyond the pending list.
+release run left nothing open beyond the pending list. It has not been
+repeated on top-route-6, the best routed top now.
 
 ## Documents
 
