@@ -202,9 +202,12 @@ ci-top-floorplan: ci-top-synth
 	$(MAKE) top-floorplan
 	FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan_top.tcl
 
-# make signoff rebuilds both levels to GDS and runs the command and the
-# project's own checks. Each step runs after a miss, so every figure is
-# printed, and the target fails if any step failed.
+# make signoff rebuilds both levels to GDS and runs the command, its release
+# bars and the project's own checks (scripts/signoff_all.sh): the partition's
+# sign-off beside the top's layout, and the own checks beside the top's
+# sign-off. Each step runs after a miss, so every figure is printed, and the
+# target fails if any step failed. signoff-port and signoff-top remain for
+# one level at a time.
 signoff-port: port-eco2
 	signoff run $(PORT_CFG) -j $(JOBS)
 
@@ -217,14 +220,7 @@ signoff-top: port-handoff
 	signoff run $(TOP_CFG) -j $(JOBS)
 
 signoff:
-	status=0; \
-	$(MAKE) signoff-port || status=1; \
-	$(MAKE) signoff-top || status=1; \
-	$(MAKE) flat-timing clock-report || status=1; \
-	$(MAKE) scan-shift xprop || status=1; \
-	$(MAKE) metrics metrics-cases clock-tests || status=1; \
-	$(MAKE) views views-cases || status=1; \
-	exit $$status
+	scripts/signoff_all.sh
 
 clean:
 	rm -rf build/flow build/signoff build/check_floorplan build/flat build/scan build/xprop build/metrics

@@ -1,0 +1,112 @@
+#!/usr/bin/env bash
+# ============================================================================
+# signoff_all.sh : make signoff, both levels to GDS, sign-off and own checks
+# ============================================================================
+# Stages run side by side where their inputs allow:
+#
+#   partition layout (both ECO rounds), then its views
+#   partition sign-off, then its release run   |  top synthesis and layout
+#   top sign-off, then views and release run   |  flat timing, clock report,
+#                                              |  scan shift, four-state and
+#                                              |  metrics
+#
+# The release run (--release) compares the run's figures with
+# runs/signoff.csv, which the plain run of the same level writes, so each
+# level's release run starts after its plain run. Every stage runs after a
+# miss too, so that every figure is printed, and the script fails if any
+# stage failed. Each stage's log is in build/signoff_logs and its time in
+# build/signoff_logs/stages.txt.
+
+set -u
+cd "$(dirname "$0")/.."
+
+PORT_CORES=${PORT_CORES:-6}
+TOP_CORES=${TOP_CORES:-14}
+PORT_JOBS=${PORT_JOBS:-4}
+TOP_JOBS=${TOP_JOBS:-12}
+PORT_CFG=signoff/sarod_port.toml
+TOP_CFG=signoff/sarod_ckpt.toml
+LOGS=build/signoff_logs
+TIMES=$LOGS/stages.txt
+
+rm -rf "$LOGS"
+mkdir -p "$LOGS"
+echo "make signoff: commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)," \
+  "partition at $PORT_CORES threads, top at $TOP_CORES, started $(date -u +%FT%TZ)" > "$TIMES"
+
+# stage NAME COMMAND... : runs the command with its output in NAME.log and
+# appends its start, duration and exit status to stages.txt
+stage() {
+  local name=$1 start rc
+  shift
+  start=$(date +%s)
+  echo "make signoff: $name started $(date -u +%TZ)"
+  "$@" > "$LOGS/$name.log" 2>&1
+  rc=$?
+  printf '%-16s %s  %6d s  exit %d\n' "$name" "$(date -u -d @"$start" +%TZ)" \
+    $(( $(date +%s) - start )) "$rc" >> "$TIMES"
+  echo "make signoff: $name ended, exit $rc"
+  return $rc
+}
+
+status=0
+
+# ----------------------------------------------------------------------------
+# Partition layout and views
+# ----------------------------------------------------------------------------
+stage port-layout make port-eco2 NUM_CORES="$PORT_CORES" || status=1
+stage port-views make port-views NUM_CORES="$PORT_CORES" || status=1
+
+# ----------------------------------------------------------------------------
+# Partition sign-off beside the top's layout
+# ----------------------------------------------------------------------------
+(
+  rc=0
+  stage port-signoff signoff run $PORT_CFG -j "$PORT_JOBS" || rc=1
+  stage port-release signoff run $PORT_CFG --release -j "$PORT_JOBS" \
+    --out build/signoff_release/sarod_port || rc=1
+  exit $rc
+) &
+port_lane=$!
+
+top_rc=0
+stage top-synth make top-synth NUM_CORES="$TOP_CORES" || top_rc=1
+stage top-layout make top-layout NUM_CORES="$TOP_CORES" || top_rc=1
+[ $top_rc -eq 0 ] || status=1
+
+# The partition's sign-off report is an input of the views
+wait $port_lane || status=1
+
+# ----------------------------------------------------------------------------
+# Top sign-off beside the project's own scripts
+# ----------------------------------------------------------------------------
+(
+  rc=0
+  stage top-signoff signoff run $TOP_CFG -j "$TOP_JOBS" || rc=1
+  stage top-release signoff run $TOP_CFG --release -j "$TOP_JOBS" \
+    --out build/signoff_release/sarod_ckpt > /dev/null &
+  release=$!
+  stage views make views views-cases || rc=1
+  wait $release || rc=1
+  exit $rc
+) &
+top_lane=$!
+
+(
+  rc=0
+  stage flat-timing make flat-timing clock-report || rc=1
+  stage scan-xprop make scan-shift xprop || rc=1
+  stage metrics make metrics metrics-cases clock-tests || rc=1
+  exit $rc
+) &
+own_lane=$!
+
+wait $top_lane || status=1
+wait $own_lane || status=1
+
+echo "make signoff: ended $(date -u +%FT%TZ), exit $status" >> "$TIMES"
+echo
+cat "$TIMES"
+echo
+grep -h "^SIGNOFF" "$LOGS"/*signoff.log "$LOGS"/*release.log 2> /dev/null
+exit $status

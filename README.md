@@ -98,8 +98,11 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   `make top-layout` for the first time and found no swap set that breaks
   no path in three rounds, so none was applied.
 
-`make signoff` rebuilds both levels to GDS and runs the command and the
-project's own scripts.
+`make signoff` rebuilds both levels to GDS and runs the command, its
+release bars and the project's own scripts (`scripts/signoff_all.sh`): the
+partition's sign-off beside the top's layout, and the own scripts beside
+the top's sign-off. Each stage's log and time land in
+`build/signoff_logs`.
 
 RTL freeze is declared at commit 470ea52: the RTL is unchanged since
 955e972, and no report of the first full pass called for an RTL change.
