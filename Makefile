@@ -208,10 +208,14 @@ ci-top-floorplan: ci-top-synth
 # sign-off. Each step runs after a miss, so every figure is printed, and the
 # target fails if any step failed. signoff-port and signoff-top remain for
 # one level at a time.
-signoff-port: port-eco2
+signoff-port:
+	$(MAKE) port-final
+	$(MAKE) port-eco2
 	signoff run $(PORT_CFG) -j $(JOBS)
 
-port-handoff: port-eco2
+port-handoff:
+	$(MAKE) port-final
+	$(MAKE) port-eco2
 	$(MAKE) port-views
 
 signoff-top: port-handoff

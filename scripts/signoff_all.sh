@@ -54,7 +54,9 @@ status=0
 # ----------------------------------------------------------------------------
 # Partition layout and views
 # ----------------------------------------------------------------------------
-stage port-layout make port-eco2 NUM_CORES="$PORT_CORES" || status=1
+# The ECO rounds start from the routed partition, which has no rule of its
+# own in port.mk: port-final builds it first
+stage port-layout bash -c "make port-final NUM_CORES=$PORT_CORES && make port-eco2 NUM_CORES=$PORT_CORES" || status=1
 stage port-views make port-views NUM_CORES="$PORT_CORES" || status=1
 
 # ----------------------------------------------------------------------------
