@@ -140,8 +140,9 @@ xprop:
 # Flat timing and clock report
 # ============================================================================
 
-# Final netlists and SPEF of both levels by default; FLAT_TOP_V, FLAT_TOP_SPEF,
-# FLAT_PORT_V and FLAT_PORT_SPEF (or FLAT_TOP_ODB, FLAT_PORT_ODB) name others
+# Final netlists and SPEF of both levels, unless FLAT_TOP_V, FLAT_TOP_SPEF,
+# FLAT_PORT_V and FLAT_PORT_SPEF (or FLAT_TOP_ODB and FLAT_PORT_ODB) name
+# others
 FLAT_JOBS ?= 1
 
 .PHONY: flat-timing clock-report clock-tests
@@ -202,12 +203,8 @@ ci-top-floorplan: ci-top-synth
 	$(MAKE) top-floorplan
 	FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan_top.tcl
 
-# make signoff rebuilds both levels to GDS and runs the command, its release
-# bars and the project's own checks (scripts/signoff_all.sh): the partition's
-# sign-off beside the top's layout, and the own checks beside the top's
-# sign-off. Each step runs after a miss, so every figure is printed, and the
-# target fails if any step failed. signoff-port and signoff-top remain for
-# one level at a time.
+# One level at a time. The ECO rounds start from the routed partition's
+# 6_final.odb, which has no rule of its own, so port-final builds it first.
 signoff-port:
 	$(MAKE) port-final
 	$(MAKE) port-eco2
@@ -223,6 +220,10 @@ signoff-top: port-handoff
 	$(MAKE) top-layout
 	signoff run $(TOP_CFG) -j $(JOBS)
 
+# Both levels to GDS, sign-off with its release bars, and the project's
+# checks, in stages side by side (scripts/signoff_all.sh). Each stage runs
+# after a miss, so that every figure is printed, and the target fails if
+# any stage failed.
 signoff:
 	scripts/signoff_all.sh
 

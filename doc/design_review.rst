@@ -82,10 +82,10 @@ The table lists every finding.
        arrival as source latency at each corner.
      - partition shift constraints, and flat timing in shift mode on the
        routed partition and on the routed top (top-route-6). Flat shift
-       hold misses -14.5 ps at FF on SRAM inputs of u_log2, and -12.1 ps at
-       FF and -2.3 ps at TT from tx0_ready into u_port0's tx_allowed
-       register, whose port budget counts from a top register. On
-       top-route-3 flat timing showed -15.2 ps at FF from u_port0's late
+       hold slack is -14.5 ps at FF on SRAM inputs of u_log2. From
+       tx0_ready into u_port0's tx_allowed register, whose port budget
+       counts from a top register, it is -12.1 ps at FF and -2.3 ps at TT.
+       On top-route-3 flat timing showed -15.2 ps at FF from u_port0's late
        core_clk (run record "Flat timing against the partition views").
        Open while flat shift hold misses.
    * - R9
@@ -115,7 +115,7 @@ The table lists every finding.
        top-route-6 the lead over the top's register mean is -4.0 to 87.2 ps
        at SS, -2.6 to 54.9 ps at TT and -8.6 to 46.7 ps at FF
        (top-route-4: -58.7 to 78.4 ps at SS), so the window is not held.
-       The taps are fitted at SS alone; the worst hold path at FF in
+       The taps are fitted at SS alone. The worst hold path at FF in
        sign-off's reports is now an SRAM input (u_log2 bank 0, -14.5 ps),
        whose seven-buffer tap lags its launching register by 23 ps at FF.
        Open.

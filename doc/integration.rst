@@ -182,10 +182,11 @@ rx_clkN   FF      133.9   152.3   165.1        18.4     .              top-route
 ========  ======  ======  ======  ===========  =======  =============  ===========
 
 The ``core_clk`` skew misses its limit at SS. The minimum is an SRAM clock
-pin, tapped early on purpose. The registers alone span 410.9 to 497.0 ps at
-SS (86.1 ps), with the partitions' registers (474.3 to 497.0 ps) about 50
-ps after the top's (410.9 to 482.6 ps), and the SRAM pins lead the top's
-register mean by -4.0 to 87.2 ps where the plan asks 55 to 60 ps.
+pin, which is tapped early on purpose. The registers alone span 410.9 to
+497.0 ps at SS (86.1 ps). The partitions' registers (474.3 to 497.0 ps)
+arrive about 50 ps after the top's (410.9 to 482.6 ps). The SRAM pins lead
+the top's register mean by -4.0 to 87.2 ps, where 55 to 60 ps is planned
+(design plan, section 4.2).
 
 5 Port budgets
 ==============
@@ -213,11 +214,18 @@ Scan            scan_in, scan_out   chain's clock  0 to 485  0 to 485
 
 The reference edge of the ``core_clk`` and ``cfg_clk`` ports is the clock
 at the register nearest the mean arrival of its tree, chosen at each
-corner. On top-route-6 the mean of the top's ``core_clk`` registers lies
-437.3 ps after the ``core_clk`` pin at SS, 330.1 ps at TT and 270.8 ps at
-FF, and the ``cfg_clk`` registers lie 507.3 to 518.4 ps, 378.4 to 387.3 ps
-and 306.6 to 314.6 ps after it (clock report of the same run). The
-budgets hold as stated when the chip's registers on these interfaces are
+corner. The table gives these arrivals after the ``core_clk`` pin on
+top-route-6, from the clock report of the same run.
+
+======  =========================  ====================
+Corner  core_clk register mean ps  cfg_clk registers ps
+======  =========================  ====================
+SS      437.3                      507.3 to 518.4
+TT      330.1                      378.4 to 387.3
+FF      270.8                      306.6 to 314.6
+======  =========================  ====================
+
+The budgets hold as stated when the chip's registers on these interfaces are
 clocked that long after the edge at the block's pin, so the chip's tree
 must be balanced to these arrivals. The link receive ports refer to the
 ideal ``rx_clkN`` edge at the pin instead, because the top has no register
@@ -294,26 +302,25 @@ the longest chain loads in 4,430 cycles (22.2 us).
 -------------------
 
 The block has one supply pair, VDD and VSS. They have no pins on the die
-edge and are reached from above, on the M9 straps. The table gives the
-straps of the grid from ``flow/top/pdn.tcl``, as built in runs top-route-4
-and top-route-6.
-Each net has one strap per pitch, and the VSS strap follows the VDD strap
-at the given spacing.
+edge and are reached from above, on the M9 straps. Each net has one strap
+per pitch, and the VSS strap follows the VDD strap at the given spacing.
+The table gives the straps of the grid from ``flow/top/pdn.tcl``, as built
+in runs top-route-4 and top-route-6.
 
-=====  ==========  ========  =======  ========  ======================
-Layer  Direction   Width     Spacing  Pitch     First VDD strap
-=====  ==========  ========  =======  ========  ======================
-M9     vertical    2.0 um    1.05 um  6.25 um   x = 4.0 um
-M8     horizontal  2.0 um    3.0 um   10.0 um   y = 8.92 um
-M7     vertical    0.544 um  0.544 um 7.2 um    x = 2.0 um
-M6     horizontal  0.288 um  0.096 um 5.4 um    y = 0.513 um
-=====  ==========  ========  =======  ========  ======================
+=====  ==========  ========  ========  =======  ===============
+Layer  Direction   Width     Spacing   Pitch    First VDD strap
+=====  ==========  ========  ========  =======  ===============
+M9     vertical    2.0 um    1.05 um   6.25 um  x = 4.0 um
+M8     horizontal  2.0 um    3.0 um    10.0 um  y = 8.92 um
+M7     vertical    0.544 um  0.544 um  7.2 um   x = 2.0 um
+M6     horizontal  0.288 um  0.096 um  5.4 um   y = 0.513 um
+=====  ==========  ========  ========  =======  ===============
 
 Below M6 the grid has M5 straps at a pitch of a sixteenth of one port's
-SRAM column (5.202 um), with a pair down each SRAM pin channel, M1 and M2
-rails, M5 straps over each SRAM on its M4 supply pins, and vias from M7 to
-the M6 supply pins of each partition. The bumps of the sign-off model sit
-on M8 and M9 crossings of their own net.
+SRAM column (5.202 um), with a pair down each SRAM pin channel. It also has
+M1 and M2 rails, M5 straps over each SRAM on its M4 supply pins, and vias
+from M7 to the M6 supply pins of each partition. The bumps of the sign-off
+model sit on M8 and M9 crossings of their own net.
 
 8.2 IR-drop budget
 ------------------
@@ -337,10 +344,10 @@ sarod_ckpt  1.5%       1.28% VDD (9.0 mV),          top-route-6
 ==========  =========  ===========================  =====================
 
 Both levels meet their shares. On the earlier grid (top-route-3) the top
-read 5.10% and 5.39%, mostly in the M9 run from each bump to the next M8
-strap and along the sparse M7 straps (run record "Top static IR drop").
-Sign-off's recorded power for the top is given in ``runs/signoff.csv``,
-and 7.0 mW for the partition (port-eco-4).
+read 5.10% on VDD and 5.39% on VSS, mostly in the M9 run from each bump to
+the next M8 strap and along the sparse M7 straps (run record "Top static IR
+drop"). Sign-off records 7.0 mW for the partition (port-eco-4), and the
+top's recorded power is given in ``runs/signoff.csv``.
 
 9 Layers and keep-outs
 ======================
@@ -392,12 +399,12 @@ The items below are open at the top after top-route-6 (signoff/pending), and
 each touches the chip.
 
 - ``core_clk`` skew is 146.9 ps against 100 ps across the hierarchy at SS,
-  counting the early SRAM clock pins; the registers alone span 86.1 ps.
-  The port registers now lie within sign-off's 44.4 ps.
+  counting the early SRAM clock pins. The registers alone span 86.1 ps,
+  and the port registers now lie within sign-off's 44.4 ps.
 - Functional setup misses by 43.0 ps at SS from ``u_port3/deliver_valid``
   into the log control, since the partitions' registers come 50 ps after
-  the top's once routed, then by 27.2 ps from ``scan_in[6]`` into
-  ``u_port3`` on the west edge's func budget and by 25.3 ps from
+  the top's once routed. The next misses are 27.2 ps from ``scan_in[6]``
+  into ``u_port3`` on the west edge's func budget and 25.3 ps from
   ``fabric_out3_ready``.
 - Hold misses by 14.5 ps at FF in both modes on SRAM write-data inputs of
   ``u_log2``, and by 0.3 ps at TT.

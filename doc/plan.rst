@@ -334,8 +334,8 @@ about 335.8 x 197.5 um (66,300 um2), and the north region takes the remaining
 41 um. Since RTL freeze these areas are goals of the sign-off
 configurations, with die_area_um2 at most 66,520 um2 for the top (336.1 x
 197.9 um as laid out) and 4,500 um2 for the partition (80.231 x 56.058 um).
-The specification's limits are 67,000 um2 and 4,600 um2, so the
-configurations hold each level to its own outline, tighter than the limit.
+The configurations thus hold each level to its outline, which is tighter
+than the specification's limits of 67,000 um2 and 4,600 um2.
 
 9 Hold-buffer budget
 ====================
@@ -407,16 +407,10 @@ the run's name replace the rows above.
 9.3 Causes
 ----------
 
-The causes below were traced on top-route-3. On top-route-6 two top classes
-changed with the new tree. The boundary class fell from 37.84 to 3.13 um2,
-since the partitions' registers now come after the log control's at every
-corner. The SRAM-input class grew from 3.94 to 24.70 um2 (332 buffers),
-since several SRAM taps lag their launching registers at FF (the taps are
-fitted at SS alone).
-
-The partition's share is mostly the crossing buffer's read paths, which are
-timed from ``rx_clk`` to ``core_clk`` in shift (section 4.3), and its scan
-chains. The top's share is mostly input ports.
+The causes were traced on top-route-3. The partition's share is mostly the
+crossing buffer's read paths, which are timed from ``rx_clk`` to
+``core_clk`` in shift (section 4.3), and its scan chains. The top's share
+is mostly input ports.
 
 The link inputs take 5,004 buffers at the top, about 9.6 on each of the 130
 receive pins of every partition. The top's constraints give these ports a
@@ -460,3 +454,9 @@ check (it started at -132.9 ps at ``u_rst_cfg.stage1``). Only 3 buffers lie
 on register-to-register paths of one tree, and the skew of the ``core_clk``
 tree costs almost no hold area by itself. No buffer reaches an output port
 at either level.
+
+On top-route-6 two top classes changed with the new tree. The boundary
+class fell from 37.84 to 3.13 um2, since the partitions' registers now come
+after the log control's at every corner. The SRAM-input class grew from
+3.94 to 24.70 um2 (332 buffers), since several SRAM taps lag their
+launching registers at FF (the taps are fitted at SS alone).

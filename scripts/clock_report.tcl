@@ -27,7 +27,7 @@ if {[info exists ::env(CLOCK_LIMITS)] && $::env(CLOCK_LIMITS) ne ""} {
   source $::env(CLOCK_LIMITS)
 }
 
-# Limits hold at SS; the other corners are reported
+# Limits hold at SS, and the other corners are only reported
 set clock_judged [expr {$corner eq "slow"}]
 
 set clock_gate_cells {ICG*}

@@ -185,7 +185,8 @@ case $command in
   clocks)
     prepare
     levels=${FLAT_LEVELS:-top port}
-    # The top's sessions come from the timing run; the partition's run here
+    # The top's sessions come from the timing run, and the partition's run
+    # here
     status=0
     if [[ " $levels " == *" port "* ]]; then
       run_all port || status=1

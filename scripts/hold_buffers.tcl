@@ -10,7 +10,7 @@
 # but without fill and decap (class CORE SPACER).
 
 set limits {sarod_port 8.0 sarod_ckpt 10.0 total 10.0}
-# The first three are the split that the requirements ask for
+# Classes in order of precedence, the three causes of the split first
 set classes {
   sram-input cross-domain scan-shift
   link-input port-input reset boundary same-clock port-output

@@ -434,8 +434,8 @@ class Tracer:
                 elif (re.match(r"^(BUF|HB|INV|CKINV)", cell) and pin == "A"
                       or re.match(r"^AND2", cell) and pin in ("A", "B")):
                     # The top's scan port gates are AND2 cells with test_mode,
-                    # which the simulation holds at 1, on the other input;
-                    # the timing repair may swap their pins
+                    # which the simulation holds at 1, on the other input.
+                    # The timing repair may swap their pins.
                     invert = 1 if re.match(r"^(INV|CKINV)", cell) else 0
                     pending.append((self.output_net(module, number, "Y"), parity ^ invert))
         return found

@@ -1,21 +1,12 @@
 #!/usr/bin/env bash
 # ============================================================================
-# signoff_all.sh : make signoff, both levels to GDS, sign-off and own checks
+# signoff_all.sh : make signoff stages for both levels, side by side
 # ============================================================================
-# Stages run side by side where their inputs allow:
-#
-#   partition layout (both ECO rounds), then its views
-#   partition sign-off, then its release run   |  top synthesis and layout
-#   top sign-off, then views and release run   |  flat timing, clock report,
-#                                              |  scan shift, four-state and
-#                                              |  metrics
-#
 # The release run (--release) compares the run's figures with
 # runs/signoff.csv, which the plain run of the same level writes, so each
 # level's release run starts after its plain run. Every stage runs after a
 # miss too, so that every figure is printed, and the script fails if any
-# stage failed. Each stage's log is in build/signoff_logs and its time in
-# build/signoff_logs/stages.txt.
+# stage failed.
 
 set -u
 cd "$(dirname "$0")/.."
@@ -34,7 +25,7 @@ mkdir -p "$LOGS"
 echo "make signoff: commit $(git rev-parse --short HEAD 2>/dev/null || echo unknown)," \
   "partition at $PORT_CORES threads, top at $TOP_CORES, started $(date -u +%FT%TZ)" > "$TIMES"
 
-# stage NAME COMMAND... : runs the command with its output in NAME.log and
+# stage NAME COMMAND... runs the command with its output in NAME.log, and
 # appends its start, duration and exit status to stages.txt
 stage() {
   local name=$1 start rc
@@ -54,8 +45,8 @@ status=0
 # ----------------------------------------------------------------------------
 # Partition layout and views
 # ----------------------------------------------------------------------------
-# The ECO rounds start from the routed partition, which has no rule of its
-# own in port.mk: port-final builds it first
+# The ECO rounds start from the routed partition's 6_final.odb, which has
+# no rule of its own in port.mk, so port-final builds it first
 stage port-layout bash -c "make port-final NUM_CORES=$PORT_CORES && make port-eco2 NUM_CORES=$PORT_CORES" || status=1
 stage port-views make port-views NUM_CORES="$PORT_CORES" || status=1
 
@@ -80,7 +71,7 @@ stage top-layout make top-layout NUM_CORES="$TOP_CORES" || top_rc=1
 wait $port_lane || status=1
 
 # ----------------------------------------------------------------------------
-# Top sign-off beside the project's own scripts
+# Top sign-off beside the project's checks
 # ----------------------------------------------------------------------------
 (
   rc=0

@@ -1,10 +1,6 @@
 # ============================================================================
 # clock_taps.tcl : released clock pins tapped from the register tree
 # ============================================================================
-# Every pin that cts_prepare.tcl took off core_clk (SRAMs, cfg_clk gate),
-# and every last-level branch that the tree brings late, gets a short
-# buffer chain whose arrival brings the pin to its target at the slow
-# corner.
 
 set ::block [ord::get_db_block]
 set ::dbu   [$::block getDbUnitsPerMicron]
@@ -119,7 +115,7 @@ proc register_clock_pins {points} {
 # ----------------------------------------------------------------------------
 # Sinks and their targets
 # ----------------------------------------------------------------------------
-# Sink records
+# Pins that cts_prepare.tcl took off core_clk (SRAMs, cfg_clk gate)
 set sinks {}
 
 # Partition registers aim at the top registers' mean, so the pin leads by
@@ -181,27 +177,27 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 # ----------------------------------------------------------------------------
 # The tree reaches the log control's registers in the channel above the
 # partitions over the SRAM row, and those leaves came 40 to 55 ps after the
-# register mean. A branch, wire buffer or leaf whose every register is that late is
-# taken off its parent and tapped again like an SRAM, aiming at the mean.
+# register mean. A branch, wire buffer or leaf whose every register is that
+# late is taken off its parent and tapped again like an SRAM, aiming at the
+# mean.
 set ::branch_late 25.0
 set target [mean_arrival $core_registers]
 set branches 0
 set early {}
 set early_flops {}
-# The database escapes bus brackets in names, so the tree's sinks are
-# matched by their timing names: matched by database name, only the
-# registers without brackets counted, one or two a branch
+# The tree's sinks are matched by their timing names. The database escapes
+# bus brackets, and a match by database name counted only the registers
+# without brackets (one or two a branch).
 set core_register_set {}
 foreach pin $core_registers { dict set core_register_set $pin 1 }
-# The stock tree step's repair_clock_nets puts a wire buffer on a branch
-# net that crosses the SRAM row, at the far end. Those buffers are judged
-# first, as branches of their own: two such buffers of the northwest
-# branches brought the log control's leaves in the middle channel 90 ps after
-# the register mean (567.2 ps at SS, tree trials trunk5 and trunk6).
-# Leaves come last: a wire buffer in the middle channel drove leaves up to
-# 80 um apart there, so that only the far ones came late (572.5 ps at SS,
-# run top-route-5 before this pass), and a northern branch drove a leaf
-# there across the row unbuffered (541.1 ps).
+# Wire buffers are judged first, as branches of their own. The stock tree
+# step's repair_clock_nets puts one at the far end of a branch net that
+# crosses the SRAM row, and two such buffers of the northwest branches
+# brought the log control's middle-channel leaves 90 ps after the register
+# mean (567.2 ps at SS, tree trials trunk5 and trunk6). Leaves are judged
+# last. A middle-channel wire buffer drove leaves up to 80 um apart, of
+# which only the far ones came late (572.5 ps at SS, run top-route-5), and
+# a northern branch drove a leaf there across the row unbuffered (541.1 ps).
 set branch_insts {}
 foreach pattern {{^wire[0-9]+$} {^clkbuf_6_[0-9]+_[0-9]+_core_clk$} {^clkbuf_leaf_[0-9]+_core_clk$}} {
   foreach inst [$::block getInsts] {
@@ -224,7 +220,7 @@ foreach inst $branch_insts {
   if {![llength $flops]} continue
   # Registers behind a branch taken off above have no arrival
   if {[catch {lmap pin $flops {pin_arrival $pin}} arrivals]} continue
-  # and those behind an early branch wait for its delay
+  # Registers behind an early branch wait for its delay
   if {[dict exists $early_flops [lindex $flops 0]]} continue
   set earliest [tcl::mathfunc::min {*}$arrivals]
   if {[tcl::mathfunc::max {*}$arrivals] < $target - $::branch_late} {
@@ -243,9 +239,9 @@ foreach inst $branch_insts {
 }
 puts [format "cts: %d late branches, register mean %.1f ps" $branches $target]
 
-# A last-level branch whose every register is as early is delayed by whole
-# buffers ahead of it, as the register tree's root is (top flops from
-# 406.0 ps against a mean of 443.1 ps at SS, run top-route-4)
+# A branch whose registers all come more than branch_late before the mean is
+# delayed by whole buffers ahead of it, as the register tree's root is (top
+# flops from 406.0 ps against a mean of 443.1 ps at SS, run top-route-4)
 set padded 0
 foreach entry $early {
   lassign $entry inst behind
@@ -273,7 +269,7 @@ proc sink_arrival {name sink} {
 }
 
 # ----------------------------------------------------------------------------
-# Candidate taps: the register tree's nets
+# Candidate taps
 # ----------------------------------------------------------------------------
 set ::candidates {}
 # Levels 2 to 5 only. A leaf arrives later than every target, and its
@@ -438,9 +434,9 @@ for {set round 0} {$round < $::tap_rounds} {incr round} {
     set arrival [sink_arrival $name $sink]
     set error [expr {$arrival - [dict get $sink target]}]
     # The wire is fitted on the last segment, from the chain's last buffer
-    # to the sink's own pin: the first buffer stands at its driver, so a
-    # fit on the first segment fell to nearly zero and took a tap 150 um
-    # away for a good one (top-route-4, 59 ps late)
+    # to the sink's pin. The first buffer stands at its driver, and a fit on
+    # the first segment fell to nearly zero and took a tap 150 um away for a
+    # good one (run top-route-4, 59 ps late).
     set first [pin_arrival [chain_name $name]_0/A]
     set last  [pin_arrival [chain_name $name]_[expr {$count - 1}]/Y]
     set at_pin [pin_arrival $name/[[[dict get $sink iterm] getMTerm] getName]]

@@ -4,11 +4,8 @@
 # The partitions' core_clk pins lie on the south edge, up to 430 um from the
 # northeast entry, and each partition adds about 150 ps of its own tree at SS.
 # Tapped from the register tree, u_port0 and u_port3 came 90 to 130 ps late
-# (top-route-3). Here they get a tree of their own from the entry, down the
-# east side, west along the channel above the partitions, and an H to the four
-# pins, so that every pin sees the same wire and the same number of stages.
-# The register tree's root is then delayed, or a partition pin padded, until
-# the partitions' registers land on the mean of the top's registers.
+# (run top-route-3), so the partitions get a separate trunk with the same
+# wire and the same number of stages to every pin.
 
 set ::trunk_master  BUFx12f_ASAP7_75t_L
 set ::pad_master    BUFx12_ASAP7_75t_L
@@ -59,8 +56,10 @@ set east_x    [expr {$entry_x - 1.5}]
 # ----------------------------------------------------------------------------
 # Trunk nodes (name, parent, x, y in um)
 # ----------------------------------------------------------------------------
-# Straight segments stay under 90 um, and the one over the SRAM row, where
-# no buffer can stand, is about 90 um long.
+# The trunk runs down the east side, west along the channel above the
+# partitions, and in an H to the four pins. Straight segments stay under
+# 90 um, and the one over the SRAM row, where no buffer can stand, is about
+# 90 um long.
 set nodes [list \
   root   {}     $east_x                            [expr {$entry_y - 2.0}] \
   north  root   $east_x                            $north_y \

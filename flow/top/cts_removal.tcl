@@ -1,16 +1,15 @@
 # ============================================================================
 # cts_removal.tcl : removal repair at the fast corner alone in shift timing
 # ============================================================================
-# Chains ahead of asynchronous pins short of removal (removal_chains.tcl),
-# with placement wires. The fast corner is loaded alone, since with two
-# corners cfg_clk takes the slow latency up to its gate.
+# The fast corner is loaded alone, since with two corners cfg_clk takes the
+# slow latency up to its gate.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/4_3_cts_shift.odb
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SHIFT_SDC)
-# As in cts_shift.tcl: with SE held at 1 the divider gate passes no edge
+# With SE held at 1 the divider gate passes no edge (as in cts_shift.tcl)
 set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5

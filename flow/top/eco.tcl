@@ -1,5 +1,5 @@
 # ============================================================================
-# eco.tcl : slew and setup repair after global route
+# eco.tcl : slew, setup, hold and removal repair after global route
 # ============================================================================
 
 # Only the nets that this stage changes are routed globally again. The scan
@@ -8,9 +8,9 @@
 
 set source $::env(ECO_SOURCE)
 set out    $::env(RESULTS_DIR)
-# Setup is repaired up to this slack (ps). Detailed routing took 25 to 45 ps
-# from paths that passed here: fabric_outN_ready into the out_data enables
-# ended at -23.8 ps after passing this stage (run top-route-4).
+# Setup is repaired up to this slack (ps), since detailed routing took 25
+# to 45 ps from paths that passed here. fabric_outN_ready into the out_data
+# enables ended at -23.8 ps after passing this stage (run top-route-4).
 set setup_margin 30
 
 proc fail {text} {
@@ -29,7 +29,7 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 if {$mode eq "removal"} {
   read_sdc $::env(TOP_SHIFT_SDC)
-  # As in cts_shift.tcl: with SE held at 1 the divider gate passes no edge
+  # With SE held at 1 the divider gate passes no edge (as in cts_shift.tcl)
   set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
 } else {
   set ::env(SIGNOFF_ROLE) $corner
@@ -73,7 +73,7 @@ global_route -start_incremental
 remove_fillers
 
 # ----------------------------------------------------------------------------
-# Slew, capacitance and setup at SS, or hold at FF
+# Slew, capacitance and setup at SS, or hold or removal at FF
 # ----------------------------------------------------------------------------
 
 # test_mode and scan_enable hold constants in func, so their nets carry no

@@ -1,13 +1,12 @@
 # ============================================================================
-# removal_chains.tcl : buffer chains ahead of asynchronous pins short of
-# removal
+# removal_chains.tcl : buffer chains for asynchronous pins short of removal
 # ============================================================================
-# repair_timing -hold leaves the removal checks of asynchronous pins alone.
-# In shift the reset ports are timed as scan inputs against the test clock,
-# and rst_cfg_n into u_rst_cfg missed removal by 10.9 ps at FF (run
-# top-route-4). Each asynchronous register pin below the margin gets a
-# chain of BUFx2 of its own ahead of it. Sourced with the shift SDC and the
-# fast corner loaded alone.
+# repair_timing -hold leaves the removal checks of asynchronous pins alone,
+# so each asynchronous register pin below the margin gets a BUFx2 chain
+# ahead of it. In shift the reset ports are timed as scan inputs against the
+# test clock, and rst_cfg_n into u_rst_cfg missed removal by 10.9 ps at FF
+# (run top-route-4). Sourced with the shift SDC and the fast corner loaded
+# alone.
 
 # Removal slack of each asynchronous register pin, in ps
 proc removal_slacks {} {
@@ -23,8 +22,8 @@ proc removal_slacks {} {
   return $slacks
 }
 
-# Chains named PREFIX_N_I ahead of every pin below margin ps; returns the
-# number of chains
+# Chains named PREFIX_N_I ahead of every pin below margin ps. Returns the
+# number of chains.
 proc removal_chains {prefix margin} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]

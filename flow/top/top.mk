@@ -40,9 +40,10 @@ top-picture:
 
 # The tree starts from the repaired placement. After the stock step (with
 # cts.tcl as its hook) come hold repair at the fast corner alone, hold
-# repair in shift timing and a check of functional timing, each a session
-# of its own, since two corners mix cfg_clk's latency and the two modes'
-# SDCs can't be loaded one after the other.
+# repair in shift timing, removal repair in shift at the fast corner alone
+# and a check of functional timing. Each is a separate session, since two
+# corners mix cfg_clk's latency and the two modes' SDCs cannot be loaded
+# one after the other.
 TOP_RESULTS_DIR = $(TOP_WORK)/results/asap7/sarod_ckpt/$(or $(FLOW_VARIANT),base)
 
 top-cts:
@@ -80,16 +81,15 @@ top-route-eco:
 # Functional setup repair on the routed top by threshold-voltage swaps
 # alone (eco_routed.tcl), with extracted wires, so that no net is routed
 # again. On top-route-3 the incremental detailed route stopped on a
-# segmentation fault. Each round's swaps are judged in a session per mode
-# and corner (eco_check.tcl), and the swapped cells on paths that they broke
-# are kept out of the next round; the six sessions of a round run side by
-# side, each with its log in the logs folder. 5_route_flow.odb keeps the flow's routed
-# database, and the swapped one is written as 5_route.odb, from which
-# top-final goes on. When the last round still breaks a path, no swap is
-# applied and 5_route.odb is the flow's (run top-route-6: round one gained
-# 5.8 ps of setup but broke hold at FF, and rounds two and three each broke
-# four setup endpoints at SS). ECO_TRIAL=1 runs the rounds and writes no
-# 5_route.odb.
+# segmentation fault. Each round's swaps are judged in six sessions side by
+# side, one per mode and corner (eco_check.tcl, logs in the logs folder),
+# and the swapped cells on paths that they broke are kept out of the next
+# round. 5_route_flow.odb keeps the flow's routed database, and the swapped
+# one is written as 5_route.odb, from which top-final goes on. When the last
+# round still breaks a path, no swap is applied and 5_route.odb is the
+# flow's. In run top-route-6 round one gained 5.8 ps of setup but broke hold
+# at FF, and rounds two and three each broke four setup endpoints at SS.
+# ECO_TRIAL=1 runs the rounds and writes no 5_route.odb.
 ECO_CHECKS = func:slow func:typical func:fast shift:slow shift:typical shift:fast
 ECO_ROUNDS = 3
 ECO_FLOW   = $(TOP_FLOW_MAKE) run ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb

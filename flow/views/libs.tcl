@@ -1,5 +1,5 @@
 # ============================================================================
-# libs.tcl : Liberty and timing helpers of the view sessions
+# libs.tcl : Liberty and timing procs of the view sessions
 # ============================================================================
 
 # Kit cells in the flow's VT flavours, then VIEWS_LIBS (the SRAM model and,

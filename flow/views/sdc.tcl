@@ -138,7 +138,7 @@ close $text
 close $file
 puts "views: $name.sdc with $resolved port delays resolved"
 
-# Nothing may still need this database or the sign-off helper
+# The written SDC must need neither this database nor sign-off's arrival procs
 set file [open $out/$name.sdc]
 set written [read $file]
 close $file
