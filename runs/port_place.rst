@@ -2,9 +2,9 @@
 .. port_place.rst : partition placement runs port-place-1 and port-place-2
 .. ============================================================================
 
-=============================
+===============================
 Partition placement at 0.888 ns
-=============================
+===============================
 
 1 Runs
 ======

@@ -2,9 +2,9 @@
 .. top_route.rst : top clock tree and global route trials
 .. ============================================================================
 
-=====================================
+======================================
 Top clock tree and global route trials
-=====================================
+======================================
 
 1 Runs
 ======
@@ -255,7 +255,7 @@ routing check (the command's own process past 41 GB of 47). A partial run
 of the other checks was stopped once the macros check had failed.
 
 8 Run top-route-3: the top laid out again
-========================================
+=========================================
 
 ``make top-layout NUM_CORES=12`` at commit 6d3c876 from synthesis to the
 tree (so that ``1_synth.odb`` holds the partition master of 80.231 x 56.058
@@ -347,7 +347,8 @@ whole run's own drc passed in the same way after 10,450 s::
     PASS  drc          3 of 3 items passed, 1375 s
         note: the deck ran on 136 of the die's 680 windows; --seed draws others
         note: 53473 markers lie in 18 rules that stock blocks break too, and are not judged
- A partial run of electrical (``--only electrical,goals``, its own
+
+A partial run of electrical (``--only electrical,goals``, its own
 ``--out``) found 74 pins over the 0.32 ns slew limit at SS and 3 at TT and
 FF in both modes, worst 0.566 ns at ``eco_scan_gate_10/B``: the test_mode
 net to the scan_out gates, repaired with placement wires only. Its goals
@@ -400,7 +401,7 @@ The pictures are ``sarod_ckpt_final.png`` (routed layout) and
 ``sarod_ckpt_congestion.png`` (the global route).
 
 9 Run top-route-4: core_clk trunk and the new grid
-=================================================
+==================================================
 
 9.1 Clock tree
 --------------
@@ -826,6 +827,53 @@ The next tree must be balanced on routed or extracted wires: the trunk's
 partition branches and the register tree differ by about 35 ps between
 placement wires and routed ones, and the SRAM taps need a check at FF as
 well as SS.
+
+10.5 Tree estimate against extraction
+-------------------------------------
+
+The tree stage times every clock net with one wire model (M5's resistance
+and capacitance, ``set_wire_rc -clock -layer M5``). A session on run
+top-route-6's final database timed each clock buffer input with that
+model and again with the extracted SPEF. With the placement model moved to
+M6 or M7 the whole tree shifts, and no single layer gives both groups'
+routed arrivals (SS means, ps):
+
+========================  ========  ========  ========  ========
+Group                     M5 model  M6 model  M7 model  Routed
+========================  ========  ========  ========  ========
+partition pins            337.0     320.1     298.5     329.0
+top registers             471.8     452.9     432.2     437.3
+partition registers       491.0     474.0     452.5     482.9
+SRAM clock pins           426.2     412.3     391.6     402.4
+========================  ========  ========  ========  ========
+
+Net by net, the error sits on a few long nets (delay of each stage at SS,
+driver input to load input, ps):
+
+==============================  =====================  ========  ========
+Net                             Routed on              M5 model  Routed
+==============================  =====================  ========  ========
+core_clk port to ``wire14014``  M4 87 um, M5 35 um     60.4      39.9
+``wire14014`` to register root  M4 77 um               62.5      53.2
+trunk root to north node        M5 38 um               37.1      31.6
+north to south node             M5 95 um, M6 74 um     47.7      37.9
+south to east node              M4 82 um               44.0      43.3
+east to centre node             M4 82 um               42.5      53.0
+centre to west node             M4 42 um               39.3      44.8
+west to left node               M4 42 um               32.6      35.8
+==============================  =====================  ========  ========
+
+The first two nets carry the trunk's double-width rule (``clock_trunk``),
+which the model does not see, and the register tree hangs below them, so
+the top's registers come about 35 ps earlier once routed (up to 51 ps). The trunk's
+legs along the partition row run on M4 with the branch taps on them and
+come slower than the model, so the partitions' pins gain only 5 to 10 ps.
+At FF the register tree comes about 19 ps earlier and the partitions' pins
+0 to 5 ps later. The tree therefore leaves the partitions about 27 ps (SS)
+and 22 ps (FF) later against the top's registers than the tree stage
+intended. The next tree must take the partition branch earlier by that
+offset, or time the rule's nets at their width, and be judged on the
+routed database.
 
 11 Not run
 ===========
