@@ -204,14 +204,16 @@ ci-top-floorplan: ci-top-synth
 	FLOORPLAN_ODB=$(TOP_RESULTS)/2_floorplan.odb openroad -no_init -exit scripts/check_floorplan_top.tcl
 
 # One level at a time. The ECO rounds start from the routed partition's
-# 6_final.odb, which has no rule of its own, so port-final builds it first.
+# 6_final.odb, which has no rule of its own, so each round is made in order.
 signoff-port:
 	$(MAKE) port-final
+	$(MAKE) port-eco
 	$(MAKE) port-eco2
 	signoff run $(PORT_CFG) -j $(JOBS)
 
 port-handoff:
 	$(MAKE) port-final
+	$(MAKE) port-eco
 	$(MAKE) port-eco2
 	$(MAKE) port-views
 

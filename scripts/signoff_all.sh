@@ -46,8 +46,8 @@ status=0
 # Partition layout and views
 # ----------------------------------------------------------------------------
 # The ECO rounds start from the routed partition's 6_final.odb, which has
-# no rule of its own in port.mk, so port-final builds it first
-stage port-layout bash -c "make port-final NUM_CORES=$PORT_CORES && make port-eco2 NUM_CORES=$PORT_CORES" || status=1
+# no rule of its own in port.mk, so each round is made in order
+stage port-layout bash -c "make port-final NUM_CORES=$PORT_CORES && make port-eco NUM_CORES=$PORT_CORES && make port-eco2 NUM_CORES=$PORT_CORES" || status=1
 stage port-views make port-views NUM_CORES="$PORT_CORES" || status=1
 
 # ----------------------------------------------------------------------------
