@@ -272,12 +272,15 @@ signoff` from a clean checkout gives the figures above, and that run
 (about six hours) has not been made. The figures come from runs in a build
 folder at the commits named in the table. The design is not signed off:
 the partition passes, the top fails on the items listed under Status.
-`signoff run --release` on the final databases (runs port-eco-4 and
-top-route-4, commit 890464f's checkout) gave SIGNOFF PASS for `sarod_port`
-(28 checks) and SIGNOFF FAIL for `sarod_ckpt` (27 passed; slack, clocks and
-electrical failed, since the release bars allow no pending row). The
-release run left nothing open beyond the pending list. It has not been
-repeated on top-route-6, the best routed top now.
+`signoff run --release` on the partition's final database (run
+port-eco-4, commit 890464f's checkout) gave SIGNOFF PASS for `sarod_port`
+(28 checks). On the best routed top, run top-route-6 (commit 16efc35's
+checkout, `-j 8`, 60 minutes), it gave SIGNOFF FAIL for `sarod_ckpt` with
+28 checks passed, among them clocks and record (the figures lie within 2%
+of `runs/signoff.csv`). It failed slack (setup at SS in func, hold at TT
+and FF in both modes) and electrical (slew in both modes at every corner),
+since the release bars allow no pending row. Those are the items on the
+pending list, and nothing else failed.
 
 ## Documents
 
