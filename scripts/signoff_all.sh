@@ -79,7 +79,7 @@ wait $port_lane || status=1
   stage top-release signoff run $TOP_CFG --release -j "$TOP_JOBS" \
     --out build/signoff_release/sarod_ckpt > /dev/null &
   release=$!
-  stage views make views views-cases || rc=1
+  stage views make -k views views-cases || rc=1
   wait $release || rc=1
   exit $rc
 ) &
@@ -87,9 +87,9 @@ top_lane=$!
 
 (
   rc=0
-  stage flat-timing make flat-timing clock-report || rc=1
-  stage scan-xprop make scan-shift xprop || rc=1
-  stage metrics make metrics metrics-cases clock-tests || rc=1
+  stage flat-timing make -k flat-timing clock-report || rc=1
+  stage scan-xprop make -k scan-shift xprop || rc=1
+  stage metrics make -k metrics metrics-cases clock-tests || rc=1
   exit $rc
 ) &
 own_lane=$!

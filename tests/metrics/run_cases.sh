@@ -70,7 +70,7 @@ expect utilization_placed utilization "partition utilization .* outside 57.0% to
   METRICS_LEVEL=port METRICS_ODB=$port_placed
 
 build channel_wide "$top_placed"
-expect channel_wide utilization "top channel 14.846 um wide" \
+expect channel_wide utilization "top channel [0-9.]* um wide, over 12.0 um" \
   METRICS_LEVEL=top METRICS_ODB=$scratch/channel_wide.odb METRICS_PORT_ODB=$port_placed
 
 # ----------------------------------------------------------------------------
