@@ -35,7 +35,14 @@ top-route-3     6fe85c5  final       -40.4    -386.2   -21.9    0         0    7
 top-route-4     52c0093  final       -44.3    -1842.0  -30.8    0         0    7,766 um2 top
 top-eco-1       cea696e  ECO trial   -35.0    -72.3    -21.1    .         .    114 swaps
 top-route-6     c385ee6  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
+release-1       16efc35  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
+
+release-1 is ``make signoff`` from a clean checkout at 16efc35, release
+1.0 (``release.rst``). It rebuilt the partition of port-eco-4 and the top
+of top-route-6 byte for byte, and its figures are sign-off's as for
+top-route-6. The partition passes (SIGNOFF PASS, also under the release
+bars) and the top is SIGNOFF OPEN.
 
 top-route-6 is the top with every late clock branch tapped again from the
 trunk and its north spur (``top_route.rst`` section 10), on the placement

@@ -35,6 +35,12 @@ nothing else and passed in 8 s. The hand-off SDC gives the same worst
 slack as sign-off: func setup -43.0 ps at SS, hold -14.5 ps at FF and -0.3
 ps at TT.
 
+Run release-1 built and read back every view of both levels again inside
+``make signoff`` from a clean checkout (commit 16efc35), in 385 s with
+three sessions side by side, on databases byte-equal to port-eco-4's and
+top-route-6's. The hand-off SDC gave func setup 57.9 ps and hold -0.3 ps
+at TT, as sign-off did.
+
 The top is not signed off (sign-off verdict FAIL on slack and clocks, where
 clocks failed only on a stale pending row), so its views come from the best
 routed database and carry its open timing. Top figures rest on the partition's views and on the SRAM's

@@ -16,48 +16,50 @@ the log control, the coordinator and the register file.
 ## Targets and results
 
 Each figure names the run and commit that made it (runs table in
-`runs/runs.rst`). Routed figures come from the sign-off command (`signoff
+`runs/runs.rst`). Run release-1 is `make signoff` from a clean checkout at
+commit 16efc35, release 1.0; it rebuilt the partition of port-eco-4 and
+the top of top-route-6 byte for byte (`runs/release.rst`). Routed figures come from the sign-off command (`signoff
 run`) or from the project's own scripts on the routed database. Top-level
 figures rest on the partition's abstract and the SRAM's typical-only model,
 so they are estimates. A dash means the figure does not exist yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | port-eco-4, 7327cef | met |
-| Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | port-eco-4, 7327cef | met |
-| Setup and hold, top, routed | 0 ps | func setup -43.0 ps at SS on 167 endpoints (u_port3/deliver_valid into u_log3's log control, the partitions' registers 50 ps after the top's once routed; then scan_in[6] into u_port3 on the func budget at -27.2 ps and fabric_out3_ready at -25.3 ps); hold -14.5 ps at FF (52 endpoints in func, 51 in shift, SRAM write data of u_log2) and -0.3 ps at TT on 3; removal passes (sign-off, on the partition's views; top-route-4: -44.3, -30.8, -7.2 and -10.9 ps) | top-route-6, c385ee6 | open (signoff/pending) |
-| Static IR drop, top | 1.5% | 1.28% VDD (9.0 mV), 1.47% VSS (10.3 mV) (sign-off); 1.13% and 1.37% on top-route-4, 5.10% and 5.39% on the grid of top-route-3 | top-route-6, c385ee6 | met |
-| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,608 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-6 | met |
+| Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
+| Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | release-1, 16efc35 (as port-eco-4) | met |
+| Setup and hold, top, routed | 0 ps | func setup -43.0 ps at SS on 167 endpoints (u_port3/deliver_valid into u_log3's log control, the partitions' registers 50 ps after the top's once routed; then scan_in[6] into u_port3 on the func budget at -27.2 ps and fabric_out3_ready at -25.3 ps); hold -14.5 ps at FF (52 endpoints in func, 51 in shift, SRAM write data of u_log2) and -0.3 ps at TT on 3; removal passes (sign-off, on the partition's views; top-route-4: -44.3, -30.8, -7.2 and -10.9 ps) | release-1, 16efc35 (as top-route-6) | open (signoff/pending) |
+| Static IR drop, top | 1.5% | 1.28% VDD (9.0 mV), 1.47% VSS (10.3 mV) (sign-off); 1.13% and 1.37% on top-route-4, 5.10% and 5.39% on the grid of top-route-3 | release-1, 16efc35 (as top-route-6) | met |
+| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,608 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | release-1, 16efc35 (as top-route-6) | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
-| Partition utilization | 58% | 59.09% routed after the two ECO rounds, outside the script's band of one point (`scripts/utilization.tcl`); 58.50% before the ECO | port-eco-4, 7327cef | open (signoff/pending) |
-| Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | top-route-6 | met |
-| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2; partition 4,497.6 um2 (sign-off goals check) | top-route-6, port-eco-4 | met |
+| Partition utilization | 58% | 59.09% routed after the two ECO rounds, outside the script's band of one point (`scripts/utilization.tcl`); 58.50% before the ECO | release-1, 16efc35 (as port-eco-4) | open (signoff/pending) |
+| Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | release-1, 16efc35 (as top-route-6) | met |
+| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2; partition 4,497.6 um2 (sign-off goals check) | release-1, 16efc35 (as top-route-6, port-eco-4) | met |
 | Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
-| SLVT share | at most 25% | 0% of 116,733 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | port-eco-4 and top-route-6 | met |
-| rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.2 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | port-eco-4 in top-route-6 | met |
-| core_clk insertion and skew | 595 ps, 100 ps | 350.1 to 497.0 ps (late 534.5 ps), skew 146.9 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat); the registers alone 410.9 to 497.0 ps (86.1 ps), the partitions' 50 ps after the top's; SRAM clock lead -4.0 to 87.2 ps at SS where the plan asks 55 to 60; port registers within sign-off's 44.4 ps (top-route-4: skew 182.5 ps, port registers 100.3 ps) | top-route-6 | open (skew, signoff/pending) |
-| cfg_clk insertion | 714 ps | 507.3 to 518.4 ps at SS, routed | top-route-6 | met |
-| Hold buffers, partition | under 8% | 7.86% (cross-domain 4.52%, scan shift 2.62%, SRAM input 0, link input 0.45%, port input 0.26%) | port-eco-4, 7327cef | met |
-| Hold buffers, top and total | under 10% | top 7.22% (SRAM input 0.32%, cross-domain 0.00%, scan shift 0.47%, link input 4.73%, port input 1.65%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.58% routed (`scripts/hold_buffers.tcl`) | top-route-6 and port-eco-4 | met |
-| Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | port-eco-4 | met |
-| DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | port-eco-4 | met |
+| SLVT share | at most 25% | 0% of 116,733 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | release-1, 16efc35 (as port-eco-4 and top-route-6) | met |
+| rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.2 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | release-1, 16efc35 (as port-eco-4 in top-route-6) | met |
+| core_clk insertion and skew | 595 ps, 100 ps | 350.1 to 497.0 ps (late 534.5 ps), skew 146.9 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat); the registers alone 410.9 to 497.0 ps (86.1 ps), the partitions' 50 ps after the top's; SRAM clock lead -4.0 to 87.2 ps at SS where the plan asks 55 to 60; port registers within sign-off's 44.4 ps (top-route-4: skew 182.5 ps, port registers 100.3 ps) | release-1, 16efc35 (as top-route-6) | open (skew, signoff/pending) |
+| cfg_clk insertion | 714 ps | 507.3 to 518.4 ps at SS, routed | release-1, 16efc35 (as top-route-6) | met |
+| Hold buffers, partition | under 8% | 7.86% (cross-domain 4.52%, scan shift 2.62%, SRAM input 0, link input 0.45%, port input 0.26%) | release-1, 16efc35 (as port-eco-4) | met |
+| Hold buffers, top and total | under 10% | top 7.22% (SRAM input 0.32%, cross-domain 0.00%, scan shift 0.47%, link input 4.73%, port input 1.65%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.58% routed (`scripts/hold_buffers.tcl`) | release-1, 16efc35 (as top-route-6 and port-eco-4) | met |
+| Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
+| DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-4, top-route-6 | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | port-eco-4, top-route-6 | met |
-| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -140.7 ps at SS (sign-off on the views: -43.0 ps), hold -14.5 ps at FF in both modes, -0.3 ps (func) and -2.3 ps (shift) at TT; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`) | port-eco-4, top-route-6 | open |
+| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | release-1, 16efc35 (as port-eco-4, top-route-6) | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | release-1, 16efc35 (as port-eco-4, top-route-6) | met |
+| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -140.7 ps at SS (sign-off on the views: -43.0 ps), hold -14.5 ps at FF in both modes, -0.3 ps (func) and -2.3 ps (shift) at TT; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`) | release-1, 16efc35 (as port-eco-4, top-route-6) | open |
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
 
 The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
 
-- Partition (run port-eco-4): **SIGNOFF PASS**, 27 checks passed, none
-  pending. It is port-route-2 with the shift-hold ECO
+- Partition (runs port-eco-4 and release-1): **SIGNOFF PASS**, 28 checks
+  passed, none pending, and PASS under the release bars. It is port-route-2 with the shift-hold ECO
   (`flow/port/eco_hold.tcl`) in two rounds: 382 delay cells where the
   functional setup at SS could pay for them, counted at 3.0 times their FF
   delay, and a full reroute (port-eco-2); then one LVT cell on the last
@@ -65,8 +67,10 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF. The project's
   utilization script fails on it: 59.09% against 58% within one point.
 - Top (run top-route-6, flow at c385ee6 and 5a6f829 on the placement that
-  `make top-layout` made at c9852c6, partition views of port-eco-4): the
-  core_clk tree was rebuilt. The trunk gained a spur along the SRAM row's
+  `make top-layout` made at c9852c6, partition views of port-eco-4, and
+  run release-1, which rebuilt it byte for byte from a clean checkout):
+  **SIGNOFF OPEN**, 28 checks passed, slack and electrical open on items
+  of the pending list alone. The core_clk tree was rebuilt. The trunk gained a spur along the SRAM row's
   top edge, and the tap script now finds every late branch: it had matched
   branch registers by database names, whose escaped bus brackets left one
   or two registers a branch, so no branch behind a wire buffer across the
@@ -149,6 +153,10 @@ Open items and known weaknesses:
   the views' -43.0 ps. The views count the port budgets from a top
   register, take their checks at ideal input slews and leave out the
   checks' variation (`runs/flat_views.rst`).
+- `make flat-timing` prints the flat figures and fails only when a
+  session cannot run, so it passes with the top's negative flat slack. That
+  slack is judged in the records and under the pending key flat_timing,
+  not by the script.
 - Partition utilization is 59.09% after the ECO's delay cells, one tenth of
   a point outside the band that the project's script allows around the
   specification's 58% (signoff/pending, key utilization).
@@ -232,7 +240,7 @@ The test command, which CI runs, is `make ci`.
 | `make port-final`, `make port-eco2`, `make port-views` | the partition to GDS, its shift-hold ECO in two rounds on the routed database (`flow/port/eco_hold.tcl`: delay cells and a full reroute, then LVT to RVT swaps), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
 | `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk with its north spur, the taps of SRAMs, the cfg_clk gate and every late branch, and the scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), removal chains on asynchronous pins (`removal_chains.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, hold at FF alone, removal in shift at FF), and after detailed routing `make top-route-fix`, which swaps RVT cells on failing setup paths for their LVT twins on the routed database (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner, six sessions side by side) |
 | `make metrics`, `make clock-report`, `make scan-shift`, `make xprop` | the project's own scripts on the final databases |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command, the project's own scripts and the hand-off views (`make views`) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and its release bars, the project's own scripts and the hand-off views (`make views`), with stages side by side (`scripts/signoff_all.sh`; run release-1: 5 hours 16 minutes to the top's verdict) |
 
 Tools needed: the `signoff` sign-off command, OpenROAD-flow-scripts with the
 ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator,
@@ -261,26 +269,34 @@ The SDC stands alone: port delays are numbers for each corner, where the
 project's constraints refer to a register's clock arrival through the
 sign-off command's helper. The kit's extraction rules have one model, so one
 SPEF serves all three corners. The top is not signed off, so its views
-come from the best routed database (top-route-6, run views-3) and carry its
+come from the best routed database (top-route-6, run views-3, and again
+in run release-1 in 385 s) and carry its
 open timing. Its GDS labels no supply pin, and its LEF gives VDD and VSS on
 the M8 and M9 straps.
 
 ## Release
 
-There is no release commit yet. Release 1.0 is the commit whose `make
-signoff` from a clean checkout gives the figures above, and that run
-(about six hours) has not been made. The figures come from runs in a build
-folder at the commits named in the table. The design is not signed off:
-the partition passes, the top fails on the items listed under Status.
-`signoff run --release` on the partition's final database (run
-port-eco-4, commit 890464f's checkout) gave SIGNOFF PASS for `sarod_port`
-(28 checks). On the best routed top, run top-route-6 (commit 16efc35's
-checkout, `-j 8`, 60 minutes), it gave SIGNOFF FAIL for `sarod_ckpt` with
-28 checks passed, among them clocks and record (the figures lie within 2%
-of `runs/signoff.csv`). It failed slack (setup at SS in func, hold at TT
-and FF in both modes) and electrical (slew in both modes at every corner),
-since the release bars allow no pending row. Those are the items on the
-pending list, and nothing else failed.
+Release 1.0 is commit 16efc35. Its `make signoff` from a clean checkout,
+run release-1 (`runs/release.rst`), gave the figures above: the partition
+and the top were rebuilt byte for byte as port-eco-4 and top-route-6, and
+the stages up to the top's sign-off verdict took 5 hours 16 minutes. The
+design is not signed off. The partition passes, and the top is open on the
+items listed under Status.
+
+| Level | Sign-off | Release bars | Setup at SS (func) | Worst hold | DRC | IR drop VDD / VSS |
+| --- | --- | --- | --- | --- | --- | --- |
+| `sarod_port` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | +11.5 ps (shift +396.9) | +1.3 ps at FF | 0 | 0.34% / 0.34% |
+| `sarod_ckpt` | SIGNOFF OPEN, 28 passed; slack and electrical open | not ended when recorded; on top-route-6's byte-equal database SIGNOFF FAIL, 28 passed, slack and electrical failed | -43.0 ps, 167 endpoints, TNS -1.733 ns (shift +3,076.7) | -14.5 ps at FF (52 func, 51 shift), -0.3 ps at TT | 0 on 136 of 680 windows | 1.28% / 1.47% |
+
+The project's own scripts on the same build: flat timing as listed above,
+clock report failing on the core_clk skew (146.9 ps), scan shift 2 of 2
+and 11 of 11 chains, four-state check passing, hold buffers 7.86%, 7.22%
+and 7.58%, SLVT 0%, utilization failing on the partition (59.09%), views
+built and read back. `signoff run --release` on top-route-6's database
+(commit 16efc35's checkout) gave SIGNOFF FAIL with 28 passed, failing slack
+and electrical only. Commits after 16efc35 change records, documents,
+comments, one metrics test case and the make options of `make signoff`'s
+own-script stages (`runs/release.rst`, section 5).
 
 ## Documents
 
