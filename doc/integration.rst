@@ -395,8 +395,9 @@ all three corners.
 10.3 Open items
 ---------------
 
-The items below are open at the top after top-route-6 (signoff/pending), and
-each touches the chip.
+The items below are open at the top after top-route-6 and release 1.0 (run
+release-1, which rebuilt it byte for byte), as listed in signoff/pending,
+and each touches the chip.
 
 - ``core_clk`` skew is 146.9 ps against 100 ps across the hierarchy at SS,
   counting the early SRAM clock pins. The registers alone span 86.1 ps,

@@ -354,9 +354,9 @@ inserted (named ``hold*``) or a delay cell of the partition's hold ECO
 ==========  ======  ========  ==============================================
 Level       Budget  Measured  Run
 ==========  ======  ========  ==============================================
-sarod_port  < 8%    7.86%     port-eco-4
-sarod_ckpt  < 10%   7.22%     top-route-6, on the views of port-eco-4
-total       < 10%   7.58%     top-route-6 with four copies of port-eco-4
+sarod_port  < 8%    7.86%     port-eco-4 and release-1
+sarod_ckpt  < 10%   7.22%     top-route-6 and release-1, on port-eco-4's views
+total       < 10%   7.58%     top-route-6 and release-1, four port-eco-4 copies
 ==========  ======  ========  ==============================================
 
 9.2 Split by cause
