@@ -58,7 +58,7 @@ Flat timing, clock report   14:47     1,579     clock report fails (skew)
 Scan shift, four-state      15:13     204       passed
 Metrics                     15:17     20        utilization fails
 Views and their cases       15:27     408       passed
-Top release run             15:27     .         not ended when this was written
+Top release run             15:27     2,000     SIGNOFF FAIL (slack, electrical)
 ==========================  ========  ========  =====================================
 
 The top's layout split into synthesis and floorplan (4 minutes),
@@ -70,7 +70,9 @@ folder to the top's sign-off verdict the stages on the critical path took
 5 hours 16 minutes (4,180 + 3,456 + 79 + 106 + 8,758 + 2,402 s), within the
 six hours that the requirements allow. The top's release run comes
 after its plain run, since its record check compares with the figures
-that the plain run writes, and adds the better part of an hour. The partition's layout takes 2 hours 7 minutes at 6
+that the plain run writes, and adds 2,000 s, so the whole ``make
+signoff`` took 5 hours 50 minutes on its critical path (the second
+attempt ended at 16:01 UTC, exit 1, since the top is not signed off). The partition's layout takes 2 hours 7 minutes at 6
 threads, and the top cannot start before the partition's views.
 
 3 Verdicts
@@ -82,14 +84,14 @@ The sign-off command's verdicts at both levels follow.
 Level        Plain run             Release run           Not passed
 ===========  ====================  ====================  ====================================
 sarod_port   SIGNOFF PASS, 28      SIGNOFF PASS, 28      none
-sarod_ckpt   SIGNOFF OPEN, 28      not ended             slack, electrical (pending list)
+sarod_ckpt   SIGNOFF OPEN, 28      SIGNOFF FAIL, 28      slack, electrical (pending list)
 ===========  ====================  ====================  ====================================
 
-The top's release run had not ended when this record was written.
-``signoff run --release`` on top-route-6's byte-equal database (commit
-16efc35's checkout) gave SIGNOFF FAIL with 28 passed, failing slack and
-electrical only. The partition is signed off. The top is not: both its open checks hold only
-items of the pending list (``signoff/pending``), and nothing else failed.
+The partition is signed off. The top is not. Its release run failed slack
+and electrical, since the release bars allow no pending row, and passed
+the other 28 checks, record among them. In the plain run both its open
+checks hold only items of the pending list (``signoff/pending``), and
+nothing else failed.
 Checks passed at the top include lock, placement, size, design, grid,
 structure, crossings, equiv, parasitics, corners, lvs, macros, coverage,
 bench, power, routing, gatesim, exceptions, clocks, constrained, sdc, ir,

@@ -279,22 +279,21 @@ the M8 and M9 straps.
 Release 1.0 is commit 16efc35. Its `make signoff` from a clean checkout,
 run release-1 (`runs/release.rst`), gave the figures above: the partition
 and the top were rebuilt byte for byte as port-eco-4 and top-route-6, and
-the stages up to the top's sign-off verdict took 5 hours 16 minutes. The
+the stages up to the top's sign-off verdict took 5 hours 16 minutes, and
+5 hours 50 minutes with the top's release run. The
 design is not signed off. The partition passes, and the top is open on the
 items listed under Status.
 
 | Level | Sign-off | Release bars | Setup at SS (func) | Worst hold | DRC | IR drop VDD / VSS |
 | --- | --- | --- | --- | --- | --- | --- |
 | `sarod_port` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | +11.5 ps (shift +396.9) | +1.3 ps at FF | 0 | 0.34% / 0.34% |
-| `sarod_ckpt` | SIGNOFF OPEN, 28 passed; slack and electrical open | not ended when recorded; on top-route-6's byte-equal database SIGNOFF FAIL, 28 passed, slack and electrical failed | -43.0 ps, 167 endpoints, TNS -1.733 ns (shift +3,076.7) | -14.5 ps at FF (52 func, 51 shift), -0.3 ps at TT | 0 on 136 of 680 windows | 1.28% / 1.47% |
+| `sarod_ckpt` | SIGNOFF OPEN, 28 passed; slack and electrical open | SIGNOFF FAIL, 28 passed; slack and electrical failed | -43.0 ps, 167 endpoints, TNS -1.733 ns (shift +3,076.7) | -14.5 ps at FF (52 func, 51 shift), -0.3 ps at TT | 0 on 136 of 680 windows | 1.28% / 1.47% |
 
 The project's own scripts on the same build: flat timing as listed above,
 clock report failing on the core_clk skew (146.9 ps), scan shift 2 of 2
 and 11 of 11 chains, four-state check passing, hold buffers 7.86%, 7.22%
 and 7.58%, SLVT 0%, utilization failing on the partition (59.09%), views
-built and read back. `signoff run --release` on top-route-6's database
-(commit 16efc35's checkout) gave SIGNOFF FAIL with 28 passed, failing slack
-and electrical only. Commits after 16efc35 change records, documents,
+built and read back. Commits after 16efc35 change records, documents,
 comments, one metrics test case and the make options of `make signoff`'s
 own-script stages (`runs/release.rst`, section 5).
 
