@@ -145,12 +145,20 @@ xprop:
 # others
 FLAT_JOBS ?= 1
 
-.PHONY: flat-timing clock-report clock-tests
+.PHONY: flat-sessions flat-timing flat-cases clock-report clock-tests
 
-flat-timing:
-	FLAT_JOBS=$(FLAT_JOBS) scripts/flat_run.sh timing
+# The clock report reads the same sessions and depends on them alone, so
+# that it still runs under make -k after a failing slack verdict
+flat-sessions:
+	FLAT_JOBS=$(FLAT_JOBS) scripts/flat_run.sh sessions
 
-clock-report: flat-timing
+flat-timing: flat-sessions
+	scripts/flat_run.sh verdict
+
+flat-cases:
+	tests/flat/run_cases.sh
+
+clock-report: flat-sessions
 	FLAT_JOBS=$(FLAT_JOBS) scripts/flat_run.sh clocks
 
 clock-tests:

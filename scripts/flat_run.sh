@@ -2,7 +2,8 @@
 # ============================================================================
 # flat_run.sh : flat timing sessions and the clock report
 # ============================================================================
-# flat_run.sh timing | clocks | session LEVEL MODE CORNER | views LEVEL ODB
+# flat_run.sh timing | sessions | verdict | clocks | session LEVEL MODE CORNER
+#             | views LEVEL ODB
 
 set -euo pipefail
 
@@ -170,6 +171,78 @@ clocks() {
   [[ $verdict == PASS ]]
 }
 
+# ----------------------------------------------------------------------------
+# Slack verdict over every session
+# ----------------------------------------------------------------------------
+# judge LABEL SUMMARY prints PASS or FAIL and each check's worst slack.
+# Setup is timed at the slow corner alone, so its '-' elsewhere is no miss.
+# A slack printed as -0.0 lies less than 0.05 ps below zero and fails.
+judge() {
+  local label=$1 file=$2 corner=${1##* } lines=() parts=() result=PASS
+  if [[ ! -f $file ]]; then
+    echo "FAIL no summary at $file"
+    return
+  fi
+  mapfile -t lines < "$file"
+  if ((${#lines[@]} != 1)); then
+    echo "FAIL summary holds ${#lines[@]} lines, not one"
+    return
+  fi
+  local line=${lines[0]}
+  if [[ $line =~ ^FLAT\ ([^:]*): && ${BASH_REMATCH[1]} != "$label" ]]; then
+    echo "FAIL summary is of ${BASH_REMATCH[1]}"
+    return
+  elif [[ $line != "FLAT $label: "* ]]; then
+    echo "FAIL summary opens with no session name"
+    return
+  fi
+
+  local check value
+  for check in setup hold; do
+    if [[ ! " $line " =~ \ ${check}_wns=([^ ]*)\  ]]; then
+      parts+=("no ${check}_wns")
+      result=FAIL
+      continue
+    fi
+    value=${BASH_REMATCH[1]}
+    if [[ $value == - && $check == setup && $corner != slow ]]; then
+      parts+=("setup not timed")
+    elif [[ $value == - ]]; then
+      parts+=("$check '-' where a figure is due")
+      result=FAIL
+    elif [[ ! $value =~ ^-?[0-9]+(\.[0-9]+)?$ ]]; then
+      parts+=("$check '$value' is no figure")
+      result=FAIL
+    else
+      parts+=("$check $value ps")
+      if [[ $value == -* ]]; then result=FAIL; fi
+    fi
+  done
+  echo "$result ${parts[0]}, ${parts[1]}"
+}
+
+verdict() {
+  local levels=$1 failures=() label result
+  for level in $levels; do
+    for mode in $FLAT_MODES; do
+      for corner in $FLAT_CORNERS; do
+        label="$level $mode $corner"
+        result=$(judge "$label" "$FLAT_DIR/$level/${mode}_$corner/summary.txt")
+        echo "FLAT $label: $result"
+        [[ $result == PASS* ]] || failures+=("$label (${result#FAIL })")
+      done
+    done
+  done
+  if ((${#failures[@]} == 0)); then
+    echo "FLAT timing: PASS"
+    return 0
+  fi
+  local joined
+  joined=$(printf '%s, ' "${failures[@]}")
+  echo "FLAT timing: FAIL ${joined%, }"
+  return 1
+}
+
 command=${1:-}
 case $command in
   session)
@@ -178,9 +251,20 @@ case $command in
   views)
     views "$2" "$3"
     ;;
-  timing)
+  sessions)
     prepare
     run_all "${FLAT_LEVELS:-top}"
+    ;;
+  verdict)
+    verdict "${FLAT_LEVELS:-top}"
+    ;;
+  timing)
+    prepare
+    # The verdict reads every session, also after one of them failed
+    status=0
+    run_all "${FLAT_LEVELS:-top}" || status=1
+    verdict "${FLAT_LEVELS:-top}" || status=1
+    exit $status
     ;;
   clocks)
     prepare
@@ -195,7 +279,7 @@ case $command in
     exit $status
     ;;
   *)
-    echo "usage: $0 timing | clocks | session LEVEL MODE CORNER | views LEVEL ODB" >&2
+    echo "usage: $0 timing | sessions | verdict | clocks | session LEVEL MODE CORNER | views LEVEL ODB" >&2
     exit 2
     ;;
 esac

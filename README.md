@@ -153,10 +153,11 @@ Open items and known weaknesses:
   the views' -43.0 ps. The views count the port budgets from a top
   register, take their checks at ideal input slews and leave out the
   checks' variation (`runs/flat_views.rst`).
-- `make flat-timing` prints the flat figures and fails only when a
-  session cannot run, so it passes with the top's negative flat slack. That
-  slack is judged in the records and under the pending key flat_timing,
-  not by the script.
+- `make flat-timing` ends with a slack verdict on every session's summary
+  and fails on a negative setup or hold slack or on a summary that cannot
+  be read (`make flat-cases`). On the top's sessions of run release-1 it
+  fails on func setup at SS (-140.7 ps) and on hold at FF (-14.5 ps) and TT
+  (-0.3 and -2.3 ps), the figures under the pending key flat_timing.
 - Partition utilization is 59.09% after the ECO's delay cells, one tenth of
   a point outside the band that the project's script allows around the
   specification's 58% (signoff/pending, key utilization).
