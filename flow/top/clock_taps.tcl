@@ -10,32 +10,40 @@ set ::tap_sram_lead  57.5
 set ::tap_tolerance  5.0
 set ::tap_reach      160.0
 set ::tap_wire_delay 0.004
-set ::tap_rounds     8
+set ::tap_rounds     12
 set ::tap_chain_max  7
+# An SRAM's lead over its launching registers at FF, below which its tap
+# counts as missed (the lead that the tree fitted at SS alone left u_log2's
+# first bank 23 ps behind its launching register at FF, run top-route-6)
+set ::tap_sram_fast_lead 30.0
+
+# Clock arrivals with the measured errors of the wire model
+source [file join [file dirname [info script]] clock_model.tcl]
 
 # ----------------------------------------------------------------------------
-# Arrivals at the slow corner
+# Arrivals
 # ----------------------------------------------------------------------------
-# Mean of the early and late arrival of a rising clock at the slow corner,
-# as the port budgets take it
-proc pin_arrival {pin} {
+# Mean of the early and late arrival of a rising clock, as the port budgets
+# take it, at the slow corner unless named, with the stage errors of the
+# wire model added (clock_model.tcl)
+proc pin_arrival {pin {corner slow}} {
   sta::worst_slack_cmd max
   sta::worst_slack_cmd min
   set times [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
   dict for {clock corners} $times {
-    if {[dict exists $corners slow]} {
-      return [expr {[dict get $corners slow] * 1e12}]
+    if {[dict exists $corners $corner]} {
+      return [expr {[dict get $corners $corner] * 1e12 + [clock_pin_error $pin $corner]}]
     }
   }
   error "cts: no clock arrival at $pin"
 }
 
 # Registers behind a released branch have no arrival until it is tapped
-proc mean_arrival {pins} {
+proc mean_arrival {pins {corner slow}} {
   set sum 0.0
   set count 0
   foreach pin $pins {
-    if {[catch {pin_arrival $pin} arrival]} continue
+    if {[catch {pin_arrival $pin $corner} arrival]} continue
     set sum [expr {$sum + $arrival}]
     incr count
   }
@@ -254,7 +262,7 @@ foreach entry $early {
   incr padded
 }
 if {$padded} {
-  estimate_parasitics -placement
+  clock_model_estimate
 }
 puts "cts: $padded early branches delayed"
 
@@ -266,6 +274,21 @@ proc sink_arrival {name sink} {
     branch { mean_arrival [dict get $sink flops] }
     gate   { mean_arrival $::cfg_registers }
   }
+}
+
+# An SRAM's lead at FF over its launching registers
+proc fast_lead {name sink} {
+  expr {[mean_arrival [dict get $sink peers] fast] - [pin_arrival $name/clk fast]}
+}
+
+# A tap's score: its error at SS, and twice what an SRAM's lead at FF falls
+# short of tap_sram_fast_lead
+proc tap_score {name sink error} {
+  set score [expr {abs($error)}]
+  if {[dict get $sink kind] eq "sram"} {
+    set score [expr {$score + 2 * max(0.0, $::tap_sram_fast_lead - [fast_lead $name $sink])}]
+  }
+  return $score
 }
 
 # ----------------------------------------------------------------------------
@@ -421,7 +444,7 @@ for {set round 0} {$round < $::tap_rounds} {incr round} {
     lappend built $name
   }
   if {![llength $built]} break
-  estimate_parasitics -placement
+  clock_model_estimate
 
   # Measure, and refit the wire, buffer and sink delays
   refresh_targets
@@ -450,10 +473,11 @@ for {set round 0} {$round < $::tap_rounds} {incr round} {
       puts [format "  %s %s x%d at %.1f um: estimate %.1f arrival %.1f target %.1f wire %.1f chain %.1f" \
         $name $net $count $distance $estimate $arrival [dict get $sink target] [expr {$at_pin - $last}] [expr {$last - $first}]]
     }
-    if {[dict get $sink best] eq "" || abs($error) < abs([lindex [dict get $sink best] 0])} {
-      dict set sinks $name best [list $error $net $count]
+    set score [tap_score $name $sink $error]
+    if {[dict get $sink best] eq "" || $score < [lindex [dict get $sink best] 3]} {
+      dict set sinks $name best [list $error $net $count $score]
     }
-    if {abs($error) <= $::tap_tolerance} {
+    if {$score <= $::tap_tolerance} {
       dict set sinks $name done 1
     }
   }
@@ -477,7 +501,7 @@ foreach name [dict keys $sinks] {
   incr rebuilt
 }
 if {$rebuilt} {
-  estimate_parasitics -placement
+  clock_model_estimate
 }
 refresh_targets
 
@@ -492,10 +516,11 @@ set tune_masters {BUFx12f_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6
 set tuned {}
 foreach name [dict keys $sinks] {
   set sink [dict get $sinks $name]
-  if {abs([sink_arrival $name $sink] - [dict get $sink target]) <= $::tap_tolerance} continue
+  set score [tap_score $name $sink [expr {[sink_arrival $name $sink] - [dict get $sink target]}]]
+  if {$score <= $::tap_tolerance} continue
   lassign [dict get $sink best] error net count
   dict set tuned $name [dict create inst [$::block findInst "[chain_name $name]_[expr {$count - 1}]"] \
-    best [list $error [dict get $sink buffer]]]
+    best [list $score [dict get $sink buffer]]]
 }
 foreach master $tune_masters {
   if {![dict size $tuned]} break
@@ -503,12 +528,13 @@ foreach master $tune_masters {
   dict for {name entry} $tuned {
     [dict get $entry inst] swapMaster $handle
   }
-  estimate_parasitics -placement
+  clock_model_estimate
   refresh_targets
   dict for {name entry} $tuned {
-    set error [expr {[sink_arrival $name [dict get $sinks $name]] - [dict get $sinks $name target]}]
-    if {abs($error) < abs([lindex [dict get $entry best] 0])} {
-      dict set tuned $name best [list $error $master]
+    set sink [dict get $sinks $name]
+    set score [tap_score $name $sink [expr {[sink_arrival $name $sink] - [dict get $sink target]}]]
+    if {$score < [lindex [dict get $entry best] 0]} {
+      dict set tuned $name best [list $score $master]
     }
   }
 }
@@ -516,7 +542,7 @@ dict for {name entry} $tuned {
   [dict get $entry inst] swapMaster [[ord::get_db] findMaster [lindex [dict get $entry best] 1]]
 }
 if {[dict size $tuned]} {
-  estimate_parasitics -placement
+  clock_model_estimate
   refresh_targets
 }
 puts "cts: [dict size $tuned] chains tuned by the drive of their last buffer"
@@ -536,7 +562,7 @@ foreach name [dict keys $sinks] {
   incr restored
 }
 if {$restored} {
-  estimate_parasitics -placement
+  clock_model_estimate
   refresh_targets
 }
 puts "cts: $restored late branches back on their parent"
@@ -551,19 +577,20 @@ foreach node [lreverse $::spur_nodes] {
   incr pruned
 }
 if {$pruned} {
-  estimate_parasitics -placement
+  clock_model_estimate
   refresh_targets
 }
 puts "cts: [expr {[llength $::spur_nodes] - $pruned}] of [llength $::spur_nodes] spur nodes kept"
 
-puts "cts: clock taps at the slow corner (ps)"
-puts [format "  %-26s %-5s %8s %8s %7s  %s" sink kind target arrival error tap]
+puts "cts: clock taps at the slow corner with the model's stage errors (ps), SRAM lead at FF"
+puts [format "  %-26s %-5s %8s %8s %7s %7s  %s" sink kind target arrival error "FF lead" tap]
 foreach name [lsort -dictionary [dict keys $sinks]] {
   set sink [dict get $sinks $name]
   lassign [dict get $sink best] error net count
   set arrival [sink_arrival $name $sink]
-  puts [format "  %-26s %-5s %8.1f %8.1f %7.1f  %s x%d" $name [dict get $sink kind] \
-    [dict get $sink target] $arrival [expr {$arrival - [dict get $sink target]}] $net $count]
+  set lead [expr {[dict get $sink kind] eq "sram" ? [format %7.1f [fast_lead $name $sink]] : [format %7s -]}]
+  puts [format "  %-26s %-5s %8.1f %8.1f %7.1f %s  %s x%d" $name [dict get $sink kind] \
+    [dict get $sink target] $arrival [expr {$arrival - [dict get $sink target]}] $lead $net $count]
 }
 
 lassign [partition_errors $core_registers] target errors

@@ -10,6 +10,11 @@
 set ::trunk_master  BUFx12f_ASAP7_75t_L
 set ::pad_master    BUFx12_ASAP7_75t_L
 set ::trunk_rounds  4
+# The taps built after the balance load the trunk's nets and bring late
+# branches to the register mean, which left the partitions 16 ps (run
+# top-route-6) and 18 ps (tree trial calib1) later than balanced here. The
+# balance aims that much early.
+set ::trunk_tap_drift 17.0
 set ::spur_stages   4
 
 proc um {value} {
@@ -108,7 +113,7 @@ foreach {node parent x y} $nodes {
 foreach {name xy} $port_pins {
   [[$::block findInst $name] findITerm core_clk] connect [trunk_net $name]
 }
-estimate_parasitics -placement
+clock_model_estimate
 
 # ----------------------------------------------------------------------------
 # Balance
@@ -152,16 +157,17 @@ if {$root eq "NULL"} {
 lassign [iterm_xy [$root findITerm A]] root_x root_y
 for {set round 0} {$round < $::trunk_rounds} {incr round} {
   lassign [partition_errors $core_registers] target errors
+  set errors [dict map {name error} $errors {expr {$error + $::trunk_tap_drift}}]
   set errs [dict values $errors]
   set late [expr {[tcl::mathop::+ {*}$errs] / 4.0}]
-  puts [format "trunk: round %d, register mean %.1f ps, partition errors %s" $round $target \
+  puts [format "trunk: round %d, register mean %.1f ps, partition errors with the drift %s" $round $target \
     [join [lmap e $errs {format %.1f $e}] " "]]
   set count [expr {round($late / $stage)}]
   if {$count > 0} {
     insert_ahead [$root findITerm A] $::pad_master clkroot_$round $count \
       [expr {$root_x / double($::dbu) + 2.0}] [expr {$root_y / double($::dbu)}]
     incr root_delay $count
-    estimate_parasitics -placement
+    clock_model_estimate
     continue
   }
   set padded 0
@@ -175,7 +181,7 @@ for {set round 0} {$round < $::trunk_rounds} {incr round} {
     }
   }
   if {!$padded} break
-  estimate_parasitics -placement
+  clock_model_estimate
 }
 foreach {node parent x y} $nodes {
   puts [format "trunk: %-8s at %6.1f %6.1f um, output %.1f ps" $node $x $y [pin_arrival clktrunk_$node/Y]]

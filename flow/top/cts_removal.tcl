@@ -14,6 +14,8 @@ set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# Clock net delays of the tree stage (clock_delays.tcl)
+source $::env(SAROD_ROOT)/flow/top/clock_delays.tcl
 
 source [file join [file dirname [info script]] removal_chains.tcl]
 # Routed wires took 22 ps of removal slack from global route's figure

@@ -20,6 +20,8 @@ set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] 
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+# Clock net delays of the tree stage (clock_delays.tcl)
+source $::env(SAROD_ROOT)/flow/top/clock_delays.tcl
 
 set_dont_use $::env(DONT_USE_CELLS)
 set_placement_padding -global \

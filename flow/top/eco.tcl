@@ -44,6 +44,10 @@ if {![grt::have_routes]} { fail "$source holds no global routes" }
 # legalizes each new buffer at once and stops in the detailed placer
 # (signal 8 in Opendp::pointOffMacro, run top-route-2)
 estimate_parasitics -placement
+# Clock net delays of the tree stage (clock_delays.tcl), for the one
+# corner loaded here
+set ::clock_delays_corner $corner
+source $::env(SAROD_ROOT)/flow/top/clock_delays.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -80,9 +84,13 @@ remove_fillers
 # slew there and repair_design passes them by. The scan port gates load
 # test_mode further (117 pins over the slew limit at SS, run top-route-2).
 # Both are freed for the slew repair and held again for setup.
+# Routed wires gave up to 24% more slew than placement wires at the same
+# pins (place13050/A at 0.397 ns against the 0.32 ns limit, run top-route-6),
+# so slew is repaired with that margin.
+set slew_margin 25
 if {$mode eq "setup"} {
   unset_case_analysis [get_ports {scan_enable test_mode}]
-  repair_design -verbose
+  repair_design -slew_margin $slew_margin -verbose
   report_check_types -max_slew -max_capacitance -violators
   set_case_analysis 0 [get_ports {scan_enable test_mode}]
   repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal -verbose

@@ -34,3 +34,7 @@ puts "route: clock_trunk rule on $trunk nets"
 # checks back before the SDC is written.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
 set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# Global route's repairs time the clock with the tree stage's clock net
+# delays, as the stages before (clock_delays.tcl)
+source $::env(SAROD_ROOT)/flow/top/clock_delays.tcl

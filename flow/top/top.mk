@@ -152,3 +152,14 @@ top-layout:
 
 top-clean:
 	rm -rf $(TOP_WORK)/results $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
+
+# Clock stage errors of the tree's wire model, measured on a routed top
+# (flow/top/clock_calibration.tcl). CALIBRATION_RUN names the run whose
+# database it reads; the table is committed and read by the tree stage.
+CALIBRATION_RUN ?=
+.PHONY: top-clock-calibration
+top-clock-calibration:
+	test -n "$(CALIBRATION_RUN)" || { echo "top-clock-calibration: set CALIBRATION_RUN to the routed run's name"; exit 1; }
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/clock_calibration.tcl RUN_LOG_NAME_STEM=clock_calibration \
+	  CALIBRATION_ODB=$(TOP_RESULTS_DIR)/6_final.odb CALIBRATION_SPEF=$(TOP_RESULTS_DIR)/6_final.spef \
+	  CALIBRATION_OUT=$(CURDIR)/flow/top/clock_calibration.tsv CALIBRATION_RUN="$(CALIBRATION_RUN)"

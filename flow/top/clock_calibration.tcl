@@ -1,0 +1,159 @@
+# ============================================================================
+# clock_calibration.tcl : clock stage errors of the tree's wire model
+# ============================================================================
+# Writes flow/top/clock_calibration.tsv (make top-clock-calibration) from a
+# routed top: for each clock net and each load on it, the stage's routed
+# delay less its delay under the tree stage's placement model (M5 wires),
+# at SS and FF. A stage is the driving buffer and its net, from the
+# driver's input to the load's pin, so the figure carries the driver's
+# change with the routed load as well. The tree stage adds the errors of
+# the stages that a clock pin hangs below (clock_taps.tcl), and the later
+# pre-route stages time the clock on the sum (clock_delays.tcl).
+#
+# Register clock pins are summed per net (load "*", their mean). Loads in
+# cfg_clk's tree get no fast-corner figure: with two corners in one session,
+# cfg_clk takes the slow corner's latency up to its gate at FF too.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(CALIBRATION_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(TOP_FLOW_SDC)
+if {[info commands ::clock_arrival::at_vertex] eq ""} {
+  error "calibration: no clock arrival procedures (the sign-off SDC helpers)"
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+
+# Pins on clock nets: each load with the driver's input pin
+set stages {}
+set clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL" && [[$input getNet] getSigType] eq "CLOCK"} {
+          set driver [$inst getName]/[[$input getMTerm] getName]
+        }
+      }
+    }
+  }
+  if {$driver eq ""} {
+    if {[llength [$net getBTerms]]} {
+      set driver port
+    } else {
+      continue
+    }
+  }
+  incr clock_nets
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set load [$inst getName]/[[$iterm getMTerm] getName]
+    set kind [expr {[$master isSequential] && ![$master isBlock] ? "register" : "node"}]
+    lappend stages [list [$net getName] $driver $load $kind]
+  }
+}
+puts "calibration: [llength $stages] loads on $clock_nets clock nets"
+
+proc clock_times {pin} {
+  set object [get_pins -quiet $pin]
+  if {$object eq ""} { return {} }
+  set times [::clock_arrival::at_vertex [lindex [$object vertices] 0] rise]
+  foreach clock {core_clk cfg_clk} {
+    if {[dict exists $times $clock]} {
+      return [list $clock [dict get $times $clock]]
+    }
+  }
+  return {}
+}
+
+proc sample {stages} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach stage $stages {
+    lassign $stage net driver load
+    foreach pin [list $driver $load] {
+      if {$pin eq "port" || [dict exists $times $pin]} continue
+      set found [clock_times $pin]
+      if {[llength $found]} { dict set times $pin $found }
+    }
+  }
+  return $times
+}
+
+set model [sample $stages]
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(CALIBRATION_SPEF)
+}
+set routed [sample $stages]
+
+proc error_at {pin corner} {
+  upvar model model routed routed
+  if {$pin eq "port"} { return 0.0 }
+  if {![dict exists $model $pin] || ![dict exists $routed $pin]} { return "" }
+  lassign [dict get $model $pin] clock model_times
+  lassign [dict get $routed $pin] clock routed_times
+  if {$clock eq "cfg_clk" && $corner eq "fast"} { return "" }
+  expr {([dict get $routed_times $corner] - [dict get $model_times $corner]) * 1e12}
+}
+
+# Stage error of each load, register loads summed per net
+set rows {}
+set sums {}
+set missing 0
+foreach stage $stages {
+  lassign $stage net driver load kind
+  set values {}
+  foreach corner {slow fast} {
+    set at_load [error_at $load $corner]
+    set at_driver [error_at $driver $corner]
+    if {$at_load eq "" || $at_driver eq ""} {
+      lappend values ""
+    } else {
+      lappend values [expr {$at_load - $at_driver}]
+    }
+  }
+  if {[lindex $values 0] eq ""} {
+    incr missing
+    continue
+  }
+  if {$kind eq "register"} {
+    dict lappend sums $net $values
+  } else {
+    lappend rows [list $net $load {*}$values]
+  }
+}
+dict for {net list} $sums {
+  set row [list $net *]
+  foreach index {0 1} {
+    set known [lsearch -all -inline -not [lmap values $list {lindex $values $index}] ""]
+    lappend row [expr {[llength $known] ? [tcl::mathop::+ {*}$known] / [llength $known] : ""}]
+  }
+  lappend rows $row
+}
+puts "calibration: [llength $rows] rows, $missing loads without a clock arrival"
+if {[llength $rows] < 100} {
+  error "calibration: only [llength $rows] clock stages measured"
+}
+
+set handle [open $::env(CALIBRATION_OUT) w]
+puts $handle "# Generated by flow/top/clock_calibration.tcl (make top-clock-calibration); do not edit."
+puts $handle "# Source: $::env(CALIBRATION_RUN), routed database and its extraction."
+puts $handle "# Stage error in ps: routed delay less the placement model's (M5 clock wires),"
+puts $handle "# from the driver's input to the load; load * is the mean over register clock pins."
+puts $handle "# An empty fast figure is a cfg_clk stage (see the generator)."
+puts $handle "net\tload\tslow_ps\tfast_ps"
+foreach row [lsort -index 0 -dictionary $rows] {
+  lassign $row net load slow fast
+  puts $handle [format "%s\t%s\t%.1f\t%s" $net $load $slow [expr {$fast eq "" ? "" : [format %.1f $fast]}]]
+}
+close $handle
+puts "calibration: wrote $::env(CALIBRATION_OUT)"
