@@ -81,13 +81,14 @@ The table lists every finding.
      - The partition's shift constraints give core_clk its planned top-level
        arrival as source latency at each corner.
      - partition shift constraints, and flat timing in shift mode on the
-       routed partition and on the routed top (top-route-6). Flat shift
-       hold slack is -14.5 ps at FF on SRAM inputs of u_log2. From
-       tx0_ready into u_port0's tx_allowed register, whose port budget
-       counts from a top register, it is -12.1 ps at FF and -2.3 ps at TT.
-       On top-route-3 flat timing showed -15.2 ps at FF from u_port0's late
-       core_clk (run record "Flat timing against the partition views").
-       Open while flat shift hold misses.
+       routed partition and on the routed top (top-route-7). Flat shift
+       hold slack is -21.0 ps at FF and -9.9 ps at TT, on scan inputs of top
+       registers between re-tapped clock branches and the register tree, not
+       on the partition's crossing buffer; the crossing of the partition's
+       pins reads -16.5 ps at FF. On top-route-6 it was -14.5 ps at FF on
+       SRAM inputs of u_log2, and on top-route-3 -15.2 ps at FF from
+       u_port0's late core_clk (run record "Flat timing against the
+       partition views"). Open while flat shift hold misses.
    * - R9
      - The marker's source fields have no source in a partition placed four
        times.
@@ -112,13 +113,15 @@ The table lists every finding.
      - minor
      - The tap is 55 to 60 ps at SS, and SRAM hold is checked at FF.
      - ``scripts/clock_report.tcl`` at every corner on the routed top. On
-       top-route-6 the lead over the top's register mean is -4.0 to 87.2 ps
-       at SS, -2.6 to 54.9 ps at TT and -8.6 to 46.7 ps at FF
-       (top-route-4: -58.7 to 78.4 ps at SS), so the window is not held.
-       The taps are fitted at SS alone. The worst hold path at FF in
-       sign-off's reports is now an SRAM input (u_log2 bank 0, -14.5 ps),
-       whose seven-buffer tap lags its launching register by 23 ps at FF.
-       Open.
+       top-route-7, whose taps are fitted on the calibrated clock model and
+       scored on their lead at FF too, the lead over the top's register mean
+       is 37.2 to 59.2 ps at SS, 26.1 to 46.1 ps at TT and 17.4 to 39.2 ps
+       at FF, and over each SRAM's own launching registers 39.5 to 69.0 ps
+       at SS and 34.3 to 55.3 ps at FF (top-route-6: -4.0 to 87.2 ps at SS,
+       -8.6 to 46.7 ps at FF). Every lead is positive at every corner, and
+       the window of 55 to 60 ps at SS holds for 7 of the 16 SRAMs. SRAM
+       write data still misses hold by 6.3 ps at FF on u_log2 bank 2 (6
+       endpoints; top-route-6: 14.5 ps on 52). Open while that hold misses.
    * - R13
      - The kit's SRAM model ORs each write into the old data.
      - minor

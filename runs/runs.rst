@@ -36,6 +36,7 @@ top-route-4     52c0093  final       -44.3    -1842.0  -30.8    0         0    7
 top-eco-1       cea696e  ECO trial   -35.0    -72.3    -21.1    .         .    114 swaps
 top-route-6     c385ee6  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
 release-1       16efc35  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
+top-route-7     f4cc414  final       -68.7    -167.4   -21.0    0         0    7,644 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 release-1 is ``make signoff`` from a clean checkout at 16efc35, release
@@ -43,6 +44,13 @@ release-1 is ``make signoff`` from a clean checkout at 16efc35, release
 of top-route-6 byte for byte, and its figures are sign-off's as for
 top-route-6. The partition passes (SIGNOFF PASS, also under the release
 bars) and the top is SIGNOFF OPEN.
+
+top-route-7 is the top whose tree is fitted on the clock model calibrated
+against top-route-6's routed wires (``top_route.rst`` section 11), on
+top-route-6's placement, with the tree, route, routed ECO and final stages
+at f4cc414. Its figures are sign-off's (setup at SS in func, hold at FF),
+and its DRC column is the whole run's drc check. The routed ECO applied 164
+LVT swaps in its second round.
 
 top-route-6 is the top with every late clock branch tapped again from the
 trunk and its north spur (``top_route.rst`` section 10), on the placement

@@ -11,14 +11,17 @@ The top level `sarod_ckpt` holds four placements of the hardened partition
 `sarod_port`, sixteen 256 x 128 SRAMs (four banks a port, 1,024 flits a log),
 the log control, the coordinator and the register file.
 
-![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-6)](runs/sarod_ckpt_final.png)
+![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-7)](runs/sarod_ckpt_final.png)
 
 ## Targets and results
 
 Each figure names the run and commit that made it (runs table in
 `runs/runs.rst`). Run release-1 is `make signoff` from a clean checkout at
 commit 16efc35, release 1.0; it rebuilt the partition of port-eco-4 and
-the top of top-route-6 byte for byte (`runs/release.rst`). Routed figures come from the sign-off command (`signoff
+the top of top-route-6 byte for byte (`runs/release.rst`). Run top-route-7
+(commit f4cc414) is the latest top: the flow's tree, route and final stages
+on top-route-6's placement with the calibrated clock model, not yet rebuilt
+from a clean checkout. Routed figures come from the sign-off command (`signoff
 run`) or from the project's own scripts on the routed database. Top-level
 figures rest on the partition's abstract and the SRAM's typical-only model,
 so they are estimates. A dash means the figure does not exist yet.
@@ -27,9 +30,9 @@ so they are estimates. A dash means the figure does not exist yet.
 | --- | --- | --- | --- | --- |
 | Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
 | Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | release-1, 16efc35 (as port-eco-4) | met |
-| Setup and hold, top, routed | 0 ps | func setup -43.0 ps at SS on 167 endpoints (u_port3/deliver_valid into u_log3's log control, the partitions' registers 50 ps after the top's once routed; then scan_in[6] into u_port3 on the func budget at -27.2 ps and fabric_out3_ready at -25.3 ps); hold -14.5 ps at FF (52 endpoints in func, 51 in shift, SRAM write data of u_log2) and -0.3 ps at TT on 3; removal passes (sign-off, on the partition's views; top-route-4: -44.3, -30.8, -7.2 and -10.9 ps) | release-1, 16efc35 (as top-route-6) | open (signoff/pending) |
-| Static IR drop, top | 1.5% | 1.28% VDD (9.0 mV), 1.47% VSS (10.3 mV) (sign-off); 1.13% and 1.37% on top-route-4, 5.10% and 5.39% on the grid of top-route-3 | release-1, 16efc35 (as top-route-6) | met |
-| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,608 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | release-1, 16efc35 (as top-route-6) | met |
+| Setup and hold, top, routed | 0 ps | func setup -68.7 ps at SS on 12 endpoints, TNS -0.167 ns, all port paths: scan_in[6] into u_port3 on the func budget (-68.7 ps), scan_in[4] into u_port2 (-24.8 ps) and fabric_in0_valid (-10.5 ps); hold -21.0 ps at FF (86 endpoints in func, 114 in shift, scan inputs of registers on re-tapped branches), -9.9 ps at TT, -0.8 ps at SS; output hold -14.6 ps at FF in shift on u_port0's scan_out[1]; removal passes (sign-off, on the partition's views; top-route-6: setup -43.0 ps on 167 endpoints, hold -14.5 ps at FF on 52 and -0.3 ps at TT) | top-route-7, f4cc414 | open (signoff/pending) |
+| Static IR drop, top | 1.5% | 1.15% VDD (8.1 mV), 1.40% VSS (9.8 mV) (sign-off); 1.28% and 1.47% on top-route-6, 5.10% and 5.39% on the grid of top-route-3 | top-route-7, f4cc414 | met |
+| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,682 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off); release-1 the same (114,608 markers) | top-route-7, f4cc414 | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
@@ -40,18 +43,18 @@ so they are estimates. A dash means the figure does not exist yet.
 | Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
 | SLVT share | at most 25% | 0% of 116,733 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | release-1, 16efc35 (as port-eco-4 and top-route-6) | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.2 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | release-1, 16efc35 (as port-eco-4 in top-route-6) | met |
-| core_clk insertion and skew | 595 ps, 100 ps | 350.1 to 497.0 ps (late 534.5 ps), skew 146.9 ps at SS across the hierarchy, routed (`scripts/clock_report.tcl`, flat); the registers alone 410.9 to 497.0 ps (86.1 ps), the partitions' 50 ps after the top's; SRAM clock lead -4.0 to 87.2 ps at SS where the plan asks 55 to 60; port registers within sign-off's 44.4 ps (top-route-4: skew 182.5 ps, port registers 100.3 ps) | release-1, 16efc35 (as top-route-6) | open (skew, signoff/pending) |
-| cfg_clk insertion | 714 ps | 507.3 to 518.4 ps at SS, routed | release-1, 16efc35 (as top-route-6) | met |
+| core_clk insertion and skew | 595 ps, 100 ps | 418.2 to 517.5 ps (late 550.8 ps), skew 99.2 ps at SS across the hierarchy, 83.0 ps at TT and 76.8 ps at FF, routed (`scripts/clock_report.tcl`, flat); the partitions' registers 5.5 ps after the top's mean; SRAM clock lead 37.2 to 59.2 ps at SS and 17.4 to 39.2 ps at FF before the register mean; port registers within sign-off's 44.4 ps (top-route-6: skew 146.9 ps, partitions 50 ps late, SRAM lead -4.0 to 87.2 ps) | top-route-7, f4cc414 | met |
+| cfg_clk insertion | 714 ps | 549.0 to 559.8 ps at SS, routed (top-route-6: 507.3 to 518.4 ps) | top-route-7, f4cc414 | met |
 | Hold buffers, partition | under 8% | 7.86% (cross-domain 4.52%, scan shift 2.62%, SRAM input 0, link input 0.45%, port input 0.26%) | release-1, 16efc35 (as port-eco-4) | met |
-| Hold buffers, top and total | under 10% | top 7.22% (SRAM input 0.32%, cross-domain 0.00%, scan shift 0.47%, link input 4.73%, port input 1.65%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.58% routed (`scripts/hold_buffers.tcl`) | release-1, 16efc35 (as top-route-6 and port-eco-4) | met |
+| Hold buffers, top and total | under 10% | top 6.52% (SRAM input 0.04%, cross-domain 0.00%, scan shift 0.52%, link input 4.74%, port input 1.18%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.27% routed (`scripts/hold_buffers.tcl`; top-route-6: 7.22% and 7.58%) | top-route-7, f4cc414 (with port-eco-4) | met |
 | Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | release-1, 16efc35 (as port-eco-4, top-route-6) | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | release-1, 16efc35 (as port-eco-4, top-route-6) | met |
-| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -140.7 ps at SS (sign-off on the views: -43.0 ps), hold -14.5 ps at FF in both modes, -0.3 ps (func) and -2.3 ps (shift) at TT; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`) | release-1, 16efc35 (as port-eco-4, top-route-6) | open |
+| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | release-1, 16efc35 (as port-eco-4, top-route-6); top 20 of 20 on top-route-7 | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | release-1, 16efc35 (as port-eco-4, top-route-6); top 11 of 11 on top-route-7 | met |
+| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -160.2 ps at SS on scan_in[6] into u_port3 (sign-off on the views: -68.7 ps) and -17.6 ps on the top's own endpoints, hold -21.0 ps at FF, -9.9 ps at TT and -0.8 ps at SS in both modes; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`; top-route-6: setup -140.7 ps, hold -14.5 ps at FF) | top-route-7, f4cc414 (with port-eco-4) | open |
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
@@ -66,41 +69,35 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   failing hold path swapped for its RVT twin, which needs no new routing
   (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF. The project's
   utilization script fails on it: 59.09% against 58% within one point.
-- Top (run top-route-6, flow at c385ee6 and 5a6f829 on the placement that
-  `make top-layout` made at c9852c6, partition views of port-eco-4, and
-  run release-1, which rebuilt it byte for byte from a clean checkout):
-  **SIGNOFF OPEN**, 28 checks passed, slack and electrical open on items
-  of the pending list alone. The core_clk tree was rebuilt. The trunk gained a spur along the SRAM row's
-  top edge, and the tap script now finds every late branch: it had matched
-  branch registers by database names, whose escaped bus brackets left one
-  or two registers a branch, so no branch behind a wire buffer across the
-  SRAM row was ever seen. Eleven late branches were tapped again and ten
-  early leaves delayed. Routed with 0 router violations and streamed to
-  GDS. Against top-route-4: register spread at SS 86.1 ps (was 141),
-  port-register skew within 44.4 ps (was 100.3), hold -14.5 ps at FF on
-  52 endpoints (was -30.8 on 220), -0.3 ps at TT (was -7.2), removal passes
-  (removal chains on asynchronous pins), slew 52 pins at SS (was 131),
-  setup -43.0 ps on 167 endpoints (was -44.3 on 248). Static IR drop 1.28%
-  VDD and 1.47% VSS, within 1.5%.
-  The whole sign-off run (`signoff run -j 10 --record`, 48 minutes) ended
-  SIGNOFF FAIL with 26 checks passed, among them drc (0 violations on 136
-  of 680 windows), lvs, ir, routing, equiv, macros, gatesim, mutants,
-  coverage and goals. It failed slack and clocks, where clocks failed only
-  on the stale pending row of port-register skew and slack also on the
-  stale removal row, both removed, and left electrical open. A partial run
-  of slack, clocks and electrical against the rewritten pending list
-  then passed clocks (13 of 13) and left slack and electrical open
-  (SIGNOFF PARTIAL with nothing failed), so every miss of this run is on
-  the list.
-- The clock tree is still the main open item. It is balanced at the tree
-  stage with placement wires, and once routed the register tree came
-  about 35 ps earlier while the partitions' registers moved by about 5
-  ps, so the partitions' registers lie 50 ps after the top's at SS and
-  the deliver_valid paths from u_port3 miss setup. The SRAM taps are
-  fitted at SS alone: at FF one lags its launching registers by 23 ps,
-  which is the hold miss. The routed-top ECO of LVT swaps ran inside
-  `make top-layout` for the first time and found no swap set that breaks
-  no path in three rounds, so none was applied.
+- Top (run top-route-7, flow at f4cc414 on the placement of top-route-6,
+  partition views of port-eco-4): **SIGNOFF FAIL** with 27 checks passed,
+  among them drc, lvs, ir, clocks and gatesim. Slack failed on one miss
+  that was not on the pending list when the run ended (output hold -14.6 ps
+  at FF in shift on u_port0's scan_out[1], now listed) and record on the
+  moved setup figure (since renewed); electrical is open on pending items. The core_clk tree is fitted on a clock model whose
+  stage errors were measured on top-route-6's routed wires
+  (`flow/top/clock_calibration.tsv`, `make top-clock-calibration`), and
+  every pre-route repair times the clock with those errors. Routed, the
+  partitions' registers lie 5.5 ps after the top's register mean (50 ps in
+  top-route-6), skew across the hierarchy is 99.2 ps at SS (146.9 ps) and
+  every SRAM leads its launching registers at FF. Setup misses only on
+  port paths (12 endpoints, -68.7 ps on scan_in[6], where top-route-6 had
+  167 endpoints to -43.0 ps), slew on 17 pins at SS (52). Hold is worse:
+  -21.0 ps at FF on scan inputs of registers on branches that the tree
+  re-taps from the trunk (86 endpoints; top-route-6: -14.5 ps on 52).
+  Static IR drop 1.15% VDD and 1.40% VSS. Records in `runs/top_route.rst`,
+  section 11.
+- Run release-1 (release 1.0, commit 16efc35) rebuilt top-route-6 byte for
+  byte from a clean checkout and is **SIGNOFF OPEN** there, 28 checks
+  passed, slack and electrical open on pending items alone
+  (`runs/release.rst`). Its top is the one that integrators receive until a
+  clean-checkout run of the calibrated tree passes.
+- The tree's remaining error is in the new tap chains and the branches
+  behind them, which the calibration counts as exact: the register spread
+  came out 66.3 ps at SS where 45.6 ps was expected, and the scan-input
+  hold misses sit between those branches and the register tree. A second
+  calibration on top-route-7's routed wires, which measures those chains,
+  is the next step.
 
 `make signoff` rebuilds both levels to GDS and runs the command, its
 release bars and the project's own scripts (`scripts/signoff_all.sh`): the
@@ -125,39 +122,41 @@ The project's own scripts cover what the command does not measure:
 | `tests/xprop` | a four-state Icarus simulation in which no control output may be unknown after reset, with link traffic after reset and a run with the receive clocks started after the core reset |
 
 Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
-`make clock-tests`, `tests/scan/run.sh`, `tests/xprop/run.sh`).
+`make flat-cases`, `make clock-tests`, `tests/scan/run.sh`, `tests/xprop/run.sh`).
 
 Open items and known weaknesses:
 
-- Top core_clk skew 146.9 ps at SS across the hierarchy, routed, against
-  100 ps, counting the SRAM clock pins that lead on purpose; the registers
-  alone span 86.1 ps, with the partitions 50 ps after the top's registers
-  (signoff/pending, key clock_report). The tree is balanced on placement
-  wires at the tree stage and is not balanced again after routing.
-- Top func setup misses by 43.0 ps at SS from u_port3/deliver_valid into
-  the log control, by 27.2 ps on the scan inputs' paths into u_port3, which
-  the locked func budget of the west edge covers although the requirements
-  give scan ports only a shift budget, and by 25.3 ps on fabric_out3_ready.
-- Top hold misses by 14.5 ps at FF on u_log2's SRAM write data, whose clock
-  tap is fitted at SS alone, and by 0.3 ps at TT.
+- Top func setup misses by 68.7 ps at SS on scan_in[6] into u_port3 and
+  by 24.8 ps on scan_in[4] into u_port2, paths that the locked func budget
+  of the west edge covers although the requirements give scan ports only a
+  shift budget, and by 10.5 ps on fabric_in0_valid (run top-route-7).
+  scan_in[6]'s last top buffer stands about 200 um from the partition pin
+  (260 ps of slew into u_port3's hold cells).
+- Top hold misses by 21.0 ps at FF on scan inputs (SI) of log control and
+  send registers that a chain joins across re-tapped branches and the
+  register tree, by 5.0 ps on fabric_inN_data, by 6.3 ps on u_log2 bank 2's
+  SRAM write data, by 9.9 ps at TT and 0.8 ps at SS; output hold misses by
+  14.6 ps at FF in shift on u_port0's scan_out[1].
 - The routed-top ECO (`make top-route-fix`, `flow/top/eco_routed.tcl`)
   swaps RVT cells on failing setup paths for their LVT twins and needs no
-  router. It runs in `make top-layout` now; on top-route-6 round one took
-  func setup from -43.0 to -37.2 ps but broke hold at FF, and rounds two
-  and three each broke four setup endpoints, so no swap was applied. The
-  router's incremental route after the earlier ECO's edits left 1,826 kept
-  nets open and crashed (`runs/top_eco.rst`).
-- Top slew: 52 pins over 0.32 ns at SS (18 at TT, 11 at FF), most at the
-  partitions' inputs, which the partition views limit (signoff/pending).
-- Flat timing of the routed top reads func setup -140.7 ps at SS against
-  the views' -43.0 ps. The views count the port budgets from a top
-  register, take their checks at ideal input slews and leave out the
-  checks' variation (`runs/flat_views.rst`).
+  router. On top-route-7 round one's 176 swaps broke hold on five scan
+  inputs, and round two's 164 swaps broke nothing and were applied; the
+  worst setup path, a port path, did not move. It inserts no hold cells:
+  the router's incremental route after the earlier ECO's edits left 1,826
+  kept nets open and crashed (`runs/top_eco.rst`).
+- Top slew: 17 pins over 0.32 ns at SS (6 at TT, 1 at FF), all at the
+  partitions' inputs, which the partition views limit (signoff/pending;
+  top-route-6: 52 at SS).
+- Flat timing of the routed top reads func setup -160.2 ps at SS against
+  the views' -68.7 ps, both on scan_in[6]. The views count the port budgets
+  from a top register, take their checks at ideal input slews and leave out
+  the checks' variation (`runs/flat_views.rst`).
 - `make flat-timing` ends with a slack verdict on every session's summary
   and fails on a negative setup or hold slack or on a summary that cannot
-  be read (`make flat-cases`). On the top's sessions of run release-1 it
-  fails on func setup at SS (-140.7 ps) and on hold at FF (-14.5 ps) and TT
-  (-0.3 and -2.3 ps), the figures under the pending key flat_timing.
+  be read (`make flat-cases`). On the top's sessions of run top-route-7 it
+  fails on func setup at SS (-160.2 ps) and on hold at FF (-21.0 ps), TT
+  (-9.9 ps) and SS (-0.8 ps), the figures under the pending key
+  flat_timing (release-1: -140.7, -14.5 and -0.3 ps).
 - Partition utilization is 59.09% after the ECO's delay cells, one tenth of
   a point outside the band that the project's script allows around the
   specification's 58% (signoff/pending, key utilization).
