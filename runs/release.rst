@@ -149,9 +149,10 @@ Metrics cases, clock tests     not run by the stage (see below); by hand on the 
                                build, clock tests 3 of 3 and metrics cases 8 of 9
 =============================  ==========================================================
 
-``make flat-timing`` prints the flat figures and fails only when a session
-cannot run. Its slack is judged here and in the pending list, not by the
-script. The metrics stage ran ``make metrics metrics-cases clock-tests``
+At 16efc35 ``make flat-timing`` printed the flat figures and failed only
+when a session could not run, so its slack was judged here and in the
+pending list. Commit 5b3d5c5 added a slack verdict that fails on these
+sessions (func setup -140.7 ps at SS, hold -14.5 ps at FF). The metrics stage ran ``make metrics metrics-cases clock-tests``
 without -k, so make stopped after the utilization miss and left out the
 cases and the clock tests. Run by hand afterwards on the same build, the
 clock tests passed 3 of 3 and the metrics cases 8 of 9. The ninth,
