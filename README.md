@@ -269,16 +269,16 @@ The SDC stands alone: port delays are numbers for each corner, where the
 project's constraints refer to a register's clock arrival through the
 sign-off command's helper. The kit's extraction rules have one model, so one
 SPEF serves all three corners. The top is not signed off, so its views
-come from the best routed database (top-route-6, run views-3, and again
-in run release-1 in 385 s) and carry its
-open timing. Its GDS labels no supply pin, and its LEF gives VDD and VSS on
+come from release 1.0's routed database (top-route-6, run views-3, and
+again in run release-1 in 385 s) and carry its open timing; no views were
+built from top-route-7. Its GDS labels no supply pin, and its LEF gives VDD and VSS on
 the M8 and M9 straps.
 
 ## Release
 
 Release 1.0 is commit 16efc35. Its `make signoff` from a clean checkout,
-run release-1 (`runs/release.rst`), gave the figures above: the partition
-and the top were rebuilt byte for byte as port-eco-4 and top-route-6, and
+run release-1 (`runs/release.rst`), gave the figures in the table below:
+the partition and the top were rebuilt byte for byte as port-eco-4 and top-route-6, and
 the stages up to the top's sign-off verdict took 5 hours 16 minutes, and
 5 hours 50 minutes with the top's release run. The
 design is not signed off. The partition passes, and the top is open on the
@@ -289,13 +289,15 @@ items listed under Status.
 | `sarod_port` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | +11.5 ps (shift +396.9) | +1.3 ps at FF | 0 | 0.34% / 0.34% |
 | `sarod_ckpt` | SIGNOFF OPEN, 28 passed; slack and electrical open | SIGNOFF FAIL, 28 passed; slack and electrical failed | -43.0 ps, 167 endpoints, TNS -1.733 ns (shift +3,076.7) | -14.5 ps at FF (52 func, 51 shift), -0.3 ps at TT | 0 on 136 of 680 windows | 1.28% / 1.47% |
 
-The project's own scripts on the same build: flat timing as listed above,
-clock report failing on the core_clk skew (146.9 ps), scan shift 2 of 2
+The project's own scripts on the same build: flat timing func setup -140.7
+ps at SS and hold -14.5 ps at FF, clock report failing on the core_clk skew (146.9 ps), scan shift 2 of 2
 and 11 of 11 chains, four-state check passing, hold buffers 7.86%, 7.22%
 and 7.58%, SLVT 0%, utilization failing on the partition (59.09%), views
-built and read back. Commits after 16efc35 change records, documents,
-comments, one metrics test case and the make options of `make signoff`'s
-own-script stages (`runs/release.rst`, section 5).
+built and read back. Commits from 16efc35 to 1bb5c22 change records,
+documents, comments, one metrics test case and the make options of `make
+signoff`'s own-script stages (`runs/release.rst`, section 5). Later commits
+add the flat-timing verdict (5b3d5c5) and the calibrated tree of
+top-route-7 (f4cc414), which release 1.0 does not hold.
 
 ## Documents
 
