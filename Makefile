@@ -100,6 +100,11 @@ metrics:
 metrics-cases:
 	tests/metrics/run_cases.sh
 
+# The routed hold ECO's comparison (flow/top/eco_hold_compare.py) on bad lists
+.PHONY: eco-hold-cases
+eco-hold-cases:
+	tests/top/eco_hold_cases.sh
+
 # ============================================================================
 # Scan shift and unknown-after-reset checks
 # ============================================================================

@@ -89,7 +89,7 @@ top_lane=$!
   rc=0
   stage flat-timing make -k flat-timing clock-report flat-cases || rc=1
   stage scan-xprop make -k scan-shift xprop || rc=1
-  stage metrics make -k metrics metrics-cases clock-tests || rc=1
+  stage metrics make -k metrics metrics-cases clock-tests eco-hold-cases || rc=1
   exit $rc
 ) &
 own_lane=$!

@@ -2,8 +2,8 @@
 # eco_route.tcl : reroute of a routed block after an ECO
 # ============================================================================
 
-# Sourced by flow/port/eco_hold.tcl after its edits and legalization, inside
-# a global_route -start_incremental bracket.
+# Sourced by flow/port/eco_hold.tcl and flow/top/eco_hold.tcl after their
+# edits and legalization, inside a global_route -start_incremental bracket.
 #
 # Routing only the touched nets and their neighbours failed. detailed_route
 # stopped in its third iteration with DRT-1231 on a flop's SI pin

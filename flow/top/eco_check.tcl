@@ -2,9 +2,6 @@
 # eco_check.tcl : one mode and corner before and after the swaps
 # ============================================================================
 
-# One session per mode and corner, since cfg_clk is generated from core_clk
-# and two corners in one session mix its latency.
-
 set source  $::env(ECO_SOURCE)
 set results $::env(RESULTS_DIR)
 set mode    $::env(ECO_MODE)
@@ -19,39 +16,13 @@ proc fail {text} {
   exit 1
 }
 
-if {$mode ni {func shift}} { fail "ECO_MODE is '$mode', not func or shift" }
-if {$corner ni {slow typical fast}} { fail "ECO_CORNER is '$corner', not slow, typical or fast" }
 file delete $results/eco_check_$tag.txt $results/eco_reject_$tag.txt
 
 # ----------------------------------------------------------------------------
 # Libraries, database, constraints, wires
 # ----------------------------------------------------------------------------
 
-# The typical corner's partition view lies beside the slow one
-set port_slow [lsearch -inline $::env(SLOW_LIB_FILES) *sarod_port_slow.lib]
-if {$port_slow eq ""} { fail "no partition view in SLOW_LIB_FILES" }
-set port_typical [file join [file dirname $port_slow] sarod_port_typical.lib]
-dict set libs slow    $::env(SLOW_LIB_FILES)
-dict set libs fast    $::env(FAST_LIB_FILES)
-dict set libs typical [concat $::env(TC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS) $port_typical]
-foreach lib [dict get $libs $corner] {
-  if {![file exists $lib]} { fail "no library $lib" }
-  read_liberty $lib
-}
-
-read_db $source
-source $::env(SAROD_ROOT)/flow/top/final_prepare.tcl
-set ::clock_tree_built 1
-set ::env(SIGNOFF_ROLE) $corner
-read_sdc $::env(SAROD_ROOT)/constraints/sarod_ckpt_$mode.sdc
-unset ::env(SIGNOFF_ROLE)
-if {$mode eq "shift"} {
-  # OpenSTA passes no rising edge through an ICG whose SE is held at 1.
-  # Sign-off times the cfg_clk registers behind it, so SE is left unknown.
-  set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
-}
-if {![file exists $spef]} { fail "no extracted parasitics $spef" }
-read_spef $spef
+source $::env(SAROD_ROOT)/flow/top/eco_session.tcl
 
 # ----------------------------------------------------------------------------
 # Endpoint slacks

@@ -120,6 +120,47 @@ top-route-fix:
 	if [ -n "$(ECO_TRIAL)" ]; then echo "top-route-fix: trial run and no 5_route.odb written"; \
 	elif [ -f $(TOP_RESULTS_DIR)/5_route_swap.odb ]; then cp -p $(TOP_RESULTS_DIR)/5_route_swap.odb $(TOP_RESULTS_DIR)/5_route.odb; \
 	else cp -p $(TOP_RESULTS_DIR)/5_route_flow.odb $(TOP_RESULTS_DIR)/5_route.odb; fi
+	[ -n "$(ECO_TRIAL)" ] || cp -p $(TOP_RESULTS_DIR)/5_route.odb $(TOP_RESULTS_DIR)/5_route_fix.odb
+
+# Hold delay cells on the routed top (eco_hold.tcl), after the swaps. Six
+# sessions (eco_hold_need.tcl) time 5_route_fix.odb on the wires that
+# top-route-fix extracted, FF and TT first and then SS, which reads their
+# paths; eco_hold.tcl puts BUFx2 chains in front of the missing endpoints,
+# routes the top again from its global routes and extracts it; six
+# sessions time that, and eco_hold_compare.py compares the two. When a
+# session's hold or SS setup got worse, no cell is kept and 5_route.odb is
+# top-route-fix's; a list that cannot be read stops the stage. The lists
+# stay in eco_hold_before/ and eco_hold_after/.
+ECO_HOLD_NEED = $(TOP_FLOW_MAKE) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_need.tcl
+
+define eco_hold_sessions
+	rm -rf $(1) && mkdir -p $(1)
+	pids=""; for check in func:fast func:typical shift:fast shift:typical; do \
+	  $(ECO_HOLD_NEED) RUN_LOG_NAME_STEM=5_5_$(notdir $(1))_$$(echo $$check | tr : _) ECO_SOURCE=$(2) ECO_SPEF=$(3) \
+	    ECO_MODE=$${check%:*} ECO_CORNER=$${check#*:} ECO_NEED_DIR=$(1) > /dev/null & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+	pids=""; for mode in func shift; do \
+	  $(ECO_HOLD_NEED) RUN_LOG_NAME_STEM=5_5_$(notdir $(1))_$${mode}_slow ECO_SOURCE=$(2) ECO_SPEF=$(3) \
+	    ECO_MODE=$$mode ECO_CORNER=slow ECO_NEED_DIR=$(1) > /dev/null & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+endef
+
+.PHONY: top-route-hold
+top-route-hold:
+	test -f $(TOP_RESULTS_DIR)/5_route_fix.odb
+	test -f $(TOP_RESULTS_DIR)/5_route_eco.spef
+	rm -f $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_hold.spef
+	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_before,$(TOP_RESULTS_DIR)/5_route_fix.odb,$(TOP_RESULTS_DIR)/5_route_eco.spef)
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_route_hold \
+	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_fix.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
+	  ECO_SOURCE_SPEF=$(TOP_RESULTS_DIR)/5_route_eco.spef ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef \
+	  ECO_NEED_DIR=$(TOP_RESULTS_DIR)/eco_hold_before
+	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_after,$(TOP_RESULTS_DIR)/5_route_hold.odb,$(TOP_RESULTS_DIR)/5_route_hold.spef)
+	python3 flow/top/eco_hold_compare.py $(TOP_RESULTS_DIR)/eco_hold_before $(TOP_RESULTS_DIR)/eco_hold_after; \
+	rc=$$?; if [ $$rc -eq 0 ]; then cp -p $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route.odb; \
+	elif [ $$rc -eq 1 ]; then echo "top-route-hold: the delay cells made a session worse, so none is kept"; \
+	  cp -p $(TOP_RESULTS_DIR)/5_route_fix.odb $(TOP_RESULTS_DIR)/5_route.odb; \
+	else exit 1; fi
 
 # Congestion map of the global route, in the reports folder
 top-route-picture:
@@ -148,6 +189,7 @@ top-layout:
 	$(MAKE) top-cts
 	$(MAKE) top-route
 	$(MAKE) top-route-fix
+	$(MAKE) top-route-hold
 	$(MAKE) top-final
 
 top-clean:
