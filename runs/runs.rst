@@ -37,6 +37,7 @@ top-eco-1       cea696e  ECO trial   -35.0    -72.3    -21.1    .         .    1
 top-route-6     c385ee6  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
 release-1       16efc35  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
 top-route-7     f4cc414  final       -68.7    -167.4   -21.0    0         0    7,644 um2 top
+top-eco-3       6f72482  ECO final   -70.1    -157.9   -3.1     0         0    7,660 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 release-1 is ``make signoff`` from a clean checkout at 16efc35, release
@@ -44,6 +45,16 @@ release-1 is ``make signoff`` from a clean checkout at 16efc35, release
 of top-route-6 byte for byte, and its figures are sign-off's as for
 top-route-6. The partition passes (SIGNOFF PASS, also under the release
 bars) and the top is SIGNOFF OPEN.
+
+top-eco-3 is top-route-7's routed database taken through the routed hold
+and slew stage (``make top-route-hold`` with the scripts of 6f72482, then
+``make top-final``; ``top_eco.rst`` section 6): 215 BUFx2 in front of hold
+misses, 16 stronger drivers and one BUFx6f for the pins over the slew
+limit, and the whole top routed again from its global routes. Its figures
+are sign-off's (setup at SS in func, hold at FF, cell area), and its DRC
+column is the whole run's drc check. top-eco-2, the same stage with only the changed
+nets routed again, stopped on DRT-1231 in the router's first iteration and
+has no row.
 
 top-route-7 is the top whose tree is fitted on the clock model calibrated
 against top-route-6's routed wires (``top_route.rst`` section 11), on
