@@ -313,9 +313,13 @@ Hold buffers, top / total       6.52% / 7.27%                6.71% / 7.35%
 
 The 18 hold misses at FF are all fabric_inN_data into the send registers,
 such as ``fabric_in2_data[65]`` into ``u_send2.send_data[65]`` at -3.1 ps,
-which the stage's own sessions put at +0.9 ps: on these input paths
-sign-off reads about 4 ps lower than the stage's sessions, which share its
-constraints but not its extraction. The worst setup path,
+which the stage's own sessions put at +0.9 ps. An own session on
+sign-off's extracted wires gives the same +0.9 ps, with the port's input
+delay counted from ``u_log2.u_ctrl.buffer_data[0][12]``'s clock pin at
+280.5 ps, where sign-off counts it from ``u_log0.u_out.fifo[3][102]``'s at
+276.5 ps: the register that the constraints' helper takes as nearest the
+mean clock arrival differs between sign-off's session and a session of one
+corner, and every input path reads 4.0 ps lower in sign-off at FF. The worst setup path,
 ``scan_in[6]`` into ``u_port3``, is the one of top-route-7, 1.4 ps worse.
 The project's own scripts on the same database: flat timing fails (func
 setup -160.2 ps at SS on scan_in[6]; hold -3.6 ps at FF in func, -8.5 ps

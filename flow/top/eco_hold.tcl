@@ -48,6 +48,15 @@ set hold_aim {fast 6.0 typical 5.0 slow 4.0}
 set setup_keep 30.0
 # Longest chain per endpoint
 set max_cells 4
+# A chain in front of a pin takes that pin off its net, and the net's other
+# loads move: on run top-eco-3 by up to 6.5 ps at FF. A pin whose net has
+# another load with less hold slack than the FF aim and this margin is
+# passed by for the pin before it on the path, which delays both.
+set fork_margin 8.0
+# Drivers of pins over this share of their slew limit at SS take a stronger
+# cell: the reroute of run top-eco-3 took three pins that had been under
+# the limit to 1.010, 1.019 and 1.054 of it
+set slew_aim 0.92
 # A buffer over a slew limit is replaced by the one named here, of at least
 # twice its drive
 set upsize {BUFx2 BUFx4f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f BUFx8 BUFx16f
@@ -64,6 +73,7 @@ proc fail {text} {
 
 set hold {}
 set slew {}
+set forks {}
 set paths {}
 set setup {}
 set delay {}
@@ -90,6 +100,9 @@ foreach mode {func shift} {
         }
         delay { dict set delay "$mode $corner" $value; set seen_delay 1 }
         slew  { if {$corner eq "slow"} { dict set slew $name $value } }
+        fork  {
+          if {![dict exists $forks $name] || $value < [dict get $forks $name]} { dict set forks $name $value }
+        }
         wns   {}
         default { fail "unknown line '$line' of $file" }
       }
@@ -122,15 +135,20 @@ dict for {name sessions} $hold {
   }
   set best_pin ""
   set best 0
-  foreach pin [lreverse [dict get $paths $name]] {
-    if {![dict exists $setup $pin]} { fail "no setup slack at $pin" }
-    set allowed [expr {int(floor(([dict get $setup $pin] - $setup_keep) / $slow_delay))}]
-    set cells [expr {min($needed, $allowed, $max_cells)}]
-    if {$cells > $best} {
-      set best $cells
-      set best_pin $pin
+  set fork_limit [expr {[dict get $hold_aim fast] + $fork_margin}]
+  foreach pass {fork any} {
+    foreach pin [lreverse [dict get $paths $name]] {
+      if {![dict exists $setup $pin]} { fail "no setup slack at $pin" }
+      if {$pass eq "fork" && [dict exists $forks $pin] && [dict get $forks $pin] < $fork_limit} continue
+      set allowed [expr {int(floor(([dict get $setup $pin] - $setup_keep) / $slow_delay))}]
+      set cells [expr {min($needed, $allowed, $max_cells)}]
+      if {$cells > $best} {
+        set best $cells
+        set best_pin $pin
+      }
+      if {$cells == $needed} break
     }
-    if {$cells == $needed} break
+    if {$best == $needed} break
   }
   if {$best < $needed} {
     lappend short [format "%s needs %d cells, %d placed" $name $needed $best]
@@ -177,8 +195,9 @@ proc endpoint_iterm {block name {direction input}} {
 # Edits
 # ----------------------------------------------------------------------------
 
-if {![dict size $plan] && ![dict size $slew]} {
-  puts "eco_hold: no endpoint to delay and no pin over the slew limit, the database is written as it was"
+set slew_over [llength [lsearch -all -inline -not [lmap ratio [dict values $slew] {expr {$ratio >= $slew_aim}}] 0]]
+if {![dict size $plan] && !$slew_over} {
+  puts "eco_hold: no endpoint to delay and no pin over the slew aim, the database is written as it was"
   write_db $out
   file copy -force $::env(ECO_SOURCE_SPEF) $::env(ECO_OUT_SPEF)
   exit 0
@@ -223,11 +242,12 @@ dict for {name cells} $plan {
 }
 puts "eco_hold: [llength $new_insts] $delay_cell cells on [dict size $plan] endpoints"
 
-# Drivers of the pins over the slew limit at SS
+# Drivers of the pins over the slew aim at SS
 set resized {}
 set slew_buffer [$db findMaster BUFx6f_ASAP7_75t_R]
 if {$slew_buffer eq "NULL"} { fail "no master BUFx6f_ASAP7_75t_R" }
 dict for {name ratio} $slew {
+  if {$ratio < $slew_aim} continue
   if {[string first / $name] < 0} {
     puts "eco_hold: slew $name ([format %.2f $ratio] of the limit) not taken up: a port"
     continue
@@ -269,7 +289,7 @@ dict for {name ratio} $slew {
   lappend new_insts $inst
   puts "eco_hold: slew $name ([format %.2f $ratio] of the limit): driver [$inst getName] $old to [$new getName]"
 }
-puts "eco_hold: [dict size $resized] drivers resized or buffered for [dict size $slew] pins over the slew limit"
+puts "eco_hold: [dict size $resized] drivers resized or buffered for the pins over [expr {round($slew_aim * 100)}]% of the slew limit"
 
 # Power pins of the new cells by the database's global connection rules
 global_connect

@@ -50,7 +50,7 @@ def read_need(path):
                 negative += float(fields[2]) < 0
             elif kind == "slew" and len(fields) == 3:
                 slew += float(fields[2]) > 1.0
-            elif kind in ("path", "setup", "delay") and len(fields) == 3:
+            elif kind in ("path", "setup", "delay", "fork") and len(fields) == 3:
                 if kind != "path":
                     float(fields[2])
             else:

@@ -13,8 +13,11 @@
 #                              both modes (so SS runs after them)
 #   delay  BUFx2 DELAY_PS      median delay of the top's BUFx2 hold buffers
 #                              on the hold paths under the delay watch limit
-#   slew   PIN RATIO          every pin over its slew limit, with its slew
-#                              over the limit (1.23 is 23% over)
+#   fork   PIN SLACK_PS       at FF and TT, the worst hold slack through the
+#                              other loads of each path pin's net
+#   slew   PIN RATIO          every pin over the slew watch share of its
+#                              limit, with its slew over the limit (1.23 is
+#                              23% over)
 #   wns    hold|setup SLACK_PS TNS_PS
 #
 # An endpoint is the data pin of a register or macro, or an output port.
@@ -32,6 +35,8 @@ set hold_watch  20.0
 set delay_watch 100.0
 # Setup slack written for a pin on no constrained setup path, ps
 set setup_watch 400.0
+# Pins over this share of their slew limit are listed
+set slew_watch 0.9
 # The delay element of the ECO, the cell of the flow's own hold repair
 set delay_cell BUFx2_ASAP7_75t_R
 
@@ -45,6 +50,7 @@ source $::env(SAROD_ROOT)/flow/top/eco_session.tcl
 
 set lines {}
 set delays {}
+set forks {}
 foreach path [sta::find_timing_paths -path_delay min -group_path_count 10000000 \
                 -endpoint_path_count 1 -slack_max $delay_watch] {
   set end [get_full_name [get_property $path endpoint]]
@@ -60,6 +66,7 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count 10000000 
         lappend pins [get_full_name $pin]
       }
       lappend lines [format "path\t%s\t%s" $end [join $pins " "]]
+      foreach name $pins { dict set forks $name 1 }
     }
   }
   if {[llength $delays] >= 2000} continue
@@ -80,6 +87,21 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count 10000000 
     set last_time $time
   }
 }
+# The worst hold slack through the other loads of each path pin's net,
+# which a chain in front of the pin takes off that net. Read after the path
+# loop, since a pin's slack updates the timer under the listed paths.
+foreach name [dict keys $forks] {
+  set pin [get_pins $name]
+  set worst ""
+  foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+    if {[get_full_name $load] eq $name} continue
+    set slack [get_property $load slack_min]
+    if {![string is double -strict $slack] || $slack > 1e6} continue
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst ne ""} { lappend lines [format "fork\t%s\t%.2f" $name $worst] }
+}
+
 # Setup slack through each path pin of the FF and TT sessions
 if {$corner eq "slow"} {
   set path_pins {}
@@ -105,12 +127,19 @@ if {$corner eq "slow"} {
     lappend lines [format "setup\t%s\t%.2f" $name $slack]
   }
 }
-# Pins over their slew limit, from the timer's own report. The ratio of
-# slew to limit needs no unit.
+# Pins over the slew watch share of their slew limit, from the timer's own
+# report with the design's limit lowered to that share; the ratio of slew
+# to limit needs no unit. The pins over the limit itself must be the ones
+# that the timer counts.
+set slew_count [sta::max_slew_violation_count]
+set slew_limit [sta::max_slew_check_limit]
+if {![string is double -strict $slew_limit] || $slew_limit <= 0} { fail "no slew limit ($slew_limit)" }
+set_max_transition [expr {$slew_watch * $slew_limit}] [current_design]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
 set slew_pins {}
+set over 0
 foreach line [split $report \n] {
   if {![string match *VIOLATED* $line]} continue
   if {![regexp {^\s*(\S+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+([-0-9.eE]+)\s+\(VIOLATED\)\s*$} $line -> pin limit slew slack]} {
@@ -120,10 +149,14 @@ foreach line [split $report \n] {
   # The report lists a pin once per check type it is run for
   if {[dict exists $slew_pins $pin]} continue
   dict set slew_pins $pin 1
-  lappend lines [format "slew\t%s\t%.3f" $pin [expr {$slew / $limit}]]
+  # A pin with a limit of its own below the lowered one keeps it
+  set own [expr {abs($limit - $slew_watch * $slew_limit) < 0.01 ? $slew_limit : $limit}]
+  set ratio [expr {$slew / $own}]
+  if {$ratio > 1.0} { incr over }
+  lappend lines [format "slew\t%s\t%.3f" $pin $ratio]
 }
-if {[dict size $slew_pins] != [sta::max_slew_violation_count]} {
-  fail "[dict size $slew_pins] slew lines read, the timer counts [sta::max_slew_violation_count]"
+if {$over != $slew_count} {
+  fail "$over slew lines over the limit read, the timer counts $slew_count"
 }
 
 if {[llength $delays] < 20} {
@@ -141,4 +174,4 @@ set fh [open $out w]
 puts $fh [join $lines \n]
 close $fh
 puts [format "eco_hold_need: %s %s, %d lines, hold wns %.1f ps, %d pins over the slew limit, %s delay %.1f ps over %d stages" \
-  $mode $corner [llength $lines] [worst_slack -min] [dict size $slew_pins] $delay_cell $median [llength $delays]]
+  $mode $corner [llength $lines] [worst_slack -min] $over $delay_cell $median [llength $delays]]
