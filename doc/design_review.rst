@@ -81,14 +81,16 @@ The table lists every finding.
      - The partition's shift constraints give core_clk its planned top-level
        arrival as source latency at each corner.
      - partition shift constraints, and flat timing in shift mode on the
-       routed partition and on the routed top (top-eco-3). Flat shift hold
-       slack is -8.5 ps at FF (TNS -586.5 ps) and -2.4 ps at TT, on paths
+       routed partition and on the routed top (top-eco-4). Flat shift hold
+       slack is -8.3 ps at FF (TNS -439.1 ps) and -2.9 ps at TT, on paths
        across the partition's pins (tx3_ready into u_port3's link
-       transmitter, u_port3's deliver_data into the log control) that the
-       partition views pass, not on the crossing buffer inside. On
-       top-route-7, before the routed hold stage, it was -21.0 ps at FF and
-       -9.9 ps at TT on scan inputs of top registers between re-tapped clock
-       branches and the register tree, with the crossing of the partition's
+       transmitter, u_port3's deliver_data into the log control), which
+       the partition views pass, and on fabric inputs of the send
+       registers, not on the crossing buffer inside (top-eco-3: -8.5 ps at
+       FF). On top-route-7, before the
+       routed hold stage, it was -21.0 ps at FF and -9.9 ps at TT on scan
+       inputs of top registers between re-tapped clock branches and the
+       register tree, with the crossing of the partition's
        pins at -16.5 ps at FF. On top-route-6 it was -14.5 ps at FF on
        SRAM inputs of u_log2, and on top-route-3 -15.2 ps at FF from
        u_port0's late core_clk (run record "Flat timing against the
@@ -126,12 +128,12 @@ The table lists every finding.
        the window of 55 to 60 ps at SS holds for 7 of the 16 SRAMs. SRAM
        write data missed hold by 6.3 ps at FF on u_log2 bank 2 on
        top-route-7 (6 endpoints; top-route-6: 14.5 ps on 52). After the
-       routed hold stage (top-eco-3) the lead is 38.1 to 59.5 ps at SS and
-       18.5 to 39.1 ps at FF over the register mean, and one SRAM input,
-       u_log2 bank 3's wd_in[87], reads -0.3 ps at FF in an own session on
-       sign-off's extracted wires (sign-off's report shows the worst five
-       of its 18 misses at FF, all fabric inputs). Open while that hold
-       misses.
+       routed hold stage (top-eco-4) the lead is 38.2 to 60.3 ps at SS and
+       17.8 to 38.4 ps at FF over the register mean, and every SRAM input
+       passes hold at every corner in sign-off: its three misses at FF are
+       fabric input paths, and the lowest SRAM input, u_log2's wd_in[102],
+       reads +1.3 ps at FF in the stage's own session. Closed by sign-off's
+       slack check on top-eco-4.
    * - R13
      - The kit's SRAM model ORs each write into the old data.
      - minor

@@ -38,6 +38,7 @@ top-route-6     c385ee6  final       -43.0    -1733.0  -14.5    0         0    7
 release-1       16efc35  final       -43.0    -1733.0  -14.5    0         0    7,662 um2 top
 top-route-7     f4cc414  final       -68.7    -167.4   -21.0    0         0    7,644 um2 top
 top-eco-3       6f72482  ECO final   -70.1    -157.9   -3.1     0         0    7,660 um2 top
+top-eco-4       d09c20d  ECO final   -69.9    -221.6   -0.3     0         0    7,661 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 release-1 is ``make signoff`` from a clean checkout at 16efc35, release
@@ -45,6 +46,11 @@ release-1 is ``make signoff`` from a clean checkout at 16efc35, release
 of top-route-6 byte for byte, and its figures are sign-off's as for
 top-route-6. The partition passes (SIGNOFF PASS, also under the release
 bars) and the top is SIGNOFF OPEN.
+
+top-eco-4 is the same source through the stage of d09c20d, which puts a
+chain before a net's fork where its other loads are tight and gives every
+pin over 92% of its slew limit a stronger driver (``top_eco.rst`` section
+6.4); its figures come from the same sources as top-eco-3's.
 
 top-eco-3 is top-route-7's routed database taken through the routed hold
 and slew stage (``make top-route-hold`` with the scripts of 6f72482, then

@@ -328,3 +328,101 @@ deliver_data into the log control, paths through the partition boundary
 that the views pass), the clock report passes, scan shift 11 of 11 chains,
 hold buffers, SLVT share and the top channels pass, the partition
 utilization fails as before (59.09%).
+
+6.4 Run top-eco-4: chains before forks, slew drivers with headroom
+------------------------------------------------------------------
+
+Two causes of top-eco-3's remainders are taken up in the stage (commit
+d09c20d):
+
+- A chain in front of one load of a net takes that load off the net, and
+  the net's other loads then see a different wire: bank 3's wd_in[87] lost
+  6.5 ps when its twin in bank 2 took a cell. The FF and TT sessions now
+  list, for each pin on a hold path, the worst hold slack through the other
+  loads of its net, and the stage passes by a pin whose net has another
+  load under the FF aim plus 8 ps, for the pin before it on the path, which
+  delays both (``fork_margin``); it falls back to the nearest pin when no
+  other pin takes the cells.
+- The reroute took three pins that had been under the slew limit over it
+  (to 1.010, 1.019 and 1.054 of it). The SS sessions now list every pin
+  over 90% of its limit (the timer's report with the design's limit
+  lowered, the ratio taken to the pin's own limit), and the stage gives a
+  stronger driver to every pin over 92% (``slew_aim``).
+
+Run top-eco-4 is ``make top-route-hold NUM_CORES=14`` at commit d09c20d's
+scripts on the same source as top-eco-3 (top-route-7's routed database
+after the swap stage), in a build folder of its own while top-eco-3's
+sign-off ran beside it, so that it took 4,817 s. 210 BUFx2 in front of
+188 pins (30 endpoints delayed at an earlier pin of their path, 19 in
+top-eco-3, such as ``place12961/A`` for both banks' wd_in[87]), 28
+drivers resized and 3 BUFx6f added for the 45 pins
+over 92% of the slew limit; largest move 30.2 um; the reroute ended at
+19,837, 2,828, 1,928, 108, 1 and 0 violations. The stage's own sessions:
+
+==============  ===============  ===============  =================  ==================
+Session         Hold WNS ps      Hold TNS ps      Hold misses        Setup WNS ps (SS)
+==============  ===============  ===============  =================  ==================
+func SS         -0.8 / +14.4     -0.8 / 0         1 / 0              -74.8 / -75.6
+func TT         -9.9 / +9.4      -39.0 / 0        11 / 0
+func FF         -21.0 / +1.3     -316.5 / 0       51 / 0
+shift SS        -0.8 / +14.4     -0.8 / 0         1 / 0              +3012.6 / +3016.0
+shift TT        -9.9 / +9.4      -39.2 / 0        12 / 0
+shift FF        -21.0 / +1.3     -349.1 / 0       59 / 0
+==============  ===============  ===============  =================  ==================
+
+The lowest hold slack at FF is on u_log2's SRAM write data (wd_in[102],
++1.3 ps in both banks). One pin is over the slew limit at SS:
+``wire14104/A`` at 1.20 of it, at the end of a 182 um net from
+``wire21509`` across the SRAM row that no edit touched and that was under
+92% of the limit before; the reroute took it to a slower route. The
+comparison kept the result (setup WNS at SS 0.8 ps lower, inside the 2 ps
+that section 6.3 gives the reroute).
+
+Sign-off of top-eco-4 (``signoff run`` at -j10, 2,825 s): **SIGNOFF
+OPEN**, 27 checks passed, among them drc (0 violations on 136 of 680
+windows; 114,676 markers in the 18 rules that stock blocks break, not
+judged), lvs, ir (1.15% VDD, 1.40% VSS), clocks, gatesim (20 of 20) and
+mutants; slack and electrical are open on pending items alone.
+
+==============================  ===========================  ===========================
+Figure (sign-off)               top-eco-3                    top-eco-4
+==============================  ===========================  ===========================
+Setup, func, SS                 -70.1 ps, 12 endpoints       -69.9 ps, 15 endpoints
+Setup TNS, func, SS             -0.158 ns                    -0.222 ns
+Hold, func, FF                  -3.1 ps, 18 endpoints        -0.3 ps, 3 endpoints
+Hold, shift, FF                 -2.5 ps, 12 endpoints        -0.05 ps, 1 endpoint
+Hold, TT and SS                 pass                         pass
+Slew over 0.32 ns               3 pins at SS                 1 pin at SS, TT and FF
+core_clk skew SS / TT / FF      99.0 / 82.4 / 76.7 ps        99.6 / 81.7 / 76.2 ps
+Hold buffers, top / total       6.71% / 7.35%                6.70% / 7.35%
+==============================  ===========================  ===========================
+
+The remaining hold misses are fabric input paths, the worst
+``fabric_in2_data[65]`` into ``u_send2.send_data[65]``, which the stage's
+sessions put at +6.1 ps before and +6.4 ps after, over the aim, so that it
+took no cell; sign-off counts the input delay from a reference register
+6.8 ps earlier at FF than those sessions did. The worst setup path is
+``scan_in[6]`` into ``u_port3`` as before; ``fabric_in0_valid`` into
+``u_send0.marker_epoch`` reads -15.6 ps (-10.5 ps on top-route-7), moved by
+the reroute. The project's own scripts on the same database: flat timing
+fails (func setup -156.6 ps at SS on scan_in[6]; hold -3.9 ps at FF in
+func, -8.3 ps at FF and -2.9 ps at TT in shift, on tx3_ready into u_port3,
+u_port3's deliver_data into the log control and fabric inputs), the clock
+report passes (skew 99.6 ps at SS), scan shift 11 of 11 chains, hold
+buffers, SLVT share and the top channels pass, and the partition
+utilization fails as before (59.09%).
+
+6.5 Open
+--------
+
+- Input paths: the stage's sessions and sign-off pick different reference
+  registers for the port budgets, 4.0 to 6.8 ps apart at FF, which leaves
+  fabric input paths a few tenths of a ps to 3 ps short in sign-off. The
+  sessions should count input paths from sign-off's reference, or aim that
+  far higher on paths that start at a port.
+- The full reroute moves paths that the stage does not edit: one 182 um
+  net went from under 92% of the slew limit to 120%, and setup on
+  fabric_in0_valid moved by 5 ps. A second pass of the stage would meet
+  the same movement again; a routed fix that moves no wire (a threshold
+  voltage swap) does not.
+- The stage adds an hour of routing to ``make signoff``.

@@ -53,7 +53,7 @@ total              35.72     37.72
 
 The drop map of top-route-3 showed the M1 pins of both rails at 20 to 35 mV
 over the whole north region and the middle channel, not only at the worst
-pins. (``sarod_ckpt_ir.png`` now holds the map of top-eco-3, drawn by the
+pins. (``sarod_ckpt_ir.png`` now holds the map of top-eco-4, drawn by the
 same script from that run's check files, 0 to 9.8 mV.) Three causes stand out.
 
 - No bump sat on a crossing of its net. Each VDD bump lay 7.5 um and each
