@@ -178,8 +178,8 @@ route; ``make top-layout`` has run ``top-route-fix`` since top-route-6.
 - ``make top-layout`` does not run ``top-route-fix``; the swapped database
   joins the flow only when the target is run by hand before ``top-final``.
 
-6 Hold and slew stage with a full reroute (runs top-eco-2, top-eco-3)
-=====================================================================
+6 Hold and slew stage with a full reroute (runs top-eco-2 to top-eco-4)
+========================================================================
 
 6.1 Cause
 ---------
@@ -250,10 +250,11 @@ from the global routes, as the partition's insert round does.
 6.3 Run top-eco-3
 -----------------
 
-``make top-route-hold NUM_CORES=14`` at commit 6f72482's scripts on
-top-route-7's routed database (the one slew buffer was then still named
-``eco_hold_216``; it is ``eco_slew_1`` since, so that the hold buffer count
-leaves it out). 215 BUFx2 in front of 193 pins, 16 drivers resized (BUFx3
+``make top-route-hold NUM_CORES=14`` on top-route-7's routed database,
+with the scripts of commit 6f72482 as they stood before two changes that
+the commit holds: the one slew buffer was named ``eco_hold_216`` (it is
+``eco_slew_1`` since, so that the hold buffer count leaves it out), and the
+comparison's setup tolerance was 1.0 ps (below). 215 BUFx2 in front of 193 pins, 16 drivers resized (BUFx3
 to BUFx6f, BUFx5 to BUFx10) and one BUFx6f after ``u_port3``'s output into
 ``place13048``; legalized with a largest move of 29.4 um. The reroute
 ended at 19,763, 2,753, 1,932, 103, 1 and 0 violations; the stage took
