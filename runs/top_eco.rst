@@ -413,6 +413,11 @@ report passes (skew 99.6 ps at SS), scan shift 11 of 11 chains, hold
 buffers, SLVT share and the top channels pass, and the partition
 utilization fails as before (59.09%).
 
+The pictures are ``sarod_ckpt_final.png`` (the routed layout of
+top-eco-4) and ``sarod_ckpt_ir.png`` (its drop map). The stage routes again
+from top-route-7's global routes, with the changed nets added, so
+``sarod_ckpt_congestion.png`` of top-route-7 stands for it.
+
 6.5 Open
 --------
 
