@@ -141,6 +141,17 @@ scan-shift: $(SCAN_PORT_V) $(SCAN_TOP_V)
 xprop:
 	tests/xprop/run.sh
 
+# The functional SDC's false setup paths from the scan inputs rest on this
+# check of the final netlists (scripts/scan_inputs.tcl): every register
+# that a scan input reaches takes it on SI with SE held at 0. Its cases
+# show it failing on a captured input, a free enable and an output port.
+.PHONY: scan-inputs scan-inputs-cases
+scan-inputs:
+	scripts/scan_inputs.sh check
+
+scan-inputs-cases:
+	scripts/scan_inputs.sh cases
+
 # ============================================================================
 # Flat timing and clock report
 # ============================================================================
@@ -177,7 +188,7 @@ clock-tests:
 # coverage and layout runs below as four parallel makes (-j) side by side,
 # because each signoff run spends most of its time in one single-threaded
 # C++ compile of the bench. The flow's stages stay serial in each flow target.
-ci: ci-function ci-coverage ci-layout
+ci: ci-function ci-coverage ci-layout scan-inputs-cases
 
 CI_CFG_top  = $(TOP_CFG)
 CI_CFG_port = $(PORT_CFG)

@@ -240,7 +240,11 @@ a 5 fF load. The reset ports carry a maximum delay of 888 ps to their
 synchronizers, with clock latency ignored, and no hold check in functional
 mode. In scan shift every port has 0 to 1,000 ps in and out against the
 5 ns test clock. The scan ports keep the 485 ps of the west edge in
-functional mode, where ``scan_out`` is held at 0 by ``test_mode``.
+functional mode, where ``scan_out`` is held at 0 by ``test_mode``. With
+``scan_enable`` at 0 no register captures a scan input, so the
+functional SDC declares the setup paths from ``scan_in`` false and keeps
+their hold checks; ``make scan-inputs`` shows on the final netlists that
+every register that a scan input reaches takes it on SI with SE at 0.
 
 6 Resets
 ========

@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.."
 
 PORT_CORES=${PORT_CORES:-6}
 TOP_CORES=${TOP_CORES:-14}
-PORT_JOBS=${PORT_JOBS:-4}
+PORT_JOBS=${PORT_JOBS:-3}
 TOP_JOBS=${TOP_JOBS:-12}
 PORT_CFG=signoff/sarod_port.toml
 TOP_CFG=signoff/sarod_ckpt.toml
@@ -53,12 +53,12 @@ stage port-views make port-views NUM_CORES="$PORT_CORES" || status=1
 # ----------------------------------------------------------------------------
 # Partition sign-off beside the top's layout
 # ----------------------------------------------------------------------------
+# The release run makes every check of the plain run and adds the release
+# bars (run release-1: 28 checks in each, the same figures), so the
+# partition gets the release run alone, in the plain run's folder, which
+# the views read. It takes fewer cores from the top's layout.
 (
-  rc=0
-  stage port-signoff signoff run $PORT_CFG -j "$PORT_JOBS" || rc=1
-  stage port-release signoff run $PORT_CFG --release -j "$PORT_JOBS" \
-    --out build/signoff_release/sarod_port || rc=1
-  exit $rc
+  stage port-release signoff run $PORT_CFG --release -j "$PORT_JOBS"
 ) &
 port_lane=$!
 
@@ -73,11 +73,21 @@ wait $port_lane || status=1
 # ----------------------------------------------------------------------------
 # Top sign-off beside the project's checks
 # ----------------------------------------------------------------------------
+# The top's release run follows its plain run only when that passed: the
+# release bars allow no pending row, so after SIGNOFF OPEN or FAIL the
+# release run fails by definition (run release-1: SIGNOFF FAIL on the
+# pending rows alone, 2,000 s on the critical path).
 (
   rc=0
   stage top-signoff signoff run $TOP_CFG -j "$TOP_JOBS" || rc=1
-  stage top-release signoff run $TOP_CFG --release -j "$TOP_JOBS" \
-    --out build/signoff_release/sarod_ckpt > /dev/null &
+  if grep -q "^SIGNOFF PASS" "$LOGS/top-signoff.log"; then
+    stage top-release signoff run $TOP_CFG --release -j "$TOP_JOBS" \
+      --out build/signoff_release/sarod_ckpt > /dev/null &
+  else
+    echo "make signoff: top release run not started: the plain run is not SIGNOFF PASS" | tee -a "$TIMES"
+    rc=1
+    true &
+  fi
   release=$!
   stage views make -k views views-cases || rc=1
   wait $release || rc=1
@@ -88,7 +98,7 @@ top_lane=$!
 (
   rc=0
   stage flat-timing make -k flat-timing clock-report flat-cases || rc=1
-  stage scan-xprop make -k scan-shift xprop || rc=1
+  stage scan-xprop make -k scan-shift xprop scan-inputs scan-inputs-cases || rc=1
   stage metrics make -k metrics metrics-cases clock-tests eco-hold-cases || rc=1
   exit $rc
 ) &

@@ -30,6 +30,21 @@ proc ::eco_route::destroy_wires {nets} {
   }
 }
 
+# The nets of the pins that DRT-1231 names in the log lines before the
+# error, as a dict of name and net; empty when no pin is named
+proc ::eco_route::blocked_nets {block} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [log_tail]]
+  set nets [dict create]
+  foreach {all pin} $pins {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
+    if {$inst eq "NULL"} { error "eco_route: no instance for $pin" }
+    set net [[$inst findITerm [file tail $pin]] getNet]
+    if {$net ne "NULL"} { dict set nets [$net getName] $net }
+  }
+  return $nets
+}
+
 # Global and detailed route
 proc ::eco_route::route {block nets drc_report threads} {
   destroy_wires $nets
@@ -43,22 +58,62 @@ proc ::eco_route::route {block nets drc_report threads} {
     if {$attempt == 4 || ![regexp {DRT-1231} $message]} {
       error "eco_route: detailed_route failed: $message"
     }
-    # The pin is named in the log line just before the error
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} [::eco_route::log_tail]]
-    if {[llength $pins] == 0} { error "eco_route: DRT-1231 without a pin name: $message" }
-    set more [dict create]
-    foreach {all pin} $pins {
-      set inst [$block findInst [file dirname $pin]]
-      if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ {}} [file dirname $pin]]] }
-      if {$inst eq "NULL"} { error "eco_route: no instance for $pin" }
-      set n [[$inst findITerm [file tail $pin]] getNet]
-      if {$n ne "NULL"} { dict set more [$n getName] $n }
-    }
+    set more [blocked_nets $block]
+    if {![dict size $more]} { error "eco_route: DRT-1231 without a pin name: $message" }
     puts "eco_route: DRT-1231 on [dict keys $more], those nets too, attempt [expr {$attempt + 1}]"
     global_route -start_incremental
     destroy_wires $more
     global_route -end_incremental
   }
+}
+
+# Violations in the router's report
+proc ::eco_route::violations {drc_report} {
+  if {![file exists $drc_report]} { error "eco_route: the router wrote no violation report $drc_report" }
+  set fh [open $drc_report]
+  set count [regexp -all -line {^\s*violation type:} [read $fh]]
+  close $fh
+  return $count
+}
+
+# Route only the nets whose pins changed, keeping every other wire, and
+# the whole block again from its global routes if that fails. Called inside
+# a global_route -start_incremental bracket, like route. A pin that the
+# kept wires of an untouched net cut off from every access point stops the
+# router with DRT-1231; that net's wires are destroyed too and the router
+# runs again. Returns "changed" or "all", the nets that were routed again.
+proc ::eco_route::route_changed {block nets drc_report threads} {
+  destroy_wires $nets
+  puts "eco_route: [dict size $nets] changed nets routed again, the other wires kept"
+  global_route -end_incremental
+  set_thread_count $threads
+  for {set attempt 1} {$attempt <= 4} {incr attempt} {
+    file delete $drc_report
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+      set count [violations $drc_report]
+      if {$count == 0} { return changed }
+      puts "eco_route: $count violations left with the other wires kept"
+      break
+    }
+    if {![regexp {DRT-1231} $message]} {
+      puts "eco_route: detailed_route stopped with the other wires kept: $message"
+      break
+    }
+    set more [blocked_nets $block]
+    if {![dict size $more]} {
+      puts "eco_route: DRT-1231 without a pin name: $message"
+      break
+    }
+    if {$attempt == 4} break
+    puts "eco_route: DRT-1231 on [dict keys $more], those nets too, attempt [expr {$attempt + 1}]"
+    global_route -start_incremental
+    destroy_wires $more
+    global_route -end_incremental
+  }
+  puts "eco_route: every signal and clock net routed again from the global routes"
+  global_route -start_incremental
+  route $block [all_nets $block] $drc_report $threads
+  return all
 }
 
 # The session's log, as the flow's run target writes it

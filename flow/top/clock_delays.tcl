@@ -1,12 +1,13 @@
 # ============================================================================
 # clock_delays.tcl : tree stage clock net delays for later stages
 # ============================================================================
-# Sourced after the SDC by each session from the tree stage to the
-# global-route ECO. It assigns the clock net delays that the tree stage
-# wrote (clock_model.tcl: the placement model's delay plus the stage error
-# measured on a routed run) for the corners that the session has loaded, so
-# that repairs time the clock as the routed top will. Routed sessions read
-# extracted wires and never source this file.
+# Sourced by each session from the tree stage to the global-route ECO,
+# after the SDC, and by the global-route ECO before it (eco.tcl). It
+# assigns the clock net delays that the tree stage wrote (clock_model.tcl:
+# the placement model's delay plus the stage error measured on a routed
+# run) for the corners that the session has loaded, so that repairs time
+# the clock as the routed top will. Routed sessions read extracted wires
+# and never source this file.
 
 proc clock_delays_apply {file} {
   if {![file exists $file]} {

@@ -27,15 +27,6 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) { read_liberty $lib }
 read_db $source
 set block [ord::get_db_block]
 set ::clock_tree_built 1
-if {$mode eq "removal"} {
-  read_sdc $::env(TOP_SHIFT_SDC)
-  # With SE held at 1 the divider gate passes no edge (as in cts_shift.tcl)
-  set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
-} else {
-  set ::env(SIGNOFF_ROLE) $corner
-  read_sdc $::env(SAROD_ROOT)/constraints/sarod_ckpt_func.sdc
-  unset ::env(SIGNOFF_ROLE)
-}
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -48,6 +39,21 @@ estimate_parasitics -placement
 # corner loaded here
 set ::clock_delays_corner $corner
 source $::env(SAROD_ROOT)/flow/top/clock_delays.tcl
+# The constraints come after the wires and the clock net delays, as
+# sign-off reads its constraints after the wires: the port budgets count
+# from the register nearest the clock's mean arrival, which the SDC picks
+# when it is read (at_mean_arrival), and read before them it picked one on
+# arrivals without wires (6.8 ps earlier at FF than sign-off's on the
+# routed top, run top-eco-4)
+if {$mode eq "removal"} {
+  read_sdc $::env(TOP_SHIFT_SDC)
+  # With SE held at 1 the divider gate passes no edge (as in cts_shift.tcl)
+  set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
+} else {
+  set ::env(SIGNOFF_ROLE) $corner
+  read_sdc $::env(SAROD_ROOT)/constraints/sarod_ckpt_func.sdc
+  unset ::env(SIGNOFF_ROLE)
+}
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 

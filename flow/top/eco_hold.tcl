@@ -24,13 +24,13 @@
 # Here the edits are made on the database alone: new cells and nets, the
 # endpoint pins moved onto them and the slew drivers' masters, and only
 # those cells are legalized, with every other cell locked. Routing only the
-# changed nets then stopped in the router's first iteration with DRT-1231
-# (no access point) on two SE pins of u_log0.u_out.fifo flops (run
-# top-eco-2), the error that the partition's ECO met where the kept wires
-# of other nets covered a pin's access points. So, as there, every signal
-# and clock wire is destroyed and the top is routed again from its global
-# routes, which keep the routed database's guides for the nets that did
-# not change (flow/common/eco_route.tcl).
+# changed nets stopped in the router's first iteration with DRT-1231 (no
+# access point) on two SE pins of u_log0.u_out.fifo flops (run
+# top-eco-2), where the kept wires of untouched nets covered a pin's access
+# points. The nets of such pins are now routed again too, and the router
+# runs once more; if that does not end clean, every signal and clock wire
+# is destroyed and the top is routed again from its global routes, as in
+# runs top-eco-3 and top-eco-4 (flow/common/eco_route.tcl).
 
 set source   $::env(ECO_SOURCE)
 set out      $::env(ECO_OUT)
@@ -38,8 +38,8 @@ set need_dir $::env(ECO_NEED_DIR)
 set results  $::env(RESULTS_DIR)
 set reports  $::env(REPORTS_DIR)
 set delay_cell BUFx2_ASAP7_75t_R
-# Hold slack aimed at after the edit at each corner, ps. Everything is
-# routed again (below): on run top-eco-3 the endpoints that took no cell
+# Hold slack aimed at after the edit at each corner, ps. With everything
+# routed again (the fallback below), on run top-eco-3 the endpoints that took no cell
 # moved by -0.3 ps on average at FF, and by up to -6.5 ps where another
 # load of their net took a chain (u_log2 bank 3's wd_in[87], whose twin pin
 # in bank 2 took a cell, from 6.3 to -0.3 ps).
@@ -327,19 +327,30 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 }
 
 # ----------------------------------------------------------------------------
-# Route again from the global routes
+# Route the changed nets, or the whole top again from its global routes
 # ----------------------------------------------------------------------------
+# A full reroute moves paths that the stage did not edit: on run top-eco-4
+# a 182 um net went from under 92% of the slew limit to 120%, and setup on
+# fabric_in0_valid lost 5 ps. So only the nets on the pins of new and
+# resized cells are routed again, and the nets of pins that the kept wires
+# cut off from their access points (DRT-1231, run top-eco-2) after them;
+# the full reroute stays as the fallback (flow/common/eco_route.tcl).
 
 source $::env(SAROD_ROOT)/flow/common/eco_route.tcl
 set drc_report $reports/5_5_route_hold_drc.rpt
 file delete $drc_report
-::eco_route::route $block [::eco_route::all_nets $block] $drc_report $::env(NUM_CORES)
+set changed [dict create]
+foreach inst $new_insts {
+  foreach it [$inst getITerms] {
+    set net [$it getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set changed [$net getName] $net }
+  }
+}
+set routed [::eco_route::route_changed $block $changed $drc_report $::env(NUM_CORES)]
+puts "eco_hold: routed again: $routed"
 
 if {![design_is_routed]} { fail "nets are left unrouted" }
-if {![file exists $drc_report]} { fail "the router wrote no violation report $drc_report" }
-set fh [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $fh]]
-close $fh
+set violations [::eco_route::violations $drc_report]
 puts "eco_hold: $violations routing violations"
 if {$violations} { fail "$violations routing violations after the route ($drc_report)" }
 

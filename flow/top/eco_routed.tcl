@@ -27,11 +27,6 @@ set block [ord::get_db_block]
 # does, so that the SPEF names them all
 source $::env(SAROD_ROOT)/flow/top/final_prepare.tcl
 
-set ::clock_tree_built 1
-set ::env(SIGNOFF_ROLE) slow
-read_sdc $::env(SAROD_ROOT)/constraints/sarod_ckpt_func.sdc
-unset ::env(SIGNOFF_ROLE)
-
 # ----------------------------------------------------------------------------
 # Extracted wires
 # ----------------------------------------------------------------------------
@@ -43,6 +38,13 @@ if {![file exists $spef] || [file mtime $spef] < [file mtime $source]} {
   write_spef $spef
 }
 read_spef $spef
+
+# The constraints after the wires, as sign-off reads them, so that the port
+# budgets count from the register that sign-off picks (at_mean_arrival)
+set ::clock_tree_built 1
+set ::env(SIGNOFF_ROLE) slow
+read_sdc $::env(SAROD_ROOT)/constraints/sarod_ckpt_func.sdc
+unset ::env(SIGNOFF_ROLE)
 
 puts "eco_routed: before, func at SS, extracted wires"
 report_worst_slack -max -digits 1
