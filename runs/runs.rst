@@ -39,6 +39,7 @@ release-1       16efc35  final       -43.0    -1733.0  -14.5    0         0    7
 top-route-7     f4cc414  final       -68.7    -167.4   -21.0    0         0    7,644 um2 top
 top-eco-3       6f72482  ECO final   -70.1    -157.9   -3.1     0         0    7,660 um2 top
 top-eco-4       d09c20d  ECO final   -69.9    -221.6   -0.3     0         0    7,661 um2 top
+top-route-8     c19f50e  ECO final   -12.9    -102.2   +4.6     0         0    7,664 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 release-1 is ``make signoff`` from a clean checkout at 16efc35, release
@@ -46,6 +47,13 @@ release-1 is ``make signoff`` from a clean checkout at 16efc35, release
 of top-route-6 byte for byte, and its figures are sign-off's as for
 top-route-6. The partition passes (SIGNOFF PASS, also under the release
 bars) and the top is SIGNOFF OPEN.
+
+top-route-8 is top-route-7's placement and tree routed again at c19f50e:
+the global-route ECO and the routed sessions read the SDC after the wires,
+as sign-off does, the functional scan inputs' setup paths are false, and
+the hold stage routes only the changed nets (``top_eco.rst`` section 7).
+Sign-off: SIGNOFF OPEN, 28 passed, slack open on fabric_in0_valid alone;
+hold passes at every corner and no pin breaks the slew limit.
 
 top-eco-4 is the same source through the stage of d09c20d, which puts a
 chain before a net's fork where its other loads are tight and gives every

@@ -432,3 +432,161 @@ from top-route-7's global routes, with the changed nets added, so
   the same movement again; a routed fix that moves no wire (a threshold
   voltage swap) does not.
 - The stage adds an hour of routing to ``make signoff``.
+
+7 Run top-route-8: sign-off's reference register, changed nets routed
+=====================================================================
+
+7.1 Cause of the stage's input-path error
+-----------------------------------------
+
+The port budgets count from the register nearest the clock's mean
+arrival, which the sign-off command's SDC helper (``at_mean_arrival``)
+picks while the SDC is read. Sign-off reads its extracted wires first and
+the SDC after them; the stage's sessions (``eco_session.tcl``), the swap
+stage (``eco_routed.tcl``) and the global-route ECO (``eco.tcl``) read the
+SDC first, so they picked the register on arrivals without wires. One
+func session at FF on top-eco-4's routed database with the wires read
+first names sign-off's register (``u_log3.u_out.fifo[1][89]``) and reads
+``fabric_in2_data[65]`` into ``u_send2.send_data[65]`` at -0.33 ps, as
+sign-off does (-0.3 ps), where the same session with the old order read
++6.4 ps (its hold WNS +1.30 ps against -0.33 ps now).
+
+7.2 Changes (commit c19f50e)
+----------------------------
+
+- The three stages read the SDC after the wires: the routed sessions after
+  ``read_spef``, the global-route ECO after its placement parasitics and
+  the tree stage's clock net delays. Each routed session prints the
+  register that its budgets count from.
+- ``flow/common/eco_route.tcl`` has ``route_changed``: it destroys the
+  wires of the nets on the pins of new and resized cells only, routes, and
+  on DRT-1231 adds the nets of the named pins and routes again (up to four
+  times); if the router does not end clean, it falls back to the full
+  reroute of runs top-eco-3 and top-eco-4. The hold stage uses it; the
+  partition's rounds keep the full reroute.
+- The functional SDC declares the setup paths from ``scan_in`` false
+  (hold checks kept); ``make scan-inputs`` (``scripts/scan_inputs.tcl``)
+  walks every arc from each scan input on the final netlists and requires
+  that each endpoint is an SI pin whose SE the functional case analysis
+  holds at 0. ``make scan-inputs-cases`` shows it failing on a captured
+  input, an SE pin that the mode leaves free and an output port.
+- ``scripts/signoff_all.sh``: the partition gets its release run alone, and
+  the top's release run follows only a plain SIGNOFF PASS.
+
+The flow's own SDC (``sarod_ckpt_flow.sdc``, scan controls free) is
+unchanged, so placement and the tree of top-route-7 stand; the run starts
+at global routing from top-route-7's ``4_cts.odb``.
+
+7.3 Run
+-------
+
+``make top-route``, ``top-route-fix``, ``top-route-hold`` and ``top-final``
+at 14 threads on the partition views of port-eco-4, at commit c19f50e.
+A partition layout at 14 threads ran beside it on the same machine, so the
+times below are longer than alone.
+
+- Global-route ECO (func at SS): setup from +0.6 ps to +19.0 ps (234 cells
+  new, moved or resized), where top-route-7 started at -100.3 ps on
+  ``scan_in[6]``. The hold round at FF read +5.2 ps with 262 endpoints
+  under its 10 ps margin and inserted 196 hold buffers (+10.0 ps after);
+  on top-route-7 it read +10.1 ps and inserted none, since the register
+  picked without wires hid the input paths' hold.
+- Detailed routing: 19,382, 2,729, 1,944, 95, 5, 5 and 0 violations, 87
+  minutes. ``make top-route`` took 6,625 s.
+- Swap stage (663 s): func at SS -32.7 ps before any swap; round one's 104
+  swaps (-3.1 ps) broke hold on 4 endpoints at FF and 1 at TT, and round
+  two's were applied: -12.3 ps.
+- Hold stage (4,172 s): before it, hold -22.3 ps at FF (57 endpoints in
+  func, 93 in shift), -8.0 ps at TT, -1.6 ps at SS, and 19 pins over the
+  slew limit at SS. It put 253 BUFx2 in front of 220 pins, none short of
+  its aim, resized 28 drivers and put 5 BUFx6f after others (among them
+  wire21509, whose 182 um net broke the limit on top-eco-4). The router
+  took the 539 changed nets and kept every other wire: 785, 62, 57 and 0
+  violations, no DRT-1231, 55 minutes (7 h 40 min of CPU; the full
+  reroute of top-eco-4 took about an hour alone).
+
+==============  ===============  ===============  =============  ==================
+Session         Hold WNS ps      Hold TNS ps      Hold misses    Setup WNS ps (SS)
+==============  ===============  ===============  =============  ==================
+func SS         -1.6 / +14.7     -1.6 / 0         1 / 0          -12.3 / -12.9
+func TT         -8.0 / +11.0     -42.5 / 0        12 / 0
+func FF         -22.3 / +4.6     -373.1 / 0       57 / 0
+shift SS        -1.6 / +14.7     -1.6 / 0         1 / 0          +3025.3 / +3024.8
+shift TT        -8.0 / +11.0     -43.9 / 0        15 / 0
+shift FF        -22.3 / +4.6     -570.1 / 0       93 / 0
+==============  ===============  ===============  =============  ==================
+
+Pins over the slew limit at SS: 19 before, 0 after; the highest is
+``u_port3/send_data[79]`` at 0.994 of the limit. ``eco_hold_compare.py``
+kept the result. ``make top-final`` took 716 s.
+
+7.4 Sign-off
+------------
+
+``signoff run -j 12 --record`` on top-route-8 (2,905 s) ended::
+
+    SIGNOFF OPEN sarod_ckpt (not signed off): 28 passed; open: slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+A first run on the same database, before the crossing entry below, failed
+crossings: with their setup paths false, sign-off takes the scan inputs as
+asynchronous, and eight of them (``scan_in[0]`` to ``scan_in[7]``) enter a
+partition's scan pins, which it does not search. ``signoff/sarod_ckpt.toml``
+now lists them (scheme ``other``, functional mode, with the reason), and the
+pending rows of hold and slew, under which nothing failed, were removed.
+That run was stopped, and the run above is the whole sign-off.
+
+==============================  ===========================  ===========================
+Figure                          top-eco-4                    top-route-8
+==============================  ===========================  ===========================
+Setup, func, SS                 -69.9 ps on 15, TNS -0.222   -12.9 ps on 10, TNS -0.102
+                                (scan_in[6])                 (fabric_in0_valid)
+Hold, FF / TT / SS              -0.3 / pass / pass ps        +4.6 / +11.0 / +14.7 ps
+                                (shift -0.05 at FF)          (both modes)
+Slew over 0.32 ns               1 pin at every corner        none
+Crossings                       pass                         pass (scan inputs listed)
+core_clk skew SS / TT / FF      99.6 / 81.7 / 76.2 ps        98.5 / 82.4 / 77.5 ps
+IR drop VDD / VSS               1.15% / 1.40%                1.15% / 1.40%
+DRC                             0 on 136 of 680 windows      0 on 136 of 680 windows
+Cell area                       7,661 um2                    7,663.6 um2
+Hold buffers, top / total       6.70% / 7.35%                6.93% / 7.45%
+==============================  ===========================  ===========================
+
+The remaining setup miss is ``fabric_in0_valid`` into
+``u_send0.marker_epoch`` (10 endpoints): the port is on the north edge and
+the send registers sit by their partition on the south edge, whose branch
+clocks them 79 ps before the reference register at SS
+(``runs/sarod_ckpt_paths.txt``). After the 0.445 ns budget the path takes
+0.320 ns, 0.110 ns of it on one net to ``rebuffer14133`` across the SRAM
+row, and 0.134 ns in the valid logic at both ends.
+
+7.5 The project's own scripts
+-----------------------------
+
+On top-route-8's final databases with port-eco-4's partition: ``make
+scan-inputs`` passes (11 scan inputs reach 11 SI pins, each with SE at 0);
+scan shift 11 of 11 chains; hold buffers (top 6.93%, total 7.45%), SLVT
+share (0%) and the top channels pass; the partition utilization fails as
+before (59.09%). The clock report passes (core_clk skew 98.5 ps at SS
+across the hierarchy, SRAM clock lead 36.5 to 58.4 ps at SS and 15.1 to
+38.5 ps at FF). Flat timing fails: func setup -35.5 ps at SS from
+``u_regs.board_id[6]`` into ``u_port3``'s ``u_insert.board_number[6]``
+(-17.3 ps on the top's own endpoints, ``fabric_in0_valid``), hold -2.5 ps
+at FF in func (``u_port3``'s ``deliver_data[80]`` into the log control)
+and -5.3 ps at FF in shift (``tx1_ready`` into ``u_port1``'s
+``u_link_tx.tx_allowed``); shift at TT now passes (+2.9 ps; top-eco-4:
+-156.6, -3.9, -8.3 and -2.9 ps).
+
+The pictures are ``sarod_ckpt_final.png`` (routed layout),
+``sarod_ckpt_congestion.png`` (the global route after the ECO) and
+``sarod_ckpt_ir.png`` (drop map), all of top-route-8.
+
+7.6 Open
+--------
+
+- ``fabric_in0_valid`` setup, -12.9 ps at SS (signoff/pending).
+- Flat timing across the partition pins (above): the views count the
+  port budgets from a top register and leave out the input slews and the
+  checks' variation (``runs/flat_views.rst``).
+- The hold stage's reroute of the changed nets still takes the router's
+  first iterations over the whole top: 55 minutes beside another run,
+  about 35 alone.

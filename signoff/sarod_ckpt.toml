@@ -59,6 +59,13 @@ from   = ["rst_core_n", "rst_cfg_n", "rst_rx0_n", "rst_rx1_n", "rst_rx2_n", "rst
 modes  = ["shift"]
 reason = "test_mode passes each raw reset around its synchronizer, so scan controls every reset"
 
+[[crossing]]
+scheme = "other"
+from   = ["scan_in"]
+to     = ["u_port*.scan_in"]
+modes  = ["func"]
+reason = "with scan_enable held at 0 no register captures a scan input: inside each partition its scan_in pins reach only SI pins of scan flops whose SE is at 0, which make scan-inputs shows on the final netlists of both levels, so the functional SDC declares the scan inputs' setup paths false and they count as asynchronous here"
+
 # ----------------------------------------------------------------------------
 # Constant outputs and unread inputs (interface document, sections 4 and 7)
 # ----------------------------------------------------------------------------

@@ -11,18 +11,18 @@ The top level `sarod_ckpt` holds four placements of the hardened partition
 `sarod_port`, sixteen 256 x 128 SRAMs (four banks a port, 1,024 flits a log),
 the log control, the coordinator and the register file.
 
-![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-eco-4)](runs/sarod_ckpt_final.png)
+![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-8)](runs/sarod_ckpt_final.png)
 
 ## Targets and results
 
 Each figure names the run and commit that made it (runs table in
 `runs/runs.rst`). Run release-1 is `make signoff` from a clean checkout at
 commit 16efc35, release 1.0; it rebuilt the partition of port-eco-4 and
-the top of top-route-6 byte for byte (`runs/release.rst`). Run top-eco-4 is the latest top: top-route-7 (commit f4cc414, the flow's
-tree, route and final stages on top-route-6's placement with the calibrated
-clock model) taken through the routed hold and slew stage of commit d09c20d
-(`make top-route-hold`) and the final stage, not yet rebuilt from a clean
-checkout; top-eco-3 is the same with the stage of 6f72482. Routed figures come from the sign-off command (`signoff
+the top of top-route-6 byte for byte (`runs/release.rst`). Run top-route-8 is the latest top: top-route-7's placement and clock tree
+(commit f4cc414, calibrated clock model) routed again at commit c19f50e,
+with the routed hold and slew stage (`make top-route-hold`) and the final
+stage, not yet rebuilt from a clean checkout; top-eco-4 and top-eco-3 are
+top-route-7 through the earlier stage of d09c20d and 6f72482. Routed figures come from the sign-off command (`signoff
 run`) or from the project's own scripts on the routed database. Top-level
 figures rest on the partition's abstract and the SRAM's typical-only model,
 so they are estimates. A dash means the figure does not exist yet.
@@ -31,9 +31,9 @@ so they are estimates. A dash means the figure does not exist yet.
 | --- | --- | --- | --- | --- |
 | Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
 | Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | release-1, 16efc35 (as port-eco-4) | met |
-| Setup and hold, top, routed | 0 ps | func setup -69.9 ps at SS on 15 endpoints, TNS -0.222 ns, all port paths: scan_in[6] into u_port3 on the func budget, scan_in[4] into u_port2 (-22.6 ps) and fabric_in0_valid (-15.6 ps); hold -0.3 ps at FF on 3 endpoints in func and -0.05 ps on 1 in shift, fabric_inN_data into the send registers; hold at TT and SS, output hold and removal pass (sign-off, on the partition's views; top-eco-3: setup -70.1 ps, hold -3.1 ps at FF on 18; top-route-7: setup -68.7 ps, hold -21.0 ps at FF on 86 endpoints, -9.9 ps at TT, -0.8 ps at SS, output hold -14.6 ps at FF in shift) | top-eco-4, d09c20d | open (signoff/pending) |
-| Static IR drop, top | 1.5% | 1.15% VDD (8.1 mV), 1.40% VSS (9.8 mV) (sign-off), as on top-eco-3 and top-route-7; 1.28% and 1.47% on top-route-6, 5.10% and 5.39% on the grid of top-route-3 | top-eco-4, d09c20d | met |
-| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,676 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off); release-1 the same (114,608 markers) | top-eco-4, d09c20d | met |
+| Setup and hold, top, routed | 0 ps | func setup -12.9 ps at SS on 10 endpoints, TNS -0.102 ns, all from fabric_in0_valid into u_send0.marker_epoch; hold +4.6 ps at FF, +11.0 ps at TT, +14.7 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; the scan inputs' functional setup paths are false since c19f50e, `make scan-inputs`; top-eco-4: setup -69.9 ps on scan_in[6], hold -0.3 ps at FF; top-route-7: setup -68.7 ps, hold -21.0 ps at FF on 86 endpoints) | top-route-8, c19f50e | open (signoff/pending) |
+| Static IR drop, top | 1.5% | 1.15% VDD (8.1 mV), 1.40% VSS (9.8 mV) (sign-off), as on top-eco-4, top-eco-3 and top-route-7; 1.28% and 1.47% on top-route-6, 5.10% and 5.39% on the grid of top-route-3 | top-route-8, c19f50e | met |
+| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,739 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off); release-1 the same (114,608 markers) | top-route-8, c19f50e | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
@@ -44,18 +44,19 @@ so they are estimates. A dash means the figure does not exist yet.
 | Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
 | SLVT share | at most 25% | 0% of 116,733 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | release-1, 16efc35 (as port-eco-4 and top-route-6) | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.2 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | release-1, 16efc35 (as port-eco-4 in top-route-6) | met |
-| core_clk insertion and skew | 595 ps, 100 ps | 417.6 to 517.2 ps (late 550.6 ps), skew 99.6 ps at SS across the hierarchy, 81.7 ps at TT and 76.2 ps at FF, routed (`scripts/clock_report.tcl`, flat); SRAM clock lead 38.2 to 60.3 ps at SS and 17.8 to 38.4 ps at FF before the register mean; port registers within sign-off's 44.4 ps; on top-route-7 the partitions' registers lay 5.5 ps after the top's mean (top-route-7: skew 99.2 ps; top-route-6: skew 146.9 ps, partitions 50 ps late, SRAM lead -4.0 to 87.2 ps) | top-eco-4, d09c20d | met |
-| cfg_clk insertion | 714 ps | 549.6 to 559.6 ps at SS, routed (top-route-6: 507.3 to 518.4 ps) | top-eco-4, d09c20d | met |
+| core_clk insertion and skew | 595 ps, 100 ps | 418.7 to 517.2 ps (late 550.5 ps), skew 98.5 ps at SS across the hierarchy, 82.4 ps at TT and 77.5 ps at FF, routed (`scripts/clock_report.tcl`, flat); SRAM clock lead 36.5 to 58.4 ps at SS and 15.1 to 38.5 ps at FF before the register mean; port registers within sign-off's 44.4 ps (clocks check) (top-eco-4: skew 99.6 ps; top-route-6: skew 146.9 ps, partitions 50 ps late, SRAM lead -4.0 to 87.2 ps) | top-route-8, c19f50e | met |
+| cfg_clk insertion | 714 ps | 545.9 to 557.0 ps at SS, routed (top-eco-4: 549.6 to 559.6 ps; top-route-6: 507.3 to 518.4 ps) | top-route-8, c19f50e | met |
 | Hold buffers, partition | under 8% | 7.86% (cross-domain 4.52%, scan shift 2.62%, SRAM input 0, link input 0.45%, port input 0.26%) | release-1, 16efc35 (as port-eco-4) | met |
-| Hold buffers, top and total | under 10% | top 6.70% (SRAM input 0.05%, cross-domain 0.00%, scan shift 0.63%, link input 4.73%, port input 1.24%, partition boundary 0.05%, reset 0.01%, same clock 0.00%), total 7.35% routed (`scripts/hold_buffers.tcl`; top-route-7: 6.52% and 7.27%) | top-eco-4, d09c20d (with port-eco-4) | met |
+| Hold buffers, top and total | under 10% | top 6.93% (SRAM input 0.06%, cross-domain 0.00%, scan shift 0.62%, link input 4.73%, port input 1.47%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.45% routed (`scripts/hold_buffers.tcl`; top-eco-4: 6.70% and 7.35%) | top-route-8, c19f50e (with port-eco-4) | met |
 | Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | release-1, 16efc35 (as port-eco-4, top-route-6); top 20 of 20 on top-eco-4 | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | release-1, 16efc35 (as port-eco-4, top-route-6); top 11 of 11 on top-eco-4 | met |
-| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -156.6 ps at SS on scan_in[6] into u_port3 (sign-off on the views: -69.9 ps), -39.1 ps from u_regs.board_id into a partition and -18.8 ps on the top's own endpoints; hold -3.9 ps at FF in func, -8.3 ps at FF and -2.9 ps at TT in shift, on tx3_ready into u_port3, u_port3's deliver_data into the log control and fabric inputs; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`; top-route-7: hold -21.0 ps at FF) | top-eco-4, d09c20d (with port-eco-4) | open |
+| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | release-1, 16efc35 (as port-eco-4, top-route-6); top 20 of 20 on top-route-8 | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | release-1, 16efc35 (as port-eco-4, top-route-6); top 11 of 11 on top-route-8 | met |
+| No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-8, c19f50e (with port-eco-4) | met |
+| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -35.5 ps at SS from u_regs.board_id into u_port3 and -17.3 ps on the top's own endpoints (fabric_in0_valid); hold -2.5 ps at FF in func (u_port3's deliver_data into the log control) and -5.3 ps at FF in shift (tx1_ready into u_port1), +2.9 ps at TT in shift; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`; top-eco-4: setup -156.6 ps on scan_in[6], hold -3.9 and -8.3 ps at FF) | top-route-8, c19f50e (with port-eco-4) | open |
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
@@ -70,27 +71,31 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   failing hold path swapped for its RVT twin, which needs no new routing
   (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF. The project's
   utilization script fails on it: 59.09% against 58% within one point.
-- Top (run top-eco-4: top-route-7, flow at f4cc414 on the placement of
-  top-route-6 and partition views of port-eco-4, then the routed hold and
-  slew stage of d09c20d and the final stage): **SIGNOFF OPEN** with 27
-  checks passed, among them drc, lvs, ir, clocks, gatesim and mutants;
-  slack and electrical are open on pending items alone. The core_clk
+- Top (run top-route-8: the placement and tree of top-route-7, flow at
+  f4cc414 on the placement of top-route-6 and the partition views of
+  port-eco-4, routed again at c19f50e, with the routed swap, hold and slew
+  stages and the final stage): **SIGNOFF OPEN** with 28 checks passed,
+  among them drc, lvs, ir, electrical, crossings, clocks, gatesim and
+  mutants; slack is open on one pending item, func setup -12.9 ps at SS on
+  10 endpoints from fabric_in0_valid. Hold passes at every corner in both
+  modes (+4.6 ps at FF) and no pin breaks the slew limit. The core_clk
   tree is fitted on a clock model whose stage errors were measured on
   top-route-6's routed wires (`flow/top/clock_calibration.tsv`, `make
   top-clock-calibration`), and every pre-route repair times the clock with
-  those errors: skew across the hierarchy is 99.6 ps at SS and every SRAM
-  leads its launching registers at FF. On top-route-7 hold then missed by
-  21.0 ps at FF on 86 endpoints, mostly scan inputs between registers of
-  the register tree and of re-tapped branches, whose routed clocks came
-  13 ps earlier and up to 13 ps later than the global-route stage expected.
-  The routed stage (`make top-route-hold`) put 210 BUFx2 in front of them,
-  before a net's fork where its other loads were tight, gave 45 pins near
-  or over the slew limit stronger drivers and routed the top again: hold
-  now misses by 0.3 ps at FF on 3 fabric input endpoints and passes at TT
-  and SS, output hold passes, slew misses on 1 pin (a 182 um net that the
-  reroute made slower), setup misses only on port paths (15 endpoints,
-  -69.9 ps on scan_in[6]). Static IR drop 1.15% VDD and 1.40% VSS. Records in
-  `runs/top_route.rst` section 11 and `runs/top_eco.rst` section 6.
+  those errors: skew across the hierarchy is 98.5 ps at SS and every SRAM
+  leads its launching registers at FF. Routed hold still missed by 22.3 ps
+  at FF before the hold stage, mostly on registers of the register tree
+  and of re-tapped branches, whose routed clocks come up to 13 ps off the
+  global-route stage's model; the stage (`make top-route-hold`) put 253
+  BUFx2 in front of 220 pins, gave 33 pins near or over the slew limit
+  stronger drivers and routed only the 539 changed nets. Its sessions, the
+  swap stage and the global-route ECO now read the SDC after the wires, as
+  sign-off does, so that the port budgets count from sign-off's reference
+  register; before, they read input paths 4 to 7 ps better than sign-off
+  at FF. The scan inputs' functional setup paths are false, since no
+  register captures a scan input with scan_enable at 0 (`make
+  scan-inputs`). Static IR drop 1.15% VDD and 1.40% VSS. Records in
+  `runs/top_route.rst` section 11 and `runs/top_eco.rst` sections 6 and 7.
 - Run release-1 (release 1.0, commit 16efc35) rebuilt top-route-6 byte for
   byte from a clean checkout and is **SIGNOFF OPEN** there, 28 checks
   passed, slack and electrical open on pending items alone
@@ -128,57 +133,49 @@ The project's own scripts cover what the command does not measure:
 | `scripts/utilization.tcl` | partition utilization (58% within one point) and top channel widths |
 | `scripts/clock_report.tcl`, `scripts/flat_sta.tcl` | insertion delay and skew of each clock at every flop and SRAM pin across the hierarchy, and flat timing of both netlists with each copy's SPEF, in both modes at SS, TT and FF |
 | `scripts/scan_shift.py` | a shift simulation through every chain of the final netlists |
+| `scripts/scan_inputs.tcl` | that no register captures a scan input in functional mode: every endpoint that a `scan_in` port reaches along any arc of the final netlists is an SI pin whose SE the functional case analysis holds at 0, the proof behind the functional SDC's false setup paths from `scan_in` |
 | `tests/xprop` | a four-state Icarus simulation in which no control output may be unknown after reset, with link traffic after reset and a run with the receive clocks started after the core reset |
 
 Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
-`make flat-cases`, `make clock-tests`, `tests/scan/run.sh`, `tests/xprop/run.sh`).
+`make flat-cases`, `make clock-tests`, `tests/scan/run.sh`, `tests/xprop/run.sh`,
+`make scan-inputs-cases`).
 The routed hold stage's comparison of its sessions before and after
 (`flow/top/eco_hold_compare.py`) is seen to fail on bad lists in
 `make eco-hold-cases`.
 
 Open items and known weaknesses:
 
-- Top func setup misses by 69.9 ps at SS on scan_in[6] into u_port3 and
-  by 22.6 ps on scan_in[4] into u_port2, paths that the locked func budget
-  of the west edge covers although the requirements give scan ports only a
-  shift budget, and by 15.6 ps on fabric_in0_valid (15 endpoints, run
-  top-eco-4).
-  scan_in[6]'s last top buffer stands about 200 um from the partition pin
-  (260 ps of slew into u_port3's hold cells on top-route-7).
-- Top hold misses by 0.3 ps at FF in func (3 endpoints) and 0.05 ps in
-  shift (1), on fabric_inN_data into the send registers (run top-eco-4;
-  top-eco-3: 3.1 ps on 18; top-route-7: 21.0 ps at FF on 86 endpoints,
-  mostly scan inputs across re-tapped clock branches). The routed stage's
-  one-corner sessions count input delays from another reference register
-  than sign-off does (6.8 ps later at FF on top-eco-4, 4.0 ps on
-  top-eco-3), so that they read input paths higher than sign-off, and the
-  worst such path sat at +6.4 ps in them, over the stage's aim.
+- Top func setup misses by 12.9 ps at SS on 10 endpoints from
+  fabric_in0_valid into u_send0.marker_epoch (run top-route-8): the north
+  edge's port feeds send registers by their partition on the south edge,
+  whose branch clocks them 79 ps before the reference register, and one
+  net across the SRAM row takes 0.110 ns of the path.
 - Two routed-top ECO stages follow detailed routing. `make top-route-fix`
   (`flow/top/eco_routed.tcl`) swaps RVT cells on failing setup paths for
-  their LVT twins and needs no router; on top-route-7 its second round's
-  164 swaps were applied. `make top-route-hold` (`flow/top/eco_hold.tcl`)
-  puts BUFx2 chains in front of hold misses, gives pins over the slew
-  limit stronger drivers and routes the whole top again from its global
-  routes, about an hour at 14 threads: routing only the changed nets
-  stopped on DRT-1231, as on the partition (`runs/top_eco.rst` section 6).
-  The full reroute moves paths that it does not edit, by up to 6.5 ps at
-  FF where a net loses a load to a chain.
-- Top slew: 1 pin over 0.32 ns at every corner, wire14104/A at 0.385 ns
-  at SS, the end of a 182 um net across the SRAM row that the routed stage
-  did not edit and whose reroute took it from under 92% of the limit to
-  120% (signoff/pending; top-eco-3: 3 pins at SS; top-route-7: 17).
-- Flat timing of the routed top reads func setup -156.6 ps at SS against
-  the views' -69.9 ps, both on scan_in[6], and hold -8.3 ps at FF in shift
-  on tx3_ready into u_port3, a path that the views pass (run top-eco-4). The views count
-  the port budgets from a top register, take their checks at ideal input
-  slews and leave out the checks' variation (`runs/flat_views.rst`).
+  their LVT twins and needs no router; on top-route-8 its second round's
+  swaps were applied (round one's 104 broke hold at FF and TT). `make
+  top-route-hold` (`flow/top/eco_hold.tcl`) puts BUFx2 chains in front of
+  hold misses, gives pins over 92% of the slew limit stronger drivers and
+  routes the nets on those cells again, keeping every other wire; a
+  DRT-1231 pin's net is added and the router runs again, and a route that
+  does not end clean falls back to routing the whole top again from its
+  global routes (`flow/common/eco_route.tcl`). On top-route-8 the 539
+  changed nets routed clean at the first try, in 55 minutes beside
+  another run, since the router's first iterations still cross the whole
+  top.
+- Flat timing of the routed top reads func setup -35.5 ps at SS from
+  u_regs.board_id[6] into u_port3 and hold -2.5 ps at FF in func and -5.3
+  ps in shift on paths across the partition pins that the views pass (run
+  top-route-8). The views count the port budgets from a top register, take
+  their checks at ideal input slews and leave out the checks' variation
+  (`runs/flat_views.rst`).
 - `make flat-timing` ends with a slack verdict on every session's summary
   and fails on a negative setup or hold slack or on a summary that cannot
-  be read (`make flat-cases`). On the top's sessions of run top-eco-4 it
-  fails on func setup at SS (-156.6 ps) and on hold at FF (-3.9 ps in
-  func, -8.3 ps in shift) and at TT in shift (-2.9 ps), the figures under
-  the pending key flat_timing (top-route-7: hold -21.0 ps at FF;
-  release-1: -140.7, -14.5 and -0.3 ps).
+  be read (`make flat-cases`). On the top's sessions of run top-route-8 it
+  fails on func setup at SS (-35.5 ps) and on hold at FF (-2.5 ps in func,
+  -5.3 ps in shift), the figures under the pending key flat_timing
+  (top-eco-4: -156.6, -3.9 and -8.3 ps; release-1: -140.7, -14.5 and -0.3
+  ps).
 - Partition utilization is 59.09% after the ECO's delay cells, one tenth of
   a point outside the band that the project's script allows around the
   specification's 58% (signoff/pending, key utilization).
@@ -189,10 +186,14 @@ Open items and known weaknesses:
   the last round only swaps cells of the same layout.
 - The func budget of 485 ps that the specification's limits give every
   other west-edge port also covers the scan ports, for which the
-  requirements give only a shift budget; the chains of `u_port3` leave 300
-  um from the west edge after 404 ps inside the partition. The top holds
-  the scan_out ports at 0 in func (test_mode gates), so no func path exists
-  there; the scan_in ports are not gated.
+  requirements give only a shift budget. The top holds the scan_out ports
+  at 0 in func (test_mode gates), and the functional SDC declares the
+  setup paths from scan_in false, keeping their hold checks: `make
+  scan-inputs` shows on the final netlists that every register a scan
+  input reaches takes it on SI with SE at 0, and sign-off's crossings check
+  lists the eight that enter a partition (scheme other, not verified by
+  the command). On top-eco-4, before the exception, scan_in[6] missed that
+  budget by 69.9 ps.
 - OpenSTA passes no rising edge through an ICG whose SE pin is constant 1,
   so every own shift-mode session (flow repair, flat timing, clock report,
   ECO) leaves the SE pins unknown, as sign-off times the gated registers.
@@ -261,7 +262,7 @@ The test command, which CI runs, is `make ci`.
 | `make port-place`, `make top-place` | one level through placement |
 | `make port-final`, `make port-eco2`, `make port-views` | the partition to GDS, its shift-hold ECO in two rounds on the routed database (`flow/port/eco_hold.tcl`: delay cells and a full reroute, then LVT to RVT swaps), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
 | `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk with its north spur, the taps of SRAMs, the cfg_clk gate and every late branch, and the scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), removal chains on asynchronous pins (`removal_chains.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, hold at FF alone, removal in shift at FF), and after detailed routing `make top-route-fix`, which swaps RVT cells on failing setup paths for their LVT twins on the routed database (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner, six sessions side by side), and `make top-route-hold`, which puts delay cells in front of the routed hold misses and stronger drivers on the pins over the slew limit and routes the top again (`flow/top/eco_hold.tcl`, with `eco_hold_need.tcl` sessions before and after and `eco_hold_compare.py` to keep or drop the result) |
-| `make metrics`, `make clock-report`, `make scan-shift`, `make xprop` | the project's own scripts on the final databases |
+| `make metrics`, `make clock-report`, `make scan-shift`, `make scan-inputs`, `make xprop` | the project's own scripts on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and its release bars, the project's own scripts and the hand-off views (`make views`), with stages side by side (`scripts/signoff_all.sh`; run release-1: 5 hours 16 minutes to the top's verdict) |
 
 Tools needed: the `signoff` sign-off command, OpenROAD-flow-scripts with the
