@@ -50,6 +50,12 @@ north region    155.208 to 196.830  log output, fabric and send stages,
                                     coordinator, registers, clock divider
 ==============  ==================  =====================================
 
+The committed flow lays the partition out at 80.254 x 57.091 um (run
+port-route-3, for 58% utilization once routed; design plan, section 6.2).
+The top has not yet been laid out on that outline: on it the partition row
+ends 1.033 um higher, the rows above it move up by as much, and the north
+region is as much shorter, in the same die.
+
 2.2 Placement on the chip
 -------------------------
 

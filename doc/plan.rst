@@ -325,17 +325,29 @@ under the port's SRAM column, and the extra area goes into its height. The
 partition is 80.23 x 56.06 um, where the first outline was 79.95 x 47.21 um
 at 67% utilization.
 
+The shift-hold ECO on the routed partition then added more than the 65 um2
+counted above: the signed-off partition (run port-eco-4) held 2,462 um2,
+59.09% of the 4,167 um2 core that CORE_UTILIZATION 42.0 gave. For 2,462 um2
+at 58% the core is 4,246 um2, so CORE_UTILIZATION is 42.0 x 4,167 / 4,246 =
+41.2, and the aspect ratio grows with the area (0.691 x 4,246 / 4,167 =
+0.704), which keeps the 78 um width. The partition laid out so (run
+port-route-3, 14 threads, with its ECO rounds) is 80.254 x 57.091 um
+(4,581.8 um2) and 58.04% utilized.
+
 The top's height is the sum of the south margin, the partition, the middle
 channel, the SRAM row, the north region and the north margin. With the new
 partition this is 4.32 + 56.06 + 10.8 + 84 + 36 + 1.08 = 192.3 um, still
 below the 197.5 um that the 1.7:1 ratio sets for the die width of four
 partition pitches (4 x (80.23 + 3) + 2.88 = 335.8 um). The die is therefore
 about 335.8 x 197.5 um (66,300 um2), and the north region takes the remaining
-41 um. Since RTL freeze these areas are goals of the sign-off
+41 um. With the 57.09 um partition of port-route-3 the height is 193.3 um,
+the die width rounds to the same 336.1 um, and the north region gives up
+the 1.03 um. Since RTL freeze these areas are goals of the sign-off
 configurations, with die_area_um2 at most 66,520 um2 for the top (336.1 x
-197.9 um as laid out) and 4,500 um2 for the partition (80.231 x 56.058 um).
-The configurations thus hold each level to its outline, which is tighter
-than the specification's limits of 67,000 um2 and 4,600 um2.
+197.9 um as laid out) and 4,590 um2 for the partition (80.254 x 57.091 um;
+4,500 um2 for the 80.231 x 56.058 um of port-eco-4). The configurations
+thus hold each level to its outline, which is tighter than the
+specification's limits of 67,000 um2 and 4,600 um2.
 
 9 Hold-buffer budget
 ====================

@@ -266,3 +266,68 @@ standard-cell area (cross-domain 4.52%, scan shift 2.62%, other 0.71%,
 SRAM input 0), under the 8% limit; SLVT 0%; utilization 59.09%, which is
 outside the script's band of 58% +/- 1 point, so ``utilization.tcl`` fails
 (signoff/pending, key utilization). Scan shift: 2 of 2 chains.
+
+9 port-route-3 and port-eco-5: the outline for 58%, at 14 threads
+=================================================================
+
+port-eco-4 is 59.09% utilized, outside the band of one point around the
+specification's 58%, since the shift-hold ECO added more area than the
+outline allowed for (design plan, section 6.2). For its 2,462 um2 at 58%
+the core is 4,246 um2: CORE_UTILIZATION 41.2 in place of 42.0, and the
+aspect ratio 0.704 in place of 0.691, so that the core keeps its width. The
+partition's sessions that judge the ECO (``flow/port/eco_hold.tcl``) now
+read the extracted wires before the SDC, as sign-off does (``runs/top_eco.rst``
+section 7.1), and the flow and its ECO rounds run at 14 threads, since
+``make signoff`` lays the partition out while nothing else runs.
+
+The run (``make port-final``, ``port-eco``, ``port-eco2`` and
+``port-views`` at 14 threads, in a checkout of its own, with the top's
+routed stages running beside it at 14 threads, so its times are longer
+than alone):
+
+- Outline 80.254 x 57.091 um (4,581.8 um2, against the specification's
+  4,600 um2); 14,101 cells and 2,458.5 um2 routed before the ECO, 57.37%.
+- Detailed routing: 4,363, 490, 322, 3, 1, 1 and 0 violations, 80 minutes
+  (6,275 s for ``make port-final``).
+- ECO round one: shift hold at FF -83.4 ps on 97 endpoints before it (the
+  crossing buffer's read paths, as in port-route-2's -47.2 ps); 453 delay
+  cells; the reroute ended at 4,460, 503, 312, 6 and 0 violations (4,680 s
+  for the round). Round two swapped one LVT cell for its RVT twin (240 s).
+- Utilization after both rounds 58.04%, inside the band
+  (``scripts/utilization.tcl``).
+
+Sign-off's timing on its final database: setup at SS +0.9 ps in func
+(``u_fifo.read_select[4]`` to ``rd_data[85]``, a crossing-buffer read path
+that took delay cells; port-eco-4: +11.5 ps), +401.8 ps in shift; hold
++1.2 ps at FF in shift (``entry_word[10]`` to ``rd_data[10]``), +2.3 ps at
+FF in func, +7.8 ps at TT and +18.0 ps at SS (``send_data`` inputs). The
+ECO judges a delay cell's SS delay as 3.0 times its FF delay and keeps
+10 ps of setup by that count, which sign-off reads at +0.9 ps on the worst
+such path: the margin is thin. Section 9.1 gives the whole run.
+
+9.1 Sign-off of port-eco-5
+--------------------------
+
+A first sign-off run (``--release -j 3``, beside the top's runs) failed
+goals on the configuration's own die-area goal of 4,500 um2, which was
+port-eco-4's outline, and record on the core area (4,285.7 um2 against
+the recorded 4,201.3 um2); its coverage check stopped with an error after
+one of its compile processes was stopped by mistake. The goal is now
+4,590 um2, the new outline's (design plan, section 6.2; the
+specification's limit is 4,600 um2). The second run, ``signoff run -j 10
+--record``, on the same database, ended::
+
+    SIGNOFF PASS sarod_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that
+stock blocks break, not judged), lvs pass, IR drop 0.33% on VDD (2.32 mV)
+and 0.31% on VSS, gatesim 20 of 20, coverage and mutants pass; its
+figures are in ``runs/signoff.csv``. The release bars were not run on it.
+Own scripts on its final database: utilization 58.04% (pass), hold buffers
+7.97% (cross-domain 4.79%, scan shift 2.56%, link input 0.46%, port input
+0.16%; limit 8%), SLVT 0%, scan shift 2 of 2 chains.
+
+The runs repeat exactly at the thread count, so ``make signoff`` at the
+committed flow should rebuild port-eco-5 byte for byte; the top has not yet
+been laid out on it, and its first layout on this outline will be that
+run's.

@@ -14,16 +14,16 @@ sarod_ckpt,synth_cells,45152
 sarod_ckpt,timed_endpoints,45298
 sarod_ckpt,wire_length_um,614096
 sarod_port,bench_replay_cycles,1024
-sarod_port,cell_area_um2,2462.28
-sarod_port,core_area_um2,4201.26
-sarod_port,die_area_um2,4497.59
+sarod_port,cell_area_um2,2466.63
+sarod_port,core_area_um2,4285.7
+sarod_port,die_area_um2,4581.78
 sarod_port,excepted_endpoints,1616
 sarod_port,exceptions,12
-sarod_port,hold_slack_ns,0.001343
+sarod_port,hold_slack_ns,0.001233
 sarod_port,max_delays_ns,0.888
 sarod_port,period_ns,0.888
-sarod_port,power_mw,7.02514
-sarod_port,setup_slack_ns,0.011484
+sarod_port,power_mw,7.04981
+sarod_port,setup_slack_ns,0.000913
 sarod_port,synth_cells,10479
 sarod_port,timed_endpoints,14896
-sarod_port,wire_length_um,65774
+sarod_port,wire_length_um,67072.7

@@ -105,8 +105,8 @@ plusargs = ["+test=overrun +seed=1", "+test=near_full +seed=1", "+test=rx_reset 
 # ----------------------------------------------------------------------------
 # Goals
 # ----------------------------------------------------------------------------
-# The partition outline that the 58% utilization gives (plan, section 6.2):
-# 80.231 x 56.058 um
+# The partition outline that 58% utilization gives once routed, with the
+# shift-hold ECO's cells (plan, section 6.2): 80.254 x 57.091 um
 [[goal]]
 figure = "die_area_um2"
-max    = 4500
+max    = 4590

@@ -58,12 +58,16 @@ export ABC_CLOCK_PERIOD_IN_PS = 888
 # 80 um2. The second (43.5%) reached 58.15% after the tree, 2,357 um2, before
 # the shift-mode hold repair of the 130 crossing-buffer read paths (about
 # 65 um2) and the repair after global routing (about 13 um2). For 2,435 um2
-# at 58%, the core is 4,198 um2: 43.5 x 4,053 / 4,198 = 42.0.
-export CORE_UTILIZATION  = 42.0
+# at 58%, the core was to be 4,198 um2: 43.5 x 4,053 / 4,198 = 42.0. The
+# signed-off partition came to 2,462 um2 after its two ECO rounds (run
+# port-eco-4), 59.09% of the 4,167 um2 core that 42.0 gave. For 2,462 um2
+# at 58% the core is 4,246 um2: 42.0 x 4,167 / 4,246 = 41.2.
+export CORE_UTILIZATION  = 41.2
 # The core keeps its 78 um width under the port's SRAM column (4 x 16.72 um,
 # two 6 um pin channels and two 2 um gaps, 82.9 um, less a 3 um gap between
-# partitions), so the added area goes into its height, 4,198 um2 / 77.95 um
-export CORE_ASPECT_RATIO = 0.691
+# partitions), so the added area goes into its height: the aspect ratio
+# grows with the area, 0.691 x 4,246 / 4,167 = 0.704
+export CORE_ASPECT_RATIO = 0.704
 export CORE_MARGIN       = 1.0
 
 export POST_FLOORPLAN_TCL = $(PORT_DIR)/floorplan.tcl

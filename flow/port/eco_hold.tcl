@@ -58,6 +58,12 @@ proc load_timing {corner mode} {
   set libs [dict get [list slow $::env(SLOW_LIB_FILES) fast $::env(FAST_LIB_FILES)] $corner]
   foreach lib $libs { read_liberty $lib }
   read_db $::source
+  # The wires before the constraints, as sign-off reads them, so that the
+  # port budgets count from the register that sign-off picks
+  # (at_mean_arrival, which the SDC calls when it is read)
+  set spef [file rootname $::source].spef
+  if {![file exists $spef]} { fail "no extracted parasitics $spef" }
+  read_spef $spef
   set ::clock_tree_built 1
   set ::env(SIGNOFF_ROLE) $corner
   read_sdc constraints/sarod_port_$mode.sdc
@@ -67,9 +73,6 @@ proc load_timing {corner mode} {
     # Sign-off times those flops, so the pins are left unknown here.
     set_logic_dc [get_pins -of [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == SE"]
   }
-  set spef [file rootname $::source].spef
-  if {![file exists $spef]} { fail "no extracted parasitics $spef" }
-  read_spef $spef
   puts "eco_hold: $mode at $corner"
   report_worst_slack -min -digits 2
   report_worst_slack -max -digits 2

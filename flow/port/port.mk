@@ -46,8 +46,10 @@ port-final: port-route
 # Each round is a variant with its cone, setup and insert sessions, then
 # the flow's final report and GDS. $(1) names the variant, $(2) the routed
 # database that it starts from, $(3) settings of eco_hold.tcl. The router
-# runs on a pinned thread count, since its result depends on the count.
-PORT_ECO_THREADS = 6
+# runs on a pinned thread count, since its result depends on the count:
+# 14, as make signoff runs the whole partition (run port-route-3; 6 up to
+# port-eco-4).
+PORT_ECO_THREADS = 14
 define port_eco_round
 $(PORT_WORK)/results/asap7/sarod_port/$(1)/eco_cone.tsv: $(2) flow/port/eco_hold.tcl flow/common/eco_route.tcl constraints/sarod_port_shift.sdc
 	mkdir -p $$(dir $$@)

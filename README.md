@@ -29,8 +29,8 @@ so they are estimates. A dash means the figure does not exist yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, partition, routed | 0 ps | func +11.5 ps (read_select to rd_data[101]), shift +396.9 ps (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
-| Hold at SS, TT, FF, partition, routed | 0 ps | func and shift: +14.3 ps at SS, +4.8 ps at TT, +1.3 ps at FF (sign-off); the crossing buffer's shift hold, -47.2 ps on 107 endpoints at FF before the ECO, is closed | release-1, 16efc35 (as port-eco-4) | met |
+| Setup at SS, partition, routed | 0 ps | func +0.9 ps (read_select[4] to rd_data[85], a read path that took delay cells), shift +401.8 ps (sign-off; port-eco-4, under the current top: +11.5 ps) | port-eco-5, the committed flow (run in its own checkout at c19f50e with the partition changes of the next commit) | met (thin) |
+| Hold at SS, TT, FF, partition, routed | 0 ps | +1.2 ps at FF in shift (entry_word[10] to rd_data[10]), +2.3 ps at FF in func, +7.8 ps at TT, +18.0 ps at SS (sign-off); the crossing buffer's shift hold, -83.4 ps on 97 endpoints at FF before the ECO, is closed (port-eco-4: +1.3 ps at FF) | port-eco-5 | met |
 | Setup and hold, top, routed | 0 ps | func setup -12.9 ps at SS on 10 endpoints, TNS -0.102 ns, all from fabric_in0_valid into u_send0.marker_epoch; hold +4.6 ps at FF, +11.0 ps at TT, +14.7 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; the scan inputs' functional setup paths are false since c19f50e, `make scan-inputs`; top-eco-4: setup -69.9 ps on scan_in[6], hold -0.3 ps at FF; top-route-7: setup -68.7 ps, hold -21.0 ps at FF on 86 endpoints) | top-route-8, c19f50e | open (signoff/pending) |
 | Static IR drop, top | 1.5% | 1.15% VDD (8.1 mV), 1.40% VSS (9.8 mV) (sign-off), as on top-eco-4, top-eco-3 and top-route-7; 1.28% and 1.47% on top-route-6, 5.10% and 5.39% on the grid of top-route-3 | top-route-8, c19f50e | met |
 | DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,739 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off); release-1 the same (114,608 markers) | top-route-8, c19f50e | met |
@@ -38,18 +38,18 @@ so they are estimates. A dash means the figure does not exist yet.
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
-| Partition utilization | 58% | 59.09% routed after the two ECO rounds, outside the script's band of one point (`scripts/utilization.tcl`); 58.50% before the ECO | release-1, 16efc35 (as port-eco-4) | open (signoff/pending) |
+| Partition utilization | 58% | 58.04% routed after the two ECO rounds, inside the script's band of one point (`scripts/utilization.tcl`); port-eco-4, under top-route-8: 59.09%, outside it | port-eco-5 (the top not yet laid out on it) | met at the partition; open at the top (signoff/pending) |
 | Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | release-1, 16efc35 (as top-route-6) | met |
-| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,500 um2 | top 66,516.8 um2; partition 4,497.6 um2 (sign-off goals check) | release-1, 16efc35 (as top-route-6, port-eco-4) | met |
+| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,590 um2 | top 66,516.8 um2 (top-route-8); partition 4,581.8 um2, 80.254 x 57.091 um (port-eco-5; port-eco-4: 4,497.6 um2 against its goal of 4,500) (sign-off goals check) | top-route-8, port-eco-5 | met |
 | Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
 | SLVT share | at most 25% | 0% of 116,733 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | release-1, 16efc35 (as port-eco-4 and top-route-6) | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.2 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | release-1, 16efc35 (as port-eco-4 in top-route-6) | met |
 | core_clk insertion and skew | 595 ps, 100 ps | 418.7 to 517.2 ps (late 550.5 ps), skew 98.5 ps at SS across the hierarchy, 82.4 ps at TT and 77.5 ps at FF, routed (`scripts/clock_report.tcl`, flat); SRAM clock lead 36.5 to 58.4 ps at SS and 15.1 to 38.5 ps at FF before the register mean; port registers within sign-off's 44.4 ps (clocks check) (top-eco-4: skew 99.6 ps; top-route-6: skew 146.9 ps, partitions 50 ps late, SRAM lead -4.0 to 87.2 ps) | top-route-8, c19f50e | met |
 | cfg_clk insertion | 714 ps | 545.9 to 557.0 ps at SS, routed (top-eco-4: 549.6 to 559.6 ps; top-route-6: 507.3 to 518.4 ps) | top-route-8, c19f50e | met |
-| Hold buffers, partition | under 8% | 7.86% (cross-domain 4.52%, scan shift 2.62%, SRAM input 0, link input 0.45%, port input 0.26%) | release-1, 16efc35 (as port-eco-4) | met |
+| Hold buffers, partition | under 8% | 7.97% (cross-domain 4.79%, scan shift 2.56%, SRAM input 0, link input 0.46%, port input 0.16%); port-eco-4: 7.86% | port-eco-5 | met (thin) |
 | Hold buffers, top and total | under 10% | top 6.93% (SRAM input 0.06%, cross-domain 0.00%, scan shift 0.62%, link input 4.73%, port input 1.47%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.45% routed (`scripts/hold_buffers.tcl`; top-eco-4: 6.70% and 7.35%) | top-route-8, c19f50e (with port-eco-4) | met |
-| Static IR drop, partition | 0.5% | 0.34% (2.41 mV, VSS) (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
-| DRC, LVS, antennas, partition | clean | drc 0 violations, lvs pass; the kit has no antenna rules (sign-off) | release-1, 16efc35 (as port-eco-4) | met |
+| Static IR drop, partition | 0.5% | 0.33% (2.32 mV, VDD), 0.31% VSS (sign-off; port-eco-4: 0.34%) | port-eco-5 | met |
+| DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
@@ -63,14 +63,20 @@ so they are estimates. A dash means the figure does not exist yet.
 
 The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
 
-- Partition (runs port-eco-4 and release-1): **SIGNOFF PASS**, 28 checks
-  passed, none pending, and PASS under the release bars. It is port-route-2 with the shift-hold ECO
-  (`flow/port/eco_hold.tcl`) in two rounds: 382 delay cells where the
-  functional setup at SS could pay for them, counted at 3.0 times their FF
-  delay, and a full reroute (port-eco-2); then one LVT cell on the last
-  failing hold path swapped for its RVT twin, which needs no new routing
-  (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF. The project's
-  utilization script fails on it: 59.09% against 58% within one point.
+- Partition, committed flow (run port-eco-5: port-route-3 laid out for
+  58% at 14 threads, with the shift-hold ECO in two rounds): **SIGNOFF
+  PASS**, 27 checks passed, none pending; 58.04% utilized, 80.254 x 57.091
+  um. Setup +0.9 ps at SS and hold +1.2 ps at FF, thinner than port-eco-4's
+  (`runs/port_route.rst` section 9). Not yet rebuilt from a clean checkout,
+  and the top has not been laid out on it.
+- Partition under the current top (runs port-eco-4 and release-1):
+  **SIGNOFF PASS**, 28 checks passed, and PASS under the release bars. It
+  is port-route-2 with the shift-hold ECO (`flow/port/eco_hold.tcl`) in two
+  rounds: 382 delay cells where the functional setup at SS could pay for
+  them, counted at 3.0 times their FF delay, and a full reroute
+  (port-eco-2); then one LVT cell on the last failing hold path swapped for
+  its RVT twin (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF; the
+  project's utilization script fails on it: 59.09%.
 - Top (run top-route-8: the placement and tree of top-route-7, flow at
   f4cc414 on the placement of top-route-6 and the partition views of
   port-eco-4, routed again at c19f50e, with the routed swap, hold and slew
@@ -106,16 +112,26 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   register tree's own stages, which routed 13 ps earlier on average than
   the model gave for the launch registers of the hold misses. The routed
   hold stage now takes up what the tree leaves.
-- With the routed hold stage, whose reroute takes about an hour at 14
-  threads, `make signoff` from a clean checkout is expected to need about
-  seven and a half hours on this machine (release-1's 5 hours 50 minutes plus the
-  stage's 64 minutes and the longer tree and route of top-route-7), more
-  than the six hours it is meant to fit in; it has not been run at this
-  state.
+- The committed flow lays the partition out for 58% (run port-route-3,
+  `runs/port_route.rst` section 9): CORE_UTILIZATION 41.2 and an aspect
+  ratio of 0.704 give an outline of 80.254 x 57.091 um, and the partition
+  and its ECO rounds run at 14 threads. Its ECO rounds (port-eco-5) end at
+  58.04% utilization; sign-off on it is in the table's partition rows. The
+  top has not yet been laid out on this outline: top-route-8 stands on
+  port-eco-4's views.
+- `make signoff` from a clean checkout has not been run at this state. Its
+  critical path is estimated at about 5 hours 45 minutes on this machine:
+  the partition at 14 threads alone (about 80 minutes from the CPU time of
+  port-route-3), its views, the top's layout (about 3 hours 25 minutes:
+  release-1's stages, the longer route of top-route-7 and the hold stage,
+  about 45 minutes alone) and the top's sign-off (48 minutes on
+  top-route-8) with the views after it. The top's release run follows only
+  a plain SIGNOFF PASS, and the partition gets its release run alone
+  (`scripts/signoff_all.sh`).
 
 `make signoff` rebuilds both levels to GDS and runs the command, its
 release bars and the project's own scripts (`scripts/signoff_all.sh`): the
-partition's sign-off beside the top's layout, and the own scripts beside
+partition's release run beside the top's layout, and the own scripts beside
 the top's sign-off. Each stage's log and time land in
 `build/signoff_logs`.
 
@@ -176,9 +192,11 @@ Open items and known weaknesses:
   -5.3 ps in shift), the figures under the pending key flat_timing
   (top-eco-4: -156.6, -3.9 and -8.3 ps; release-1: -140.7, -14.5 and -0.3
   ps).
-- Partition utilization is 59.09% after the ECO's delay cells, one tenth of
-  a point outside the band that the project's script allows around the
-  specification's 58% (signoff/pending, key utilization).
+- Partition utilization: port-eco-4, under the current top, is 59.09%,
+  one tenth of a point outside the band that the project's script allows
+  around the specification's 58% (signoff/pending, key utilization); the
+  committed flow's port-eco-5 is 58.04%. Its margins are thin: setup +0.9
+  ps at SS, hold +1.2 ps at FF and hold buffers 7.97% of the 8% budget.
 - Routing an ECO's touched nets alone fails on this partition: once on
   DRT-1231 (a flop pin without an access point under other nets' wires),
   and once stalled at 51 spacing violations after the scan enable net was
