@@ -40,8 +40,8 @@ top-route-7     f4cc414  final       -68.7    -167.4   -21.0    0         0    7
 top-eco-3       6f72482  ECO final   -70.1    -157.9   -3.1     0         0    7,660 um2 top
 top-eco-4       d09c20d  ECO final   -69.9    -221.6   -0.3     0         0    7,661 um2 top
 top-route-8     c19f50e  ECO final   -12.9    -102.2   +4.6     0         0    7,664 um2 top
-port-route-3    c19f50e  final       .        .        -83.4    0         0    2,458 um2, 57.37%
-port-eco-5      c19f50e  ECO final   +0.9     0        +1.2     0         0    2,467 um2, 58.04%
+port-route-3    6c0ff31  final       .        .        -83.4    0         0    2,458 um2, 57.37%
+port-eco-5      6c0ff31  ECO final   +0.9     0        +1.2     0         0    2,467 um2, 58.04%
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 release-1 is ``make signoff`` from a clean checkout at 16efc35, release
@@ -52,8 +52,7 @@ bars) and the top is SIGNOFF OPEN.
 
 port-route-3 and port-eco-5 are the partition laid out for 58% at 14
 threads with its two ECO rounds (``port_route.rst`` section 9), in a
-checkout of its own at c19f50e with the partition changes that the next
-commit holds; port-route-3's hold figure is the shift hold at FF before the
+checkout of its own at c19f50e with the partition changes of 6c0ff31; port-route-3's hold figure is the shift hold at FF before the
 ECO (the ECO's own session), port-eco-5's figures are sign-off's (SIGNOFF
 PASS).
 

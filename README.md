@@ -29,7 +29,7 @@ so they are estimates. A dash means the figure does not exist yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, partition, routed | 0 ps | func +0.9 ps (read_select[4] to rd_data[85], a read path that took delay cells), shift +401.8 ps (sign-off; port-eco-4, under the current top: +11.5 ps) | port-eco-5, the committed flow (run in its own checkout at c19f50e with the partition changes of the next commit) | met (thin) |
+| Setup at SS, partition, routed | 0 ps | func +0.9 ps (read_select[4] to rd_data[85], a read path that took delay cells), shift +401.8 ps (sign-off; port-eco-4, under the current top: +11.5 ps) | port-eco-5, the flow of 6c0ff31 (run in its own checkout at c19f50e with 6c0ff31's partition changes) | met (thin) |
 | Hold at SS, TT, FF, partition, routed | 0 ps | +1.2 ps at FF in shift (entry_word[10] to rd_data[10]), +2.3 ps at FF in func, +7.8 ps at TT, +18.0 ps at SS (sign-off); the crossing buffer's shift hold, -83.4 ps on 97 endpoints at FF before the ECO, is closed (port-eco-4: +1.3 ps at FF) | port-eco-5 | met |
 | Setup and hold, top, routed | 0 ps | func setup -12.9 ps at SS on 10 endpoints, TNS -0.102 ns, all from fabric_in0_valid into u_send0.marker_epoch; hold +4.6 ps at FF, +11.0 ps at TT, +14.7 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; the scan inputs' functional setup paths are false since c19f50e, `make scan-inputs`; top-eco-4: setup -69.9 ps on scan_in[6], hold -0.3 ps at FF; top-route-7: setup -68.7 ps, hold -21.0 ps at FF on 86 endpoints) | top-route-8, c19f50e | open (signoff/pending) |
 | Static IR drop, top | 1.5% | 1.15% VDD (8.1 mV), 1.40% VSS (9.8 mV) (sign-off), as on top-eco-4, top-eco-3 and top-route-7; 1.28% and 1.47% on top-route-6, 5.10% and 5.39% on the grid of top-route-3 | top-route-8, c19f50e | met |
