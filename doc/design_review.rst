@@ -81,13 +81,13 @@ The table lists every finding.
      - The partition's shift constraints give core_clk its planned top-level
        arrival as source latency at each corner.
      - partition shift constraints, and flat timing in shift mode on the
-       routed partition and on the routed top (top-eco-4). Flat shift hold
-       slack is -8.3 ps at FF (TNS -439.1 ps) and -2.9 ps at TT, on paths
-       across the partition's pins (tx3_ready into u_port3's link
-       transmitter, u_port3's deliver_data into the log control), which
-       the partition views pass, and on fabric inputs of the send
-       registers, not on the crossing buffer inside (top-eco-3: -8.5 ps at
-       FF). On top-route-7, before the
+       routed partition and on the routed top (top-route-8). Flat shift
+       hold slack is -5.3 ps at FF and +2.9 ps at TT, on paths across the
+       partition's pins (tx1_ready into u_port1's link transmitter), which
+       the partition views pass, not on the crossing buffer inside; in
+       sign-off on the views, shift hold passes at every corner (+4.6 ps at
+       FF). On top-eco-4 it was -8.3 ps at FF and -2.9 ps at TT
+       (top-eco-3: -8.5 ps at FF). On top-route-7, before the
        routed hold stage, it was -21.0 ps at FF and -9.9 ps at TT on scan
        inputs of top registers between re-tapped clock branches and the
        register tree, with the crossing of the partition's
@@ -133,7 +133,10 @@ The table lists every finding.
        passes hold at every corner in sign-off: its three misses at FF are
        fabric input paths, and the lowest SRAM input, u_log2's wd_in[102],
        reads +1.3 ps at FF in the stage's own session. Closed by sign-off's
-       slack check on top-eco-4.
+       slack check on top-eco-4. On top-route-8 the lead is 36.5 to 58.4 ps
+       at SS and 15.1 to 38.5 ps at FF over the register mean, and hold
+       passes at every corner in sign-off; the worst hold path at FF is
+       u_log0's write data into bank 2 at +4.6 ps.
    * - R13
      - The kit's SRAM model ORs each write into the old data.
      - minor
