@@ -90,9 +90,10 @@ The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
   top-clock-calibration`), and every pre-route repair times the clock with
   those errors: skew across the hierarchy is 98.5 ps at SS and every SRAM
   leads its launching registers at FF. Routed hold still missed by 22.3 ps
-  at FF before the hold stage, mostly on registers of the register tree
-  and of re-tapped branches, whose routed clocks come up to 13 ps off the
-  global-route stage's model; the stage (`make top-route-hold`) put 253
+  at FF before the hold stage (57 endpoints in func), mostly scan inputs
+  (SI) of top registers whose neighbours in the chain sit on other
+  branches, whose routed clocks come up to 13 ps off the global-route
+  stage's model; the stage (`make top-route-hold`) put 253
   BUFx2 in front of 220 pins, gave 33 pins near or over the slew limit
   stronger drivers and routed only the 539 changed nets. Its sessions, the
   swap stage and the global-route ECO now read the SDC after the wires, as
