@@ -125,10 +125,10 @@ proc clock_model_estimate {} {
 # ----------------------------------------------------------------------------
 # Clock net delays for the later stages
 # ----------------------------------------------------------------------------
-# Once the tree is built, each clock net arc whose stage error is 0.5 ps or
-# more gets the model's delay plus that error as an assigned delay, so that
-# the repairs of the tree and global-route stages time the clock as the
-# routed top will have it. The list goes to a file that those stages read
+# Once the tree is built, each clock net arc with a stage error gets the
+# model's delay plus that error as an assigned delay, so that the repairs
+# of the tree and global-route stages time the clock as the routed top will
+# have it. The list goes to a file that those stages read
 # (clock_delays.tcl); it is never read after detailed routing.
 proc clock_model_write_delays {file} {
   sta::worst_slack_cmd max
@@ -158,7 +158,9 @@ proc clock_model_write_delays {file} {
       set to_times [::clock_arrival::at_vertex [lindex [$load vertices] 0] rise]
       foreach corner $::clock_model_corners {
         set error [clock_stage_error $name $to $corner]
-        if {abs($error) < 0.5} continue
+        # Arcs under 0.5 ps were once left out; on the 58% outline their
+        # sum reached 5.1 ps at a register (tree trial u58)
+        if {$error == 0.0} continue
         set delay {}
         dict for {clock corners} $to_times {
           if {[dict exists $from_times $clock $corner] && [dict exists $corners $corner]} {

@@ -582,6 +582,58 @@ if {$pruned} {
 }
 puts "cts: [expr {[llength $::spur_nodes] - $pruned}] of [llength $::spur_nodes] spur nodes kept"
 
+# ----------------------------------------------------------------------------
+# Partition pins: drive of their last buffer
+# ----------------------------------------------------------------------------
+# The trunk leaves each partition between 0.8 of a stage early and 0.2 late
+# (clock_trunk.tcl), and the taps have loaded its nets since. The buffer that
+# drives each partition's core_clk pin is tried in every drive below, all
+# four at once, from the fastest (about 24 ps into 8 fF at SS) to the slowest
+# (about 42 ps), and each keeps the one that brings its registers nearest
+# the top registers' mean.
+set pin_masters {BUFx12f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx10_ASAP7_75t_L
+                 BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set pin_drivers {}
+foreach name {u_port0 u_port1 u_port2 u_port3} {
+  set net [[[$::block findInst $name] findITerm core_clk] getNet]
+  set driver {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+    error "cts: no buffer drives $name/core_clk"
+  }
+  lassign [partition_errors $core_registers] target errors
+  dict set pin_drivers $name [dict create inst $driver \
+    best [list [expr {abs([dict get $errors $name])}] [[$driver getMaster] getName]]]
+}
+foreach master $pin_masters {
+  set handle [[ord::get_db] findMaster $master]
+  if {$handle eq "NULL"} {
+    error "cts: no master $master"
+  }
+  dict for {name entry} $pin_drivers {
+    [dict get $entry inst] swapMaster $handle
+  }
+  clock_model_estimate
+  lassign [partition_errors $core_registers] target errors
+  puts [format "cts: partition pins driven by %s: %s" $master \
+    [join [lmap {name error} $errors {format "%s %+.1f" $name $error}] ", "]]
+  dict for {name entry} $pin_drivers {
+    set error [expr {abs([dict get $errors $name])}]
+    if {$error < [lindex [dict get $entry best] 0]} {
+      dict set pin_drivers $name best [list $error $master]
+    }
+  }
+}
+dict for {name entry} $pin_drivers {
+  [dict get $entry inst] swapMaster [[ord::get_db] findMaster [lindex [dict get $entry best] 1]]
+  puts [format "cts: %-8s core_clk driven by %s (%s)" $name [lindex [dict get $entry best] 1] \
+    [[dict get $entry inst] getName]]
+}
+clock_model_estimate
+refresh_targets
+
 puts "cts: clock taps at the slow corner with the model's stage errors (ps), SRAM lead at FF"
 puts [format "  %-26s %-5s %8s %8s %7s %7s  %s" sink kind target arrival error "FF lead" tap]
 foreach name [lsort -dictionary [dict keys $sinks]] {

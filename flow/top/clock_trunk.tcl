@@ -146,9 +146,18 @@ proc insert_ahead {iterm master name count x y} {
   $iterm connect $input
 }
 
-# A buffer ahead of the root or a pin adds about one stage, so less than
-# half a stage of error is left as it is.
+# A buffer ahead of the root or a pin adds about one stage. Whole stages
+# leave the partitions early rather than late: the root takes a buffer from
+# 0.2 of a stage of lateness up, and a pin takes one only from 0.8 of a stage
+# early, so each partition ends between 0.8 of a stage early and 0.2 late.
+# The drive of each pin's last buffer then takes up the early rest, up to
+# about 18 ps, once the taps are built (clock_taps.tcl). With the nearest
+# whole stage instead, on the 58% outline one pin took a buffer at 11.1 ps
+# early, ended 13.1 ps late, and the partition pins spread over 25.6 ps at
+# SS (tree trial u58).
 set stage 22.0
+set ::trunk_root_round 0.2
+set ::trunk_pad_round  0.8
 set root_delay 0
 set root [$::block findInst clkbuf_0_core_clk]
 if {$root eq "NULL"} {
@@ -162,7 +171,7 @@ for {set round 0} {$round < $::trunk_rounds} {incr round} {
   set late [expr {[tcl::mathop::+ {*}$errs] / 4.0}]
   puts [format "trunk: round %d, register mean %.1f ps, partition errors with the drift %s" $round $target \
     [join [lmap e $errs {format %.1f $e}] " "]]
-  set count [expr {round($late / $stage)}]
+  set count [expr {int(ceil($late / $stage - $::trunk_root_round))}]
   if {$count > 0} {
     insert_ahead [$root findITerm A] $::pad_master clkroot_$round $count \
       [expr {$root_x / double($::dbu) + 2.0}] [expr {$root_y / double($::dbu)}]
@@ -172,7 +181,7 @@ for {set round 0} {$round < $::trunk_rounds} {incr round} {
   }
   set padded 0
   dict for {name error} $errors {
-    set count [expr {round(-$error / $stage)}]
+    set count [expr {int(floor(-$error / $stage + 1.0 - $::trunk_pad_round))}]
     if {$count > 0} {
       lassign [dict get $port_pins $name] x y
       insert_ahead [[$::block findInst $name] findITerm core_clk] $::pad_master \

@@ -90,7 +90,13 @@ module send_stage (
     if (~out_free & accept) begin
       skid_data <= in_data;
     end
-    if (load_token) begin
+    // The partition reads marker_epoch only with send_marker, so the
+    // register follows epoch in every cycle that the output register is
+    // free, including the one that loads the token, and holds while a
+    // marker waits. Its enable thus leaves out in_valid: with load_token
+    // as the enable, fabric_in0_valid missed setup into marker_epoch by
+    // 12.9 ps at SS (run top-route-8).
+    if (out_free) begin
       marker_epoch <= epoch;
     end
   end

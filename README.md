@@ -139,7 +139,14 @@ the top's sign-off. Each stage's log and time land in
 RTL freeze is declared at commit 470ea52: the RTL is unchanged since
 955e972, and no report of the first full pass called for an RTL change.
 After it, an RTL change needs a reason from a report, a review or a failing
-test, and coverage is part of CI.
+test, and coverage is part of CI. One change since: `send_stage` loads
+`marker_epoch` whenever its output register is free, in place of only in
+the cycle that loads the marker token, so that the fabric_in valid no longer
+reaches that register's enable (sign-off of top-route-8: setup -12.9 ps at
+SS from fabric_in0_valid into `u_send0.marker_epoch`). The partition reads
+`marker_epoch` only with `send_marker`, so what the ports show is unchanged;
+the top's bench (17 of 17), mutants (100%, 95% control) and coverage (98.5%
+lines, 96.9% branches) were run again on it and pass.
 
 The project's own scripts cover what the command does not measure:
 
