@@ -44,6 +44,15 @@ set delay_cell BUFx2_ASAP7_75t_R
 # load of their net took a chain (u_log2 bank 3's wd_in[87], whose twin pin
 # in bank 2 took a cell, from 6.3 to -0.3 ps).
 set hold_aim {fast 6.0 typical 5.0 slow 4.0}
+# Added to the aim of an endpoint whose hold path starts or ends at a
+# partition pin. Flat timing (both netlists and every copy's SPEF) read
+# those paths 8.5 to 12.1 ps worse at FF than the views did on run
+# top-route-8: u_port3/deliver_data[80] into u_log3.u_ctrl.buffer_data
+# -2.5 ps flat and +6.0 ps on the views, tx1_ready into u_port1 in shift
+# -5.3 and +6.8 ps, tx0_ready -4.0 and +8.1 ps. A view holds one
+# clock-to-output delay, the slowest path's, and its checks at an ideal
+# input edge (runs/flat_views.rst, section 3).
+set boundary_margin 14.0
 # Setup slack that an edit leaves at least at SS, ps
 set setup_keep 30.0
 # Longest chain per endpoint
@@ -72,6 +81,7 @@ proc fail {text} {
 # ----------------------------------------------------------------------------
 
 set hold {}
+set boundary {}
 set slew {}
 set forks {}
 set paths {}
@@ -103,6 +113,7 @@ foreach mode {func shift} {
         fork  {
           if {![dict exists $forks $name] || $value < [dict get $forks $name]} { dict set forks $name $value }
         }
+        boundary { dict set boundary $name 1 }
         wns   {}
         default { fail "unknown line '$line' of $file" }
       }
@@ -124,6 +135,7 @@ dict for {name sessions} $hold {
   dict for {session slack} $sessions {
     lassign $session mode corner
     set aim [dict get $hold_aim $corner]
+    if {[dict exists $boundary $name]} { set aim [expr {$aim + $boundary_margin}] }
     if {$slack >= $aim} continue
     set cells [expr {int(ceil(($aim - $slack) / [dict get $delay $session]))}]
     set needed [expr {max($needed, $cells)}]

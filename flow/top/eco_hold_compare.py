@@ -50,8 +50,8 @@ def read_need(path):
                 negative += float(fields[2]) < 0
             elif kind == "slew" and len(fields) == 3:
                 slew += float(fields[2]) > 1.0
-            elif kind in ("path", "setup", "delay", "fork") and len(fields) == 3:
-                if kind != "path":
+            elif kind in ("path", "setup", "delay", "fork", "boundary") and len(fields) == 3:
+                if kind not in ("path", "boundary"):
                     float(fields[2])
             else:
                 raise ValueError

@@ -18,6 +18,8 @@
 #   slew   PIN RATIO          every pin over the slew watch share of its
 #                              limit, with its slew over the limit (1.23 is
 #                              23% over)
+#   boundary ENDPOINT 1         an endpoint whose worst hold path in this
+#                              session starts or ends at a partition pin
 #   wns    hold|setup SLACK_PS TNS_PS
 #
 # An endpoint is the data pin of a register or macro, or an output port.
@@ -29,8 +31,9 @@ set spef    $::env(ECO_SPEF)
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
 set out     $::env(ECO_NEED_DIR)/need_${mode}_$corner.tsv
-# Hold endpoints under this slack are listed, ps
-set hold_watch  20.0
+# Hold endpoints under this slack are listed, ps (above eco_hold.tcl's
+# aim with the boundary margin)
+set hold_watch  24.0
 # The BUFx2 delay is the median over the hold paths under this slack, ps
 set delay_watch 100.0
 # Setup slack written for a pin on no constrained setup path, ps
@@ -56,6 +59,13 @@ foreach path [sta::find_timing_paths -path_delay min -group_path_count 10000000 
   set end [get_full_name [get_property $path endpoint]]
   if {[get_property $path slack] < $hold_watch} {
     lappend lines [format "hold\t%s\t%.2f" $end [get_property $path slack]]
+    foreach pin [list [get_property $path startpoint] [get_property $path endpoint]] {
+      if {[get_property $pin is_port]} continue
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "sarod_port"} {
+        lappend lines [format "boundary\t%s\t1" $end]
+        break
+      }
+    }
     if {$corner ne "slow"} {
       set pins {}
       foreach point [lrange [get_property $path points] 1 end] {
