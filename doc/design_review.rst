@@ -84,7 +84,14 @@ The table lists every finding.
        routed partition and on the routed top (top-route-8). Flat shift
        hold slack is -5.3 ps at FF and +2.9 ps at TT, on paths across the
        partition's pins (tx1_ready into u_port1's link transmitter), which
-       the partition views pass, not on the crossing buffer inside; in
+       the partition views pass, not on the crossing buffer inside. On
+       top-route-9, whose hold stage aims 14 ps higher on paths across the
+       partition pins, those paths pass flat, and flat shift hold is -5.5
+       ps at FF and +1.0 ps at TT on top input paths (fabric_in1_data into
+       u_send1), whose port budget the flat session counts from another
+       reference register; the 20 flat shift paths at FF under +3 ps are
+       all top input paths (fabric_in data and axi_wdata), none on the
+       crossing buffer; in
        sign-off on the views, shift hold passes at every corner (+4.6 ps at
        FF). On top-eco-4 it was -8.3 ps at FF and -2.9 ps at TT
        (top-eco-3: -8.5 ps at FF). On top-route-7, before the
@@ -136,7 +143,13 @@ The table lists every finding.
        slack check on top-eco-4. On top-route-8 the lead is 36.5 to 58.4 ps
        at SS and 15.1 to 38.5 ps at FF over the register mean, and hold
        passes at every corner in sign-off; the worst hold path at FF is
-       u_log0's write data into bank 2 at +4.6 ps.
+       u_log0's write data into bank 2 at +4.6 ps. On top-route-9 (the
+       partition laid out for 58%) the lead is 39.0 to 73.4 ps at SS, 29.9
+       to 61.2 ps at TT and 21.3 to 54.1 ps at FF over the register mean,
+       and hold passes at every corner in sign-off (+3.9 ps at FF, on a
+       scan input). The two SRAMs of u_log1 banks 2 and 3 lead by 73.4 ps
+       at SS, 15 ps more than the tree's model gave, and set the low end
+       of the core_clk skew (115.8 ps at SS, open).
    * - R13
      - The kit's SRAM model ORs each write into the old data.
      - minor

@@ -348,9 +348,9 @@ block's 2%. The table gives the measured drops.
 ==========  =========  ===========================  =====================
 Level       Share      Measured (sign-off)          Run
 ==========  =========  ===========================  =====================
-sarod_port  0.5%       0.34% (2.41 mV, VSS)         port-eco-4
-sarod_ckpt  1.5%       1.28% VDD (9.0 mV),          top-route-6
-                       1.47% VSS (10.3 mV)
+sarod_port  0.5%       0.33% (2.32 mV, VDD)         port-eco-5
+sarod_ckpt  1.5%       1.23% VDD (8.6 mV),          top-route-9
+                       1.36% VSS (9.5 mV)
 ==========  =========  ===========================  =====================
 
 Both levels meet their shares. On the earlier grid (top-route-3) the top

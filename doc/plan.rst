@@ -366,9 +366,9 @@ inserted (named ``hold*``) or a delay cell of the partition's hold ECO
 ==========  ======  ========  ==============================================
 Level       Budget  Measured  Run
 ==========  ======  ========  ==============================================
-sarod_port  < 8%    7.86%     port-eco-4 and release-1
-sarod_ckpt  < 10%   7.22%     top-route-6 and release-1, on port-eco-4's views
-total       < 10%   7.58%     top-route-6 and release-1, four port-eco-4 copies
+sarod_port  < 8%    7.97%     port-eco-5 (port-eco-4 and release-1: 7.86%)
+sarod_ckpt  < 10%   7.93%     top-route-9, on port-eco-5's views
+total       < 10%   7.95%     top-route-9, four port-eco-5 copies
 ==========  ======  ========  ==============================================
 
 9.2 Split by cause

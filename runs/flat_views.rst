@@ -268,3 +268,48 @@ Flat timing of the top was not run on the new view, since the top's netlist
 and SPEF were being rebuilt. The top's flow SDC keeps the func reset
 exception, so its hold repair will not buffer the reset paths that the new
 view shows in shift. Edges were measured at SS and FF only.
+
+7 Run top-route-9
+=================
+
+``make flat-timing`` on top-route-9 (the top on port-eco-5's views,
+commit 6f2948d) against sign-off on the views, path by path. The figures
+are ps; "views" is the sign-off run's slack at the same endpoint.
+
+=============  ========================================================  =======  =======
+Check          Path                                                      Flat     Views
+=============  ========================================================  =======  =======
+func SS setup  u_regs.board_id[7] (cfg_clk) to u_port3 board_number      -77.2    +9.1
+func SS setup  u_regs.board_id[3] to u_port3 board_number                -56.1    +20.8
+func SS setup  u_regs.board_id[7] to u_port2 board_number                -50.7    +33.5
+func FF hold   u_port0 FIFO entry to FIFO entry (internal)               +2.6     internal
+shift FF hold  fabric_in1_data[73] to u_send1.skid_data[73]              -5.5     +5.8
+shift FF hold  fabric_in1_data[66] to u_send1.send_data[66]              -5.3     +6.0
+shift FF hold  axi_wdata[2] to u_regs.write_data[2]                      -4.9     +6.5
+=============  ========================================================  =======  =======
+
+The board_id paths run from a cfg_clk register across the die, through an
+INVx3, a BUFx6f and a BUFx2 of the placement repair with edges of 148 to
+234 ps at SS, into two delay cells that the partition's own hold repair put on
+its ``board_id`` input (``hold3106``, HB4xp67, and ``hold1708``, HB2xp67),
+since the partition's constraints give that input a minimum delay of 0
+from the partition's reference register. Flat, with the 210 ps edge that
+the top delivers at the pin, the two cells take 147.9 and 54.1 ps; the view
+was characterized at an ideal edge (cause 3.2). A fix at the cause gives
+the partition's static inputs (``board_id``, ``port_id``) the minimum delay
+that the top guarantees, so that the partition needs no delay cells on
+them, or limits the edge at those pins at the top; both need the partition
+laid out again and are not made.
+
+The shift hold misses are top-only paths between two top ports' input
+delays and top registers. Their port budgets count from the register
+nearest the mean clock arrival (cause 3.1): in the flat session that mean
+takes in the partitions' registers too, and the reference at FF is
+``u_port0/u_send.skid_data[25]``, clocked at 267.0 ps, where sign-off's is
+``u_log1.u_ctrl.buffer_data[0][24]`` at 278.4 ps. The input data thus
+starts 11.4 ps earlier flat, which is the whole difference (11.3 ps on
+fabric_in1_data[73]). func hold now passes flat at every corner (+2.6
+ps at FF, inside a partition, as in the partition's own sign-off at +2.3
+ps), and so do the paths across the partition pins that top-route-8 missed
+flat (``deliver_data`` into the log control, ``tx_ready`` into the
+partitions), after the routed hold stage's 14 ps boundary margin.

@@ -42,6 +42,7 @@ top-eco-4       d09c20d  ECO final   -69.9    -221.6   -0.3     0         0    7
 top-route-8     c19f50e  ECO final   -12.9    -102.2   +4.6     0         0    7,664 um2 top
 port-route-3    6c0ff31  final       .        .        -83.4    0         0    2,458 um2, 57.37%
 port-eco-5      6c0ff31  ECO final   +0.9     0        +1.2     0         0    2,467 um2, 58.04%
+top-route-9     6f2948d  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 release-1 is ``make signoff`` from a clean checkout at 16efc35, release
@@ -55,6 +56,16 @@ threads with its two ECO rounds (``port_route.rst`` section 9), in a
 checkout of its own at c19f50e with the partition changes of 6c0ff31; port-route-3's hold figure is the shift hold at FF before the
 ECO (the ECO's own session), port-eco-5's figures are sign-off's (SIGNOFF
 PASS).
+
+top-route-9 is the top laid out from synthesis on port-eco-5's views at
+6f2948d, 14 threads (``top_route.rst`` section 13): ``send_stage`` keeps
+fabric_in valid off ``marker_epoch``'s enable, the trunk trims each
+partition pin by the drive of its last buffer, and the routed hold stage
+aims 14 ps higher on paths across the partition pins. Sign-off: every check
+passes (SIGNOFF PASS once the pending row of top-route-8's setup miss was
+removed); the project's clock report fails on core_clk skew (115.8 ps at
+SS) and flat timing fails (board_id setup, -77.2 ps at SS). Not yet rebuilt
+from a clean checkout.
 
 top-route-8 is top-route-7's placement and tree routed again at c19f50e:
 the global-route ECO and the routed sessions read the SDC after the wires,

@@ -11,122 +11,104 @@ The top level `sarod_ckpt` holds four placements of the hardened partition
 `sarod_port`, sixteen 256 x 128 SRAMs (four banks a port, 1,024 flits a log),
 the log control, the coordinator and the register file.
 
-![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-8)](runs/sarod_ckpt_final.png)
+![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-9)](runs/sarod_ckpt_final.png)
 
 ## Targets and results
 
 Each figure names the run and commit that made it (runs table in
 `runs/runs.rst`). Run release-1 is `make signoff` from a clean checkout at
 commit 16efc35, release 1.0; it rebuilt the partition of port-eco-4 and
-the top of top-route-6 byte for byte (`runs/release.rst`). Run top-route-8 is the latest top: top-route-7's placement and clock tree
-(commit f4cc414, calibrated clock model) routed again at commit c19f50e,
-with the routed hold and slew stage (`make top-route-hold`) and the final
-stage, not yet rebuilt from a clean checkout; top-eco-4 and top-eco-3 are
-top-route-7 through the earlier stage of d09c20d and 6f72482. Routed figures come from the sign-off command (`signoff
-run`) or from the project's own scripts on the routed database. Top-level
-figures rest on the partition's abstract and the SRAM's typical-only model,
-so they are estimates. A dash means the figure does not exist yet.
+the top of top-route-6 byte for byte (`runs/release.rst`). Run top-route-9
+is the latest top: laid out from synthesis at commit 6f2948d on the views
+of the partition of port-eco-5 (the committed partition flow, laid out for
+58%), with the routed swap and hold stages and the final stage, at 14
+threads; it has not yet been rebuilt from a clean checkout. Routed figures
+come from the sign-off command (`signoff run`) or from the project's own
+scripts on the routed database. Top-level figures rest on the partition's
+abstract and the SRAM's typical-only model, so they are estimates. A dash
+means the figure does not exist yet.
 
 | Target (the specification's) | Limit | Measured | Run, commit | State |
 | --- | --- | --- | --- | --- |
-| Setup at SS, partition, routed | 0 ps | func +0.9 ps (read_select[4] to rd_data[85], a read path that took delay cells), shift +401.8 ps (sign-off; port-eco-4, under the current top: +11.5 ps) | port-eco-5, the flow of 6c0ff31 (run in its own checkout at c19f50e with 6c0ff31's partition changes) | met (thin) |
+| Setup at SS, partition, routed | 0 ps | func +0.9 ps (read_select[4] to rd_data[85], a read path that took delay cells), shift +401.8 ps (sign-off, run again at 6f2948d on the same database; port-eco-4: +11.5 ps) | port-eco-5, the flow of 6c0ff31 (run in its own checkout at c19f50e with 6c0ff31's partition changes), under top-route-9 | met (thin) |
 | Hold at SS, TT, FF, partition, routed | 0 ps | +1.2 ps at FF in shift (entry_word[10] to rd_data[10]), +2.3 ps at FF in func, +7.8 ps at TT, +18.0 ps at SS (sign-off); the crossing buffer's shift hold, -83.4 ps on 97 endpoints at FF before the ECO, is closed (port-eco-4: +1.3 ps at FF) | port-eco-5 | met |
-| Setup and hold, top, routed | 0 ps | func setup -12.9 ps at SS on 10 endpoints, TNS -0.102 ns, all from fabric_in0_valid into u_send0.marker_epoch; hold +4.6 ps at FF, +11.0 ps at TT, +14.7 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; the scan inputs' functional setup paths are false since c19f50e, `make scan-inputs`; top-eco-4: setup -69.9 ps on scan_in[6], hold -0.3 ps at FF; top-route-7: setup -68.7 ps, hold -21.0 ps at FF on 86 endpoints) | top-route-8, c19f50e | open (signoff/pending) |
-| Static IR drop, top | 1.5% | 1.15% VDD (8.1 mV), 1.40% VSS (9.8 mV) (sign-off), as on top-eco-4, top-eco-3 and top-route-7; 1.28% and 1.47% on top-route-6, 5.10% and 5.39% on the grid of top-route-3 | top-route-8, c19f50e | met |
-| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,739 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off); release-1 the same (114,608 markers) | top-route-8, c19f50e | met |
+| Setup and hold, top, routed | 0 ps | func setup +9.1 ps at SS (u_regs.board_id[7] into u_port3/board_id[7], a cfg_clk to core_clk path), shift setup +3,183.3 ps; hold +3.9 ps at FF, +10.5 ps at TT, +17.3 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; top-route-8: setup -12.9 ps at SS on fabric_in0_valid into u_send0.marker_epoch, hold +4.6 ps at FF) | top-route-9, 6f2948d | met |
+| Static IR drop, top | 1.5% | 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-9, 6f2948d | met |
+| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,417 markers in 17 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-9, 6f2948d | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
 | Top cells of its own | about 17,000 | 45,152 synthesized | top-place-1, 39af659 | over plan |
-| Partition utilization | 58% | 58.04% routed after the two ECO rounds, inside the script's band of one point (`scripts/utilization.tcl`); port-eco-4, under top-route-8: 59.09%, outside it | port-eco-5 (the top not yet laid out on it) | met at the partition; open at the top (signoff/pending) |
+| Partition utilization | 58% | 58.04% routed after the two ECO rounds, inside the script's band of one point (`scripts/utilization.tcl`), under the top of top-route-9 (port-eco-4, under top-route-8: 59.09%, outside it) | port-eco-5, under top-route-9 | met |
 | Outline | about 1.7:1 | 336.1 x 197.9 um, 1.70:1 | release-1, 16efc35 (as top-route-6) | met |
-| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,590 um2 | top 66,516.8 um2 (top-route-8); partition 4,581.8 um2, 80.254 x 57.091 um (port-eco-5; port-eco-4: 4,497.6 um2 against its goal of 4,500) (sign-off goals check) | top-route-8, port-eco-5 | met |
-| Top channels | at most 12 um | widest 10.830 um of 34 (`scripts/utilization.tcl`) | top-route-3 | met |
-| SLVT share | at most 25% | 0% of 116,733 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | release-1, 16efc35 (as port-eco-4 and top-route-6) | met |
-| rx_clk insertion and skew | 350 ps, 80 ps | 243.7 to 272.2 ps (late 295.1 ps), 28.3 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | release-1, 16efc35 (as port-eco-4 in top-route-6) | met |
-| core_clk insertion and skew | 595 ps, 100 ps | 418.7 to 517.2 ps (late 550.5 ps), skew 98.5 ps at SS across the hierarchy, 82.4 ps at TT and 77.5 ps at FF, routed (`scripts/clock_report.tcl`, flat); SRAM clock lead 36.5 to 58.4 ps at SS and 15.1 to 38.5 ps at FF before the register mean; port registers within sign-off's 44.4 ps (clocks check) (top-eco-4: skew 99.6 ps; top-route-6: skew 146.9 ps, partitions 50 ps late, SRAM lead -4.0 to 87.2 ps) | top-route-8, c19f50e | met |
-| cfg_clk insertion | 714 ps | 545.9 to 557.0 ps at SS, routed (top-eco-4: 549.6 to 559.6 ps; top-route-6: 507.3 to 518.4 ps) | top-route-8, c19f50e | met |
+| Die area (goal from the plan, section 6.2; the specification's limits are 67,000 and 4,600 um2) | top 66,520 um2, partition 4,590 um2 | top 66,516.8 um2; partition 4,581.8 um2, 80.254 x 57.091 um (port-eco-4: 4,497.6 um2 against its goal of 4,500) (sign-off goals check) | top-route-9, port-eco-5 | met |
+| Top channels | at most 12 um | widest 10.805 um of 34 (`scripts/utilization.tcl`) | top-route-9, 6f2948d | met |
+| SLVT share | at most 25% | 0% of 117,562 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | top-route-9 with port-eco-5 | met |
+| rx_clk insertion and skew | 350 ps, 80 ps | 236.2 to 266.4 ps (late 288.9 ps), 30.1 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | top-route-9 with port-eco-5 | met |
+| core_clk insertion and skew | 595 ps, 100 ps | 408.1 to 523.8 ps (late 558.2 ps), skew 115.8 ps at SS across the hierarchy, 100.3 ps at TT and 91.0 ps at FF, routed (`scripts/clock_report.tcl`, flat; it judges SS): from the SRAM clock pins of u_log1 banks 2 and 3 (408.1 ps) to 77 registers of u_log2's write buffer on a clock net that crosses the SRAM row (523.8 ps); SRAM clock lead 39.0 to 73.4 ps at SS and 21.3 to 54.1 ps at FF before the register mean; port registers within 23.6 ps of the mean against sign-off's 44.4 ps (clocks check) (top-route-8: skew 98.5 ps; top-route-6: 146.9 ps) | top-route-9, 6f2948d | open (signoff/pending) |
+| cfg_clk insertion | 714 ps | 562.7 to 569.7 ps at SS, routed (top-route-8: 545.9 to 557.0 ps) | top-route-9, 6f2948d | met |
 | Hold buffers, partition | under 8% | 7.97% (cross-domain 4.79%, scan shift 2.56%, SRAM input 0, link input 0.46%, port input 0.16%); port-eco-4: 7.86% | port-eco-5 | met (thin) |
-| Hold buffers, top and total | under 10% | top 6.93% (SRAM input 0.06%, cross-domain 0.00%, scan shift 0.62%, link input 4.73%, port input 1.47%, partition boundary 0.04%, reset 0.01%, same clock 0.00%), total 7.45% routed (`scripts/hold_buffers.tcl`; top-eco-4: 6.70% and 7.35%) | top-route-8, c19f50e (with port-eco-4) | met |
+| Hold buffers, top and total | under 10% | top 7.93% (SRAM input 0.06%, cross-domain 0.00%, scan shift 0.89%, link input 4.84%, port input 1.55%, partition boundary 0.58%, reset 0.01%, same clock 0.00%), total 7.95% routed (`scripts/hold_buffers.tcl`; top-route-8: 6.93% and 7.45%) | top-route-9, 6f2948d (with port-eco-5) | met |
 | Static IR drop, partition | 0.5% | 0.33% (2.32 mV, VDD), 0.31% VSS (sign-off; port-eco-4: 0.34%) | port-eco-5 | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
-| Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage | met |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% | CI mutants_top, 23ab9fc | met |
+| Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage (top on top-route-9, 6f2948d) | met |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% (on the RTL with the send_stage change) | sign-off mutants, top-route-9, 6f2948d | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
-| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | release-1, 16efc35 (as port-eco-4, top-route-6); top 20 of 20 on top-route-8 | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (4,430, 4,430, 195 flops of its own, and each partition's two) on the routed netlists (`make scan-shift`) | release-1, 16efc35 (as port-eco-4, top-route-6); top 11 of 11 on top-route-8 | met |
-| No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-8, c19f50e (with port-eco-4) | met |
-| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +11.5 ps, hold +14.3 ps at SS); flat top, routed: func setup -35.5 ps at SS from u_regs.board_id into u_port3 and -17.3 ps on the top's own endpoints (fabric_in0_valid); hold -2.5 ps at FF in func (u_port3's deliver_data into the log control) and -5.3 ps at FF in shift (tx1_ready into u_port1), +2.9 ps at TT in shift; the views count port budgets from a top register and leave out input slews and the checks' variation (`runs/flat_views.rst`; top-eco-4: setup -156.6 ps on scan_in[6], hold -3.9 and -8.3 ps at FF) | top-route-8, c19f50e (with port-eco-4) | open |
+| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-5; top-route-9 | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (the top's own chains and each partition's two) on the routed netlists (`make scan-shift`) | top-route-9 with port-eco-5 | met |
+| No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-9 with port-eco-5 | met |
+| Flat timing across the hierarchy | equal to the levels' own | partition alone equals sign-off (func SS setup +0.9 ps, hold +2.3 ps at FF, shift hold +1.2 ps at FF); flat top, routed: func setup -77.2 ps at SS from u_regs.board_id[7] into u_port3's u_insert.board_number[7], through two hold cells on the partition's board_id input (HB4xp67 147.9 ps at a 210 ps edge; the views give +9.1 ps); shift hold -5.5 ps at FF on fabric_in1_data[73], a top input path whose budget counts from a reference register that the flat session picks among the partitions' registers too; func hold passes at every corner (+2.6 ps at FF) and so do the paths across the partition pins in shift (`runs/flat_views.rst`; top-route-8: setup -35.5 ps, hold -2.5 ps at FF in func, -5.3 ps in shift) | top-route-9, 6f2948d (with port-eco-5) | open (signoff/pending) |
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
 
-The partition `sarod_port` is signed off; the top `sarod_ckpt` is not.
+Both levels pass the sign-off command on the latest layouts; the
+project's clock report and flat timing do not, and `make signoff` has not
+been run from a clean checkout at this state.
 
 - Partition, committed flow (run port-eco-5: port-route-3 laid out for
   58% at 14 threads, with the shift-hold ECO in two rounds): **SIGNOFF
   PASS**, 27 checks passed, none pending; 58.04% utilized, 80.254 x 57.091
   um. Setup +0.9 ps at SS and hold +1.2 ps at FF, thinner than port-eco-4's
-  (`runs/port_route.rst` section 9). Not yet rebuilt from a clean checkout,
-  and the top has not been laid out on it.
-- Partition under the current top (runs port-eco-4 and release-1):
-  **SIGNOFF PASS**, 28 checks passed, and PASS under the release bars. It
-  is port-route-2 with the shift-hold ECO (`flow/port/eco_hold.tcl`) in two
-  rounds: 382 delay cells where the functional setup at SS could pay for
-  them, counted at 3.0 times their FF delay, and a full reroute
-  (port-eco-2); then one LVT cell on the last failing hold path swapped for
-  its RVT twin (port-eco-4). Setup +11.5 ps at SS, hold +1.3 ps at FF; the
-  project's utilization script fails on it: 59.09%.
-- Top (run top-route-8: the placement and tree of top-route-7, flow at
-  f4cc414 on the placement of top-route-6 and the partition views of
-  port-eco-4, routed again at c19f50e, with the routed swap, hold and slew
-  stages and the final stage): **SIGNOFF OPEN** with 28 checks passed,
-  among them drc, lvs, ir, electrical, crossings, clocks, gatesim and
-  mutants; slack is open on one pending item, func setup -12.9 ps at SS on
-  10 endpoints from fabric_in0_valid. Hold passes at every corner in both
-  modes (+4.6 ps at FF) and no pin breaks the slew limit. The core_clk
-  tree is fitted on a clock model whose stage errors were measured on
-  top-route-6's routed wires (`flow/top/clock_calibration.tsv`, `make
-  top-clock-calibration`), and every pre-route repair times the clock with
-  those errors: skew across the hierarchy is 98.5 ps at SS and every SRAM
-  leads its launching registers at FF. Routed hold still missed by 22.3 ps
-  at FF before the hold stage (57 endpoints in func), mostly scan inputs
-  (SI) of top registers whose neighbours in the chain sit on other
-  branches, whose routed clocks come up to 13 ps off the global-route
-  stage's model; the stage (`make top-route-hold`) put 253
-  BUFx2 in front of 220 pins, gave 33 pins near or over the slew limit
-  stronger drivers and routed only the 539 changed nets. Its sessions, the
-  swap stage and the global-route ECO now read the SDC after the wires, as
-  sign-off does, so that the port budgets count from sign-off's reference
-  register; before, they read input paths 4 to 7 ps better than sign-off
-  at FF. The scan inputs' functional setup paths are false, since no
-  register captures a scan input with scan_enable at 0 (`make
-  scan-inputs`). Static IR drop 1.15% VDD and 1.40% VSS. Records in
-  `runs/top_route.rst` section 11 and `runs/top_eco.rst` sections 6 and 7.
+  (`runs/port_route.rst` section 9). Its sign-off was run again on the RTL
+  with the send_stage change, which its file list names.
+- Top (run top-route-9: synthesis to GDS at 6f2948d on port-eco-5's views,
+  `runs/top_route.rst` section 13): every sign-off check passes. Setup
+  +9.1 ps at SS (u_regs.board_id into u_port3), hold +3.9 ps at FF, +10.5
+  ps at TT and +17.3 ps at SS in both modes, no pin over the slew limit,
+  drc 0, lvs, crossings, gatesim and mutants pass, IR drop 1.23% VDD and
+  1.36% VSS. The run's figures are recorded in `runs/signoff.csv`. Three
+  changes led to it: `send_stage` loads `marker_epoch` whenever its output
+  register is free, so that the fabric_in valid no longer reaches its
+  enable (top-route-8's only setup miss, -12.9 ps); the trunk leaves whole
+  stages early and trims each partition pin by the drive of the buffer
+  that drives it (partition registers within 1.6 ps of the top registers'
+  mean in the tree's model, where a trial at cef1a58 stopped at 13.1 ps);
+  and the routed hold stage aims 14 ps higher on paths that start or end
+  at a partition pin, which took flat func hold at FF from -2.5 to +2.6
+  ps.
+- Open: the project's clock report reads core_clk skew 115.8 ps at SS
+  across the hierarchy (limit 100; 100.3 ps at TT, 91.0 ps at FF), from
+  two SRAM clock pins of u_log1 that came 15 ps earlier than the tree's
+  model to 77 registers of u_log2's write buffer behind a clock net that
+  crosses the SRAM row; the tree stage's own model gave 101.3 ps over the
+  SRAM pins and registers, and no stage judges that figure yet. Flat timing
+  fails func setup at SS by 77.2 ps on board_id into u_port3, where the
+  partition's own hold repair put 202 ps of delay cells on its board_id
+  input against the partition constraints' minimum input delay of 0, and
+  shift hold at FF by 5.5 ps on a top input path whose budget counts from
+  another reference register in the flat session (signoff/pending).
 - Run release-1 (release 1.0, commit 16efc35) rebuilt top-route-6 byte for
   byte from a clean checkout and is **SIGNOFF OPEN** there, 28 checks
   passed, slack and electrical open on pending items alone
   (`runs/release.rst`). Its top is the one that integrators receive until a
-  clean-checkout run of the calibrated tree passes.
-- The tree's remaining error is in the new tap chains and the branches
-  behind them, which the calibration counts as exact, and at FF in the
-  register tree's own stages, which routed 13 ps earlier on average than
-  the model gave for the launch registers of the hold misses. The routed
-  hold stage now takes up what the tree leaves.
-- The committed flow lays the partition out for 58% (run port-route-3,
-  `runs/port_route.rst` section 9): CORE_UTILIZATION 41.2 and an aspect
-  ratio of 0.704 give an outline of 80.254 x 57.091 um, and the partition
-  and its ECO rounds run at 14 threads. Its ECO rounds (port-eco-5) end at
-  58.04% utilization; sign-off on it is in the table's partition rows. The
-  top has not yet been laid out on this outline: top-route-8 stands on
-  port-eco-4's views.
+  clean-checkout run of the current flow passes.
 - `make signoff` from a clean checkout has not been run at this state. Its
   critical path is estimated at about 5 hours 45 minutes on this machine:
   the partition at 14 threads alone (about 80 minutes from the CPU time of
-  port-route-3), its views, the top's layout (about 3 hours 25 minutes:
-  release-1's stages, the longer route of top-route-7 and the hold stage,
-  about 45 minutes alone) and the top's sign-off (48 minutes on
-  top-route-8) with the views after it. The top's release run follows only
+  port-route-3), its views, the top's layout (3 hours 18 minutes on
+  top-route-9, alone on the machine) and the top's sign-off (41 minutes on
+  top-route-9) with the views after it. The top's release run follows only
   a plain SIGNOFF PASS, and the partition gets its release run alone
   (`scripts/signoff_all.sh`).
 
@@ -169,42 +151,49 @@ The routed hold stage's comparison of its sessions before and after
 
 Open items and known weaknesses:
 
-- Top func setup misses by 12.9 ps at SS on 10 endpoints from
-  fabric_in0_valid into u_send0.marker_epoch (run top-route-8): the north
-  edge's port feeds send registers by their partition on the south edge,
-  whose branch clocks them 79 ps before the reference register, and one
-  net across the SRAM row takes 0.110 ns of the path.
+- core_clk skew across the hierarchy is 115.8 ps at SS on top-route-9
+  (limit 100), from the SRAM clock pins of u_log1 banks 2 and 3 (73.4 ps
+  before the register mean, 15 ps earlier than the tree's model) to 77
+  registers of u_log2's write buffer behind `clkbuf_leaf_691_core_clk`,
+  whose input net (`clknet_6_2_0_core_clk`) runs from north of the SRAM row
+  to the channel south of it with a 232.5 ps edge at SS. The tree stage's
+  model gave 101.3 ps over SRAM pins and registers, and neither the tree
+  stage nor the global-route stage judges that figure; the SRAM taps are
+  fitted to their lead, not to the skew's lower end (signoff/pending, key
+  clock_skew).
 - Two routed-top ECO stages follow detailed routing. `make top-route-fix`
   (`flow/top/eco_routed.tcl`) swaps RVT cells on failing setup paths for
-  their LVT twins and needs no router; on top-route-8 its second round's
-  swaps were applied (round one's 104 broke hold at FF and TT). `make
-  top-route-hold` (`flow/top/eco_hold.tcl`) puts BUFx2 chains in front of
-  hold misses, gives pins over 92% of the slew limit stronger drivers and
-  routes the nets on those cells again, keeping every other wire; a
+  their LVT twins and needs no router; on top-route-9 one round of 498
+  swaps took func setup at SS from -29.5 to +9.6 ps and broke no path.
+  `make top-route-hold` (`flow/top/eco_hold.tcl`) puts BUFx2 chains in
+  front of hold misses, 14 ps more on paths that start or end at a
+  partition pin, gives pins over 92% of the slew limit stronger drivers
+  and routes the nets on those cells again, keeping every other wire; a
   DRT-1231 pin's net is added and the router runs again, and a route that
   does not end clean falls back to routing the whole top again from its
-  global routes (`flow/common/eco_route.tcl`). On top-route-8 the 539
-  changed nets routed clean at the first try, in 55 minutes beside
-  another run, since the router's first iterations still cross the whole
-  top.
-- Flat timing of the routed top reads func setup -35.5 ps at SS from
-  u_regs.board_id[6] into u_port3 and hold -2.5 ps at FF in func and -5.3
-  ps in shift on paths across the partition pins that the views pass (run
-  top-route-8). The views count the port budgets from a top register, take
-  their checks at ideal input slews and leave out the checks' variation
-  (`runs/flat_views.rst`).
+  global routes (`flow/common/eco_route.tcl`). On top-route-9 it put 1,197
+  BUFx2 in front of 985 pins and routed the 2,238 changed nets clean at
+  the first try in 34 minutes.
+- Flat timing of the routed top (run top-route-9) reads func setup -77.2
+  ps at SS from u_regs.board_id[7] into u_port3, where the views give +9.1
+  ps: the partition's own hold repair put an HB4xp67 and an HB2xp67 on its
+  board_id input against the partition constraints' minimum input delay
+  of 0, and at the top that input arrives with a 210 ps edge, which the
+  view, characterized at an ideal edge, does not see (147.9 ps in the
+  HB4xp67 flat). Shift hold at FF reads -5.5 ps on fabric_in1_data[73]
+  into u_send1, a top input path whose port budget counts from a reference
+  register that the flat session picks among the partitions' registers
+  too (`runs/flat_views.rst`). func hold passes flat at every corner
+  (+2.6 ps at FF), as do the shift paths across the partition pins.
 - `make flat-timing` ends with a slack verdict on every session's summary
   and fails on a negative setup or hold slack or on a summary that cannot
-  be read (`make flat-cases`). On the top's sessions of run top-route-8 it
-  fails on func setup at SS (-35.5 ps) and on hold at FF (-2.5 ps in func,
-  -5.3 ps in shift), the figures under the pending key flat_timing
-  (top-eco-4: -156.6, -3.9 and -8.3 ps; release-1: -140.7, -14.5 and -0.3
-  ps).
-- Partition utilization: port-eco-4, under the current top, is 59.09%,
-  one tenth of a point outside the band that the project's script allows
-  around the specification's 58% (signoff/pending, key utilization); the
-  committed flow's port-eco-5 is 58.04%. Its margins are thin: setup +0.9
-  ps at SS, hold +1.2 ps at FF and hold buffers 7.97% of the 8% budget.
+  be read (`make flat-cases`). On top-route-9 it fails on func setup at SS
+  (-77.2 ps) and on shift hold at FF (-5.5 ps), the figures under the
+  pending key flat_timing (top-route-8: -35.5, -2.5 and -5.3 ps; release-1:
+  -140.7, -14.5 and -0.3 ps).
+- The partition of port-eco-5 has thin margins: setup +0.9 ps at SS, hold
+  +1.2 ps at FF and hold buffers 7.97% of the 8% budget. The top's hold
+  buffers are 7.93% of its cell area (budget 10%).
 - Routing an ECO's touched nets alone fails on this partition: once on
   DRT-1231 (a flop pin without an access point under other nets' wires),
   and once stalled at 51 spacing violations after the scan enable net was
