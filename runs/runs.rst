@@ -61,9 +61,9 @@ top-route-9 is the top laid out from synthesis on port-eco-5's views at
 6f2948d, 14 threads (``top_route.rst`` section 13): ``send_stage`` keeps
 fabric_in valid off ``marker_epoch``'s enable, the trunk trims each
 partition pin by the drive of its last buffer, and the routed hold stage
-aims 14 ps higher on paths across the partition pins. Sign-off: every check
-passes (SIGNOFF PASS once the pending row of top-route-8's setup miss was
-removed); the project's clock report fails on core_clk skew (115.8 ps at
+aims 14 ps higher on paths across the partition pins. Sign-off: SIGNOFF
+PASS, 30 checks passed, once the pending row of top-route-8's setup miss was
+removed and the partition signed off again; the project's clock report fails on core_clk skew (115.8 ps at
 SS) and flat timing fails (board_id setup, -77.2 ps at SS). Not yet rebuilt
 from a clean checkout.
 

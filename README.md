@@ -62,18 +62,21 @@ means the figure does not exist yet.
 
 ## Status
 
-Both levels pass the sign-off command on the latest layouts; the
-project's clock report and flat timing do not, and `make signoff` has not
-been run from a clean checkout at this state.
+Both levels are SIGNOFF PASS on the latest layouts (partition port-eco-5,
+top top-route-9); the project's clock report and flat timing fail on them,
+so `make signoff` would fail, and it has not been run from a clean checkout
+at this state.
 
 - Partition, committed flow (run port-eco-5: port-route-3 laid out for
   58% at 14 threads, with the shift-hold ECO in two rounds): **SIGNOFF
   PASS**, 27 checks passed, none pending; 58.04% utilized, 80.254 x 57.091
   um. Setup +0.9 ps at SS and hold +1.2 ps at FF, thinner than port-eco-4's
-  (`runs/port_route.rst` section 9). Its sign-off was run again on the RTL
-  with the send_stage change, which its file list names.
+  (`runs/port_route.rst` section 9). Its sign-off was run again at 6f2948d
+  on the same database, since its file list names the changed send_stage:
+  SIGNOFF PASS, 28 checks passed, the same figures.
 - Top (run top-route-9: synthesis to GDS at 6f2948d on port-eco-5's views,
-  `runs/top_route.rst` section 13): every sign-off check passes. Setup
+  `runs/top_route.rst` section 13): **SIGNOFF PASS**, 30 checks passed,
+  none pending. Setup
   +9.1 ps at SS (u_regs.board_id into u_port3), hold +3.9 ps at FF, +10.5
   ps at TT and +17.3 ps at SS in both modes, no pin over the slew limit,
   drc 0, lvs, crossings, gatesim and mutants pass, IR drop 1.23% VDD and
