@@ -67,8 +67,8 @@ removal sessions (35), global route with the three ECO rounds (15),
 detailed route and fill (60), the routed ECO's three rounds with six
 checks each (8) and the final report and GDS (9). From the empty build
 folder to the top's sign-off verdict the stages on the critical path took
-5 hours 16 minutes (4,180 + 3,456 + 79 + 106 + 8,758 + 2,402 s), within the
-six hours that the requirements allow. The top's release run comes
+5 hours 16 minutes (4,180 + 3,456 + 79 + 106 + 8,758 + 2,402 s), within six
+hours. The top's release run comes
 after its plain run, since its record check compares with the figures
 that the plain run writes, and adds 2,000 s, so the whole ``make
 signoff`` took 5 hours 50 minutes on its critical path (the second

@@ -43,7 +43,14 @@ top-route-8     c19f50e  ECO final   -12.9    -102.2   +4.6     0         0    7
 port-route-3    6c0ff31  final       .        .        -83.4    0         0    2,458 um2, 57.37%
 port-eco-5      6c0ff31  ECO final   +0.9     0        +1.2     0         0    2,467 um2, 58.04%
 top-route-9     6f2948d  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
+release-2       a8d48df  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
+
+release-2 is ``make signoff`` from a clean checkout at a8d48df, release
+2.0 (``release2.rst``). It rebuilt the partition of port-eco-5 byte for
+byte and the top of top-route-9 with the same figures at every stage, and
+both levels are SIGNOFF PASS; the project's clock report and flat timing
+fail on the top.
 
 release-1 is ``make signoff`` from a clean checkout at 16efc35, release
 1.0 (``release.rst``). It rebuilt the partition of port-eco-4 and the top
@@ -64,8 +71,8 @@ partition pin by the drive of its last buffer, and the routed hold stage
 aims 14 ps higher on paths across the partition pins. Sign-off: SIGNOFF
 PASS, 30 checks passed, once the pending row of top-route-8's setup miss was
 removed and the partition signed off again; the project's clock report fails on core_clk skew (115.8 ps at
-SS) and flat timing fails (board_id setup, -77.2 ps at SS). Not yet rebuilt
-from a clean checkout.
+SS) and flat timing fails (board_id setup, -77.2 ps at SS). Rebuilt from a
+clean checkout as release-2.
 
 top-route-8 is top-route-7's placement and tree routed again at c19f50e:
 the global-route ECO and the routed sessions read the SDC after the wires,

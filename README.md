@@ -16,13 +16,16 @@ the log control, the coordinator and the register file.
 ## Targets and results
 
 Each figure names the run and commit that made it (runs table in
-`runs/runs.rst`). Run release-1 is `make signoff` from a clean checkout at
-commit 16efc35, release 1.0; it rebuilt the partition of port-eco-4 and
-the top of top-route-6 byte for byte (`runs/release.rst`). Run top-route-9
-is the latest top: laid out from synthesis at commit 6f2948d on the views
-of the partition of port-eco-5 (the committed partition flow, laid out for
-58%), with the routed swap and hold stages and the final stage, at 14
-threads; it has not yet been rebuilt from a clean checkout. Routed figures
+`runs/runs.rst`). Run release-2 is `make signoff` from a clean checkout at
+commit a8d48df, release 2.0 (`runs/release2.rst`): it rebuilt the
+partition of port-eco-5 byte for byte and the top of top-route-9 with the
+same figures at every stage, and both levels are SIGNOFF PASS, so every
+figure below that names port-eco-5 or top-route-9 is also release-2's.
+Run top-route-9 is the top laid out from synthesis at commit 6f2948d on
+the views of the partition of port-eco-5 (the committed partition flow,
+laid out for 58%), with the routed swap and hold stages and the final
+stage, at 14 threads. Run release-1 (commit 16efc35, release 1.0,
+`runs/release.rst`) rebuilt port-eco-4 and top-route-6. Routed figures
 come from the sign-off command (`signoff run`) or from the project's own
 scripts on the routed database. Top-level figures rest on the partition's
 abstract and the SRAM's typical-only model, so they are estimates. A dash
@@ -53,7 +56,7 @@ means the figure does not exist yet.
 | DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage (top on top-route-9, 6f2948d) | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% (on the RTL with the send_stage change) | sign-off mutants, top-route-9, 6f2948d | met |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% | CI mutants_port, 23ab9fc | met |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% with the partition bench (`tests/port/sarod_port_tb.sv`, an extra bench of the sign-off configuration); 86.7%, 95% by the design's own bench alone, as the release bars count (survivors 16, 19, 22, 23, 99) | CI mutants_port, 23ab9fc; release-2, a8d48df | met (thin at release) |
 | Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-5; top-route-9 | met |
 | Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (the top's own chains and each partition's two) on the routed netlists (`make scan-shift`) | top-route-9 with port-eco-5 | met |
 | No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-9 with port-eco-5 | met |
@@ -62,10 +65,14 @@ means the figure does not exist yet.
 
 ## Status
 
-Both levels are SIGNOFF PASS on the latest layouts (partition port-eco-5,
-top top-route-9); the project's clock report and flat timing fail on them,
-so `make signoff` would fail, and it has not been run from a clean checkout
-at this state.
+Release 2.0 is commit a8d48df. Its `make signoff` from a clean checkout on
+an empty build folder, run release-2 (`runs/release2.rst`), signs off both
+levels: the partition (port-eco-5 again, byte for byte) and the top
+(top-route-9 again) are **SIGNOFF PASS**. `make signoff` still fails,
+because two of the project's own scripts fail on the top: the clock report
+(core_clk skew 115.8 ps at SS against 100 ps) and flat timing (func setup
+-77.2 ps at SS, shift hold -5.5 ps at FF); both stand in signoff/pending
+with their causes.
 
 - Partition, committed flow (run port-eco-5: port-route-3 laid out for
   58% at 14 threads, with the shift-hold ECO in two rounds): **SIGNOFF
@@ -101,19 +108,19 @@ at this state.
   input against the partition constraints' minimum input delay of 0, and
   shift hold at FF by 5.5 ps on a top input path whose budget counts from
   another reference register in the flat session (signoff/pending).
+- Run release-2 (release 2.0, commit a8d48df): `make signoff` from a clean
+  checkout, started at 16:58 UTC at the beginning of a session. The
+  partition's layout took 4,406 s at 14 threads, its views 75 s, the top's
+  layout 13,518 s (11,895 s in top-route-9 alone on the machine; here the
+  partition's release run shared the cores for an hour, and a tree trial
+  at low priority for two hours) and the top's sign-off 2,817 s: 5 hours
+  49 minutes from the empty folder to the top's verdict
+  (`runs/release2.rst`). The partition's release run passed (SIGNOFF PASS,
+  28 passed), and so did the top's (SIGNOFF PASS, 30 passed); `make
+  signoff` ended after 6 hours 39 minutes, exit 1, on the project's clock
+  report and flat timing.
 - Run release-1 (release 1.0, commit 16efc35) rebuilt top-route-6 byte for
-  byte from a clean checkout and is **SIGNOFF OPEN** there, 28 checks
-  passed, slack and electrical open on pending items alone
-  (`runs/release.rst`). Its top is the one that integrators receive until a
-  clean-checkout run of the current flow passes.
-- `make signoff` from a clean checkout has not been run at this state. Its
-  critical path is estimated at about 5 hours 45 minutes on this machine:
-  the partition at 14 threads alone (about 80 minutes from the CPU time of
-  port-route-3), its views, the top's layout (3 hours 18 minutes on
-  top-route-9, alone on the machine) and the top's sign-off (41 minutes on
-  top-route-9) with the views after it. The top's release run follows only
-  a plain SIGNOFF PASS, and the partition gets its release run alone
-  (`scripts/signoff_all.sh`).
+  byte and was SIGNOFF OPEN there (`runs/release.rst`).
 
 `make signoff` rebuilds both levels to GDS and runs the command, its
 release bars and the project's own scripts (`scripts/signoff_all.sh`): the
@@ -163,7 +170,30 @@ Open items and known weaknesses:
   model gave 101.3 ps over SRAM pins and registers, and neither the tree
   stage nor the global-route stage judges that figure; the SRAM taps are
   fitted to their lead, not to the skew's lower end (signoff/pending, key
-  clock_skew).
+  clock_skew). A tree-stage trial after release 2.0 (tree-1,
+  `runs/top_route.rst` section 14, changes in `runs/tree_trial1.patch`,
+  not in the flow) gave such buffers a repeater on their loads' side and
+  counted cfg_clk from its gate: the model's span over SRAM pins and
+  registers fell from 101.3 to 89.0 ps, but three SRAM taps lost their
+  lead (down to 18 ps at FF), so it was not laid out.
+- The tree stage's model puts the cfg_clk registers 77 ps too early at
+  SS. With both corners loaded, cfg_clk's latency up to its gate mixes
+  them, and the stage fitted the divider gate's tap so that the cfg_clk
+  registers met the core_clk registers that they exchange data with
+  (489.6 ps in its model on top-route-9); with the slow corner alone the
+  gate's output already comes at 530.3 ps, and the routed registers come
+  at 566.7 ps, 85 ps after the core_clk register mean (clock report). The
+  lateness costs the cfg_clk to core_clk paths their setup margin: the
+  top's worst setup (+9.1 ps at SS on board_id) and the flat board_id miss
+  lie on it. Found by a probe after top-route-9 and not fixed in release
+  2.0, since the fix (counting the registers from core_clk's arrival at
+  the gate's output) needs the top laid out again (`runs/release2.rst`
+  section 6).
+- Under the release bars, which count only the design's own bench, the
+  partition's mutants score 86.7% (limit 85%): survivors 16, 19 and 22 of
+  the crossing FIFO are caught only by the partition bench, an extra bench
+  of the sign-off configuration, and have no test in the design's own
+  bench yet.
 - Two routed-top ECO stages follow detailed routing. `make top-route-fix`
   (`flow/top/eco_routed.tcl`) swaps RVT cells on failing setup paths for
   their LVT twins and needs no router; on top-route-9 one round of 498
@@ -281,7 +311,7 @@ The test command, which CI runs, is `make ci`.
 | `make port-final`, `make port-eco2`, `make port-views` | the partition to GDS, its shift-hold ECO in two rounds on the routed database (`flow/port/eco_hold.tcl`: delay cells and a full reroute, then LVT to RVT swaps), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
 | `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk with its north spur, the taps of SRAMs, the cfg_clk gate and every late branch, and the scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), removal chains on asynchronous pins (`removal_chains.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, hold at FF alone, removal in shift at FF), and after detailed routing `make top-route-fix`, which swaps RVT cells on failing setup paths for their LVT twins on the routed database (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner, six sessions side by side), and `make top-route-hold`, which puts delay cells in front of the routed hold misses and stronger drivers on the pins over the slew limit and routes the top again (`flow/top/eco_hold.tcl`, with `eco_hold_need.tcl` sessions before and after and `eco_hold_compare.py` to keep or drop the result) |
 | `make metrics`, `make clock-report`, `make scan-shift`, `make scan-inputs`, `make xprop` | the project's own scripts on the final databases |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and its release bars, the project's own scripts and the hand-off views (`make views`), with stages side by side (`scripts/signoff_all.sh`; run release-1: 5 hours 16 minutes to the top's verdict) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and its release bars, the project's own scripts and the hand-off views (`make views`), with stages side by side (`scripts/signoff_all.sh`; run release-2: 5 hours 49 minutes to the top's verdict, 6 hours 39 minutes with the top's release run) |
 
 Tools needed: the `signoff` sign-off command, OpenROAD-flow-scripts with the
 ASAP7 platform (`$FLOW_HOME`), OpenROAD, Yosys with `read_slang`, Verilator,
@@ -309,36 +339,42 @@ changes. `make views-cases` shows each read-back rejecting a bad input from
 The SDC stands alone: port delays are numbers for each corner, where the
 project's constraints refer to a register's clock arrival through the
 sign-off command's helper. The kit's extraction rules have one model, so one
-SPEF serves all three corners. The top is not signed off, so its views
-come from release 1.0's routed database (top-route-6, run views-3, and
-again in run release-1 in 385 s) and carry its open timing; no views were
-built from top-route-7. Its GDS labels no supply pin, and its LEF gives VDD and VSS on
-the M8 and M9 straps.
+SPEF serves all three corners. Release 2.0's views come from run
+release-2's final databases (top-route-9's top, signed off), built and read
+back in 609 s by `make signoff`; release 1.0's came from top-route-6 (run
+views-3, and again in run release-1 in 385 s) and carried its open timing.
+The top's GDS labels no supply pin, and its LEF gives VDD and VSS on the
+M8 and M9 straps.
 
 ## Release
 
-Release 1.0 is commit 16efc35. Its `make signoff` from a clean checkout,
-run release-1 (`runs/release.rst`), gave the figures in the table below:
-the partition and the top were rebuilt byte for byte as port-eco-4 and top-route-6, and
-the stages up to the top's sign-off verdict took 5 hours 16 minutes, and
-5 hours 50 minutes with the top's release run. The
-design is not signed off. The partition passes, and the top is open on the
-items listed under Status.
+Release 2.0 is commit a8d48df. Its `make signoff` from a clean checkout on
+an empty build folder, run release-2 (`runs/release2.rst`), rebuilt the
+partition of port-eco-5 byte for byte and the top of top-route-9 with the
+same figures, and took 5 hours 49 minutes up to the top's sign-off verdict
+(6 hours 39 minutes with the top's release run after its plain run).
+Both levels are signed off; the project's clock
+report and flat timing fail on the top, so `make signoff` exits 1. The
+commit after a8d48df adds this record and the tree trial's patch in
+`runs/` and changes no design, constraint or flow file.
 
 | Level | Sign-off | Release bars | Setup at SS (func) | Worst hold | DRC | IR drop VDD / VSS |
 | --- | --- | --- | --- | --- | --- | --- |
-| `sarod_port` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | +11.5 ps (shift +396.9) | +1.3 ps at FF | 0 | 0.34% / 0.34% |
-| `sarod_ckpt` | SIGNOFF OPEN, 28 passed; slack and electrical open | SIGNOFF FAIL, 28 passed; slack and electrical failed | -43.0 ps, 167 endpoints, TNS -1.733 ns (shift +3,076.7) | -14.5 ps at FF (52 func, 51 shift), -0.3 ps at TT | 0 on 136 of 680 windows | 1.28% / 1.47% |
+| `sarod_port` | SIGNOFF PASS, 28 passed | SIGNOFF PASS, 28 passed | +0.9 ps, TNS 0 (shift +401.8) | +1.2 ps at FF (shift), +2.3 ps (func) | 0 on 36 of 54 windows | 0.33% / 0.31% |
+| `sarod_ckpt` | SIGNOFF PASS, 30 passed | SIGNOFF PASS, 30 passed | +9.1 ps, TNS 0 (shift +3,183.3) | +3.9 ps at FF, both modes | 0 on 136 of 680 windows | 1.23% / 1.36% |
 
-The project's own scripts on the same build: flat timing func setup -140.7
-ps at SS and hold -14.5 ps at FF, clock report failing on the core_clk skew (146.9 ps), scan shift 2 of 2
-and 11 of 11 chains, four-state check passing, hold buffers 7.86%, 7.22%
-and 7.58%, SLVT 0%, utilization failing on the partition (59.09%), views
-built and read back. Commits from 16efc35 to 1bb5c22 change records,
-documents, comments, one metrics test case and the make options of `make
-signoff`'s own-script stages (`runs/release.rst`, section 5). Later commits
-add the flat-timing verdict (5b3d5c5) and the calibrated tree of
-top-route-7 (f4cc414), which release 1.0 does not hold.
+The project's own scripts on the same build: flat timing fails (func setup
+-77.2 ps at SS, shift hold -5.5 ps at FF; func hold +2.6 ps at FF), the
+clock report fails on core_clk skew (115.8 ps at SS), scan shift passes
+(2 of 2 and 11 of 11 chains), the scan-input check and the four-state
+check pass, hold buffers 7.97%, 7.93% and 7.95%, SLVT 0%, utilization
+58.04% and channels at most 10.805 um pass, and every script's bad cases
+fail as intended. The hand-off views of both levels were built from the
+run's databases and read back in 609 s.
+
+Release 1.0 (commit 16efc35, run release-1, `runs/release.rst`) rebuilt
+port-eco-4 and top-route-6: the partition passed, and the top was SIGNOFF
+OPEN (func setup -43.0 ps at SS, hold -14.5 ps at FF).
 
 ## Documents
 
