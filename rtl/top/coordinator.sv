@@ -158,7 +158,10 @@ module coordinator (
   // ==========================================================================
 
   // Acknowledges must be seen low after freeze_req fell, so the first pin
-  // sample that counts is the one after the resume edge.
+  // sample that counts is the one after the resume edge. freeze_req also
+  // falls with a core reset, and the modules may still be frozen, so the
+  // reset value waits for every acknowledge too; the first sample that counts
+  // is the one after the first edge out of reset.
   always_comb begin
     release_wait_next = release_wait;
     if (resume_now) begin
@@ -176,7 +179,7 @@ module coordinator (
     if (!rst_n) begin
       marker_wait   <= 4'h0;
       release_armed <= 1'b0;
-      release_wait  <= 8'h00;
+      release_wait  <= 8'hFF;
       ckpt_busy     <= 1'b1;
       busy_seen     <= 1'b1;
     end else begin

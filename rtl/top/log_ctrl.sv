@@ -16,6 +16,7 @@ module log_ctrl #(
   // checkpoint control
   input  logic                  freeze,
   input  logic                  resume,
+  input  logic [15:0]           expect_epoch,
   output logic                  marker_in,
   output logic                  port_clear,
   output logic                  drop_pulse,
@@ -52,6 +53,7 @@ module log_ctrl #(
   logic         hold_early;
   logic [CREDIT_BITS-1:0] credits;
   logic         win_req_q;
+  logic         write_q;
 
   logic [127:0] buffer_data [2];
   logic [1:0]   buffer_count;
@@ -89,10 +91,12 @@ module log_ctrl #(
 
   // issue decision
   logic       buffer_used;
-  logic       buffer_full;
+  logic       write_first;
   logic       window_go;
   logic       deliver_go;
   logic       bypass_go;
+  logic       buffer_bypass;
+  logic       spend;
   logic       append;
   logic       drop;
   logic       read_go;
@@ -103,15 +107,20 @@ module log_ctrl #(
   assign buffer_used = (buffer_count != 2'd0);
   assign window_go   = win_req & ~win_req_q;
 
-  // The buffer counts as full when it holds two flits, or one with another
-  // arriving, and the write then wins its bank against a delivery read. With
-  // two flits alone, a half-rate fabric keeps each read one bank ahead of the
-  // write, writes drop to one in two cycles and the crossing buffer overruns.
-  assign buffer_full = buffer_count[1] | (buffer_count[0] & accept);
+  // On a conflict for one bank, the side that went in the cycle before goes
+  // first: it has just caught up with the other one, which paused, and takes
+  // the lead. Each side then runs behind the other at its own rate until the
+  // leader pauses. A full write buffer always goes first.
+  assign write_first = buffer_count[1] | write_q;
   assign deliver_go  = landed & has_credit & ~freeze & ~at_end & ~window_go
-                     & ~(buffer_full & (head[1:0] == land[1:0]));
+                     & ~(buffer_used & write_first & (head[1:0] == land[1:0]));
 
   assign bypass_go   = arrive_data & empty & ~freeze & ~hold_early & has_credit & ~window_go;
+
+  // With every landed flit delivered, the flit that is being written also
+  // goes out as a bypass. Under a steady receive stream the log then empties
+  // at the next cycle without an arrival and returns to bypass.
+  assign buffer_bypass = buffer_used & ~landed & ~freeze & ~hold_early & has_credit & ~window_go;
   assign append      = arrive_data & ~bypass_go & ~full;
   assign drop        = arrive_data & full;
 
@@ -121,6 +130,7 @@ module log_ctrl #(
   assign read_select = window_go ? win_slot[1:0] : head[1:0];
   assign read_row    = window_go ? win_slot[9:2] : head[9:2];
   assign write_go    = buffer_used & ~(read_go & (read_select == land[1:0]));
+  assign spend       = deliver_go | bypass_go | buffer_bypass;
 
   // write buffer
   logic [1:0] buffer_count_next;
@@ -138,7 +148,9 @@ module log_ctrl #(
       buffer_wptr  <= 1'b0;
       buffer_rptr  <= 1'b0;
       in_ready     <= 1'b0;
+      write_q      <= 1'b0;
     end else begin
+      write_q      <= write_go;
       buffer_count <= buffer_count_next;
       if (append)
         buffer_wptr <= ~buffer_wptr;
@@ -157,21 +169,27 @@ module log_ctrl #(
       empty   <= 1'b1;
       credits <= CREDIT_BITS'(CREDITS);
     end else begin
-      if (deliver_go)
+      if (deliver_go | buffer_bypass)
         head <= head_step;
       if (append)
         tail <= tail + 11'd1;
       if (write_go)
         land <= land + 11'd1;
-      empty   <= ~append & (empty | (single & deliver_go));
-      credits <= credits - CREDIT_BITS'(deliver_go | bypass_go) + CREDIT_BITS'(credit);
+      empty   <= ~append & (empty | (single & (deliver_go | buffer_bypass)));
+      credits <= credits - CREDIT_BITS'(spend) + CREDIT_BITS'(credit);
     end
   end
 
   // markers and hold
+  // A marker passed the epoch check in the partition against the expected
+  // epoch of two or three cycles before. A resume or a LAST_EPOCH write in
+  // between changes the expected epoch, so the marker is checked again here
+  // and is stale unless it still matches.
   logic marker_take;
+  logic epoch_match;
 
-  assign marker_take = arrive_marker & ~marker_in & ~resume;
+  assign epoch_match = (in_data[15:0] == expect_epoch);
+  assign marker_take = arrive_marker & ~marker_in & ~resume & epoch_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -195,7 +213,7 @@ module log_ctrl #(
         log_start <= head;
       if (marker_take)
         log_end <= tail;
-      stale_pulse <= arrive_marker & (marker_in | resume);
+      stale_pulse <= arrive_marker & ~marker_take;
       drop_pulse  <= drop;
       port_clear  <= ~freeze & (hold_early ? (head == log_end) : empty);
     end
@@ -223,8 +241,9 @@ module log_ctrl #(
     end
   end
 
-  // The write data register also carries a bypass flit. A bypass needs an
-  // empty write buffer, so the two never meet.
+  // The write data register also carries a bypass flit. A bypass from the
+  // receive stream needs an empty write buffer, and a bypass from the buffer
+  // is the flit being written.
   always_ff @(posedge clk) begin
     if (buffer_used)
       ram_write_data <= buffer_data[buffer_rptr];
@@ -249,7 +268,7 @@ module log_ctrl #(
     end else begin
       issue_read   <= read_go;
       issue_window <= window_go;
-      issue_bypass <= bypass_go;
+      issue_bypass <= bypass_go | buffer_bypass;
     end
   end
 

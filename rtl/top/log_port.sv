@@ -16,6 +16,7 @@ module log_port (
 
   input  logic         freeze,
   input  logic         resume,
+  input  logic [15:0]  expect_epoch,
   output logic         marker_in,
   output logic         port_clear,
   output logic         drop_pulse,
@@ -55,6 +56,7 @@ module log_port (
     .in_ready       (in_ready),
     .freeze         (freeze),
     .resume         (resume),
+    .expect_epoch   (expect_epoch),
     .marker_in      (marker_in),
     .port_clear     (port_clear),
     .drop_pulse     (drop_pulse),

@@ -28,6 +28,7 @@ module tb_log_port;
   logic         out_ready;
   logic         freeze;
   logic         resume;
+  logic [15:0]  expect_epoch = 16'h0000;
   logic         marker_in;
   logic         port_clear;
   logic         drop_pulse;
@@ -566,6 +567,46 @@ module tb_log_port;
       fail("full log did not replay in 1,024 consecutive cycles");
   endtask
 
+  // A released log must deliver one flit a cycle while the receive stream
+  // runs at its full rate of eight words in nine cycles, so it drains at
+  // one ninth of a flit a cycle: 300 flits in about 2,700 cycles.
+  task automatic drain_against_stream(input string what);
+    int unsigned start;
+    start = cycle;
+    while (head != tail && cycle - start < 4000)
+      @(posedge clk);
+    $display("  %s: log empty after %0d cycles, overruns %0d", what, cycle - start, overruns);
+    if (head != tail)
+      fail($sformatf("%s: log of %0d flits not drained in 4,000 cycles", what, tail - head));
+    if (overruns != 0)
+      fail($sformatf("%s: crossing buffer overrun", what));
+    source_mode = SOURCE_QUEUE;
+    stop_source();
+    wait_sent();
+    drain();
+  endtask
+
+  task automatic test_drain();
+    $display("test: released log against a full-rate receive stream");
+    sink_mode = SINK_READY;
+    command();
+    send_data(300);
+    wait_sent();
+    overruns = 0;
+    do_resume();
+    source_mode = SOURCE_CROSSING;
+    drain_against_stream("after a resume");
+
+    $display("test: fabric stall, then a full-rate receive stream");
+    overruns = 0;
+    sink_mode = SINK_STOP;
+    source_mode = SOURCE_CROSSING;
+    repeat (340)
+      @(posedge clk);
+    sink_mode = SINK_READY;
+    drain_against_stream("after a stall");
+  endtask
+
   task automatic test_lockstep();
     $display("test: half-rate fabric against a full-rate receive stream");
     sink_mode = SINK_READY;
@@ -681,6 +722,7 @@ module tb_log_port;
     test_early_marker();
     test_full_and_replay();
     test_lockstep();
+    test_drain();
     test_random();
     test_reset();
 
