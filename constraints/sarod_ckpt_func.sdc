@@ -137,10 +137,10 @@ for {set chain 0} {$chain < 11} {incr chain} {
 if {![info exists ::sarod_scan_free]} {
   # With scan_enable held at 0 every scan flop takes its D input, so no
   # register captures a scan input in this mode. Each scan_in port reaches
-  # only SI pins of scan flops whose SE pin is at 0 here, which the flat
-  # timing sessions prove on the routed netlists of both levels
-  # (scripts/flat_sta.tcl, scan input check), so the ports' setup paths are
-  # false in functional mode. Their hold checks stay, as for every clocked
+  # only SI pins of scan flops whose SE pin is at 0 here, which the scan
+  # input check proves on the final netlists of both levels
+  # (scripts/scan_inputs.tcl, make scan-inputs), so the ports' setup paths
+  # are false in functional mode. Their hold checks stay, as for every clocked
   # port, and shift times the chains at 200 MHz.
   set_false_path -setup -from [get_ports scan_in*]
 }
