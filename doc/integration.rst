@@ -249,7 +249,8 @@ mode. In scan shift every port has 0 to 1,000 ps in and out against the
 functional mode, where ``scan_out`` is held at 0 by ``test_mode``. With
 ``scan_enable`` at 0 no register captures a scan input, so the
 functional SDC declares the setup paths from ``scan_in`` false and keeps
-their hold checks; ``make scan-inputs`` shows on the final netlists that
+their hold checks. The reason given there is the scan input check
+(``make scan-inputs``), which shows on the final netlists of both levels that
 every register that a scan input reaches takes it on SI with SE at 0.
 
 6 Resets
@@ -273,11 +274,11 @@ rst_rxN_n       south,       16 rx_clkN cycles           partition N
 
 The resets may be applied in any order and alone. A minimum counts cycles of
 a running clock, so each ``rst_rxN_n`` needs its link's recovered clock
-running. ``cfg_clk`` stops while the core domain is in reset, so after a
-core reset ``rst_cfg_n`` must stay low for 36 ``core_clk`` cycles after
-``rst_core_n`` rises. ``cfg_clk`` starts at the fourth edge (two
-synchronizer stages and the divider's enable), and 16 ``cfg_clk`` cycles
-follow.
+running. ``cfg_clk`` stops while the core domain is in reset. When
+``rst_cfg_n`` is asserted with a core reset, it must stay low for 36
+``core_clk`` cycles after ``rst_core_n`` rises. ``cfg_clk`` starts at the
+fourth edge (two synchronizer stages and the divider's enable), and 16
+``cfg_clk`` cycles follow.
 
 No port accepts a transfer while the logic behind it is in reset, and a
 checkpoint command is ignored while a reset is being released

@@ -171,6 +171,12 @@ room, or into the log, from which it is delivered in order after the flits
 ahead of it. The ordering rule is checked on every cycle: no flit is delivered
 ahead of a flit that arrived before it on the same link.
 
+A log that is neither empty nor held delivers one flit per cycle while
+``fabric_outN_ready`` is high, even while its link receives at the full rate.
+It therefore drains at the difference of the two rates, about one flit in
+nine cycles (about 9,200 cycles, or 8.2 us, for 1,024 flits), and then
+returns to bypass.
+
 With ``fabric_outN_ready`` high and an empty log, a received flit leaves on
 ``fabric_outN`` within 32 cycles of the ``rx_clkN`` edge that took it.
 
@@ -182,8 +188,8 @@ Accepted words are sent on ``txN`` in order. ``txN_flit`` and ``txN_type``
 change only on ``core_clk`` edges, and the PCS takes every word that the
 block drives, one a cycle. When there is no word to send the block drives the
 idle word. ``txN_ready`` throttles the block. A data word or marker is
-driven after an edge only if ``txN_ready`` was high at the edge before it. The PCS
-must therefore accept one more word after it lowers ``txN_ready``.
+driven after edge k only if ``txN_ready`` was high at edge k-1, so the PCS
+must accept two more words after it lowers ``txN_ready``.
 
 6 Checkpoints
 =============
@@ -195,6 +201,9 @@ The block holds the epoch of the last completed checkpoint in LAST_EPOCH.
 A command is ``ckpt_start`` high at a ``core_clk`` edge. It is taken when
 ``ckpt_busy`` is low and ``ckpt_epoch`` equals LAST_EPOCH + 1 (modulo
 2^16). Any other command is ignored and counted in IGNORED.
+
+The host repeats a command until CMD_EPOCH shows it taken on every block, and
+commands the next epoch only after every block has resumed the current one.
 
 When a command is taken at edge 0:
 
@@ -211,15 +220,21 @@ When a command is taken at edge 0:
   marker.
 * Each log is held (section 6.3). Its flits are delivered no further.
 
+Each marker takes BOARD_ID when it is built. A BOARD_ID write between a
+command and its markers may reach some of them and not others.
+
+A command while ``rst_core_n`` is low or at the first four edges after it
+rises is ignored, and may or may not be counted in IGNORED.
+
 6.2 Freeze handshake
 --------------------
 
 Memory module M raises ``freeze_ack[M]`` once it has stopped at one emulated
 cycle, and lowers it after ``freeze_req[M]`` falls. An acknowledge counts for
-a checkpoint only when it is seen high after that checkpoint's command has
-been taken and ``freeze_req`` has risen. The block registers ``freeze_ack``
-at its input, so an acknowledge that is first high at the edge just before
-a resume edge does not count for that checkpoint.
+a checkpoint when it is seen high after that checkpoint's command has been
+taken and ``freeze_req`` has risen. The block registers ``freeze_ack``
+at its input, so an acknowledge counts for a checkpoint only if it is first
+high three or more edges before the resume edge.
 
 6.3 Logs and markers
 --------------------
@@ -235,7 +250,7 @@ including, LOG_END:
 
 * LOG_START is the head index when the command is taken. Flits that had left
   the log for the output by then are not in the checkpoint log, even if they
-  are still on their way to ``fabric_outN``.
+  are still on their way to ``fabric_outN`` (at most seven flits).
 * LOG_END is the tail index when the link's marker is accepted, and its bit 31
   shows that the marker is in.
 
@@ -243,6 +258,13 @@ A marker accepted before the command (an early marker) holds its log at once.
 Flits ahead of it continue to be delivered, flits behind it are appended, and
 delivery stops when the head reaches LOG_END. When the command is taken the
 link already counts as closed, and LOG_START is the head index at that time.
+A LAST_EPOCH write does not release a log held by an early marker, so
+LAST_EPOCH is written only while no LOG_END bit 31 is set.
+
+A marker that has passed the epoch check of its link (section 5.1) is checked
+again when it reaches the log, and is accepted only if its epoch still equals
+LAST_EPOCH + 1. If a resume or a LAST_EPOCH write has changed LAST_EPOCH in
+between, the marker is dropped as stale (STALE_MARKERS + 1, suspect set).
 
 Flits that arrive after a link's marker are appended behind the logged ones,
 and are delivered after them. A log that holds 1,024 flits drops the
@@ -251,8 +273,10 @@ arriving data flit, counts it in DROPS and sets suspect.
 6.4 Done
 --------
 
-``ckpt_done`` rises when every ``freeze_ack`` has been seen high and every
-link's marker is in, and stays high until the resume.
+``ckpt_done`` shows that every ``freeze_ack`` has been seen high and every
+link's marker is in. It rises after the second edge after the last
+acknowledge is first high at the pin or the last marker is accepted, and
+stays high until the resume.
 
 6.5 Resume and abort
 --------------------
@@ -265,14 +289,16 @@ the command until its resume), and is ignored otherwise. A resume:
   done, so that markers of that epoch are stale from then on and every block
   expects the same next epoch,
 * releases every log, which delivers its flits in order and then returns to
-  bypass,
+  bypass (section 5.2),
 * starts the quiet time: ``fabric_inN_ready`` stays low for QUIET cycles
   after the resume edge. A QUIET value below 2 acts as 2.
 
 A resume before ``ckpt_done`` is an abort. It sets ``ckpt_incomplete`` and
-the MISSING register, with a bit for each acknowledge and each marker that
-was not in. ``ckpt_incomplete`` is cleared when the next command is taken.
-MISSING keeps its value until the next abort.
+the MISSING register. MISSING has a bit for each acknowledge and marker that
+``ckpt_done`` was still waiting for at the resume edge, so a marker accepted
+at either of the two edges before the resume edge is shown missing although
+its LOG_END bit 31 is set. ``ckpt_incomplete`` is cleared when the next
+command is taken. MISSING keeps its value until the next abort.
 
 With ``fabric_outN_ready`` high, a full log of 1,024 flits leaves on
 ``fabric_outN`` in 1,024 consecutive cycles, while no new flits arrive.
@@ -286,8 +312,10 @@ with a ready fabric only, and a slower fabric needs a larger value.
 ``ckpt_busy`` is high:
 
 * while the core domain is in reset, and until its first command can be taken,
-* from a taken command until its resume, and then until every ``freeze_ack``
-  has been seen low,
+* from a taken command until its resume,
+* after a resume or a core reset, until every ``freeze_ack`` has been seen
+  low, so that an acknowledge that was high when ``freeze_req`` fell never
+  counts for a later checkpoint,
 * from a taken command until its marker has been driven on every ``txN``, so
   that a marker held back by a low ``txN_ready`` never meets a later command,
 * while any log holds flits that are not behind an early marker. A log held
@@ -305,18 +333,21 @@ skew.
 
 Each AXI4-Lite read or write takes one address and one data phase. The block
 handles one transfer at a time. A write is taken when its address and data
-are both valid, and no read is taken while either of them is valid, so when a
-write and a read are both pending the write is performed first and the read
-returns the written value. Writes to a read-only register are ignored with
-OKAY. An address outside the map returns SLVERR, and reads return zero
-there. ``wstrb`` is ignored, and every write writes the whole register. Reads of the log
-window take up to 16 ``cfg_clk`` cycles from the address to ``rvalid``.
+are both valid. A read that is valid at a ``cfg_clk`` edge at which neither
+write channel is valid is taken at the next edge and goes first. Otherwise a
+read waits while either write channel is valid, so a write and a read that
+are pending at one edge are performed write first, and the read returns the
+written value. Writes to a read-only register are ignored with OKAY. An
+address outside the map returns SLVERR, and reads return zero there.
+``wstrb`` is ignored, and every write writes the whole register. Reads of the
+log window take up to 16 ``cfg_clk`` cycles from the address handshake to
+``rvalid``.
 
 7.2 Map
 -------
 
 The table gives every register. Byte addresses are in hexadecimal, and P is
-the port number.
+the port number. Address bits [1:0] are ignored. Bits not listed read as 0.
 
 ==============  ==========  ====  ===========  =================================================
 Address         Name        Type  Reset        Content
@@ -329,7 +360,9 @@ Address         Name        Type  Reset        Content
                                                while ckpt_busy is high
 0x00010         STATUS      RO    .            [0] busy, [1] active, [2] done,
                                                [3] incomplete, [4] suspect,
-                                               [11:8] markers in, [23:16] acknowledges seen
+                                               [11:8] markers in, [23:16] acknowledges seen,
+                                               including one first high up to the edge
+                                               after the resume
 0x00014         MISSING     RO    0            [7:0] acknowledges, [11:8] markers missing
                                                at the last abort
 0x00018         CMD_EPOCH   RO    0            [15:0] epoch of the last taken command
@@ -377,7 +410,11 @@ rst_core_n    16 core_clk cycles      Every core register is reset, every log is
                                       CMD_EPOCH and every counter go to 0. cfg_clk stops
                                       and every crossing buffer is flushed. txN drives
                                       the idle word, no fabric stream transfers, and
-                                      ckpt_busy is high.
+                                      ckpt_busy is high, and stays high after the
+                                      reset until every freeze_ack has been seen low
+                                      (section 6.6). The AXI outputs hold their values
+                                      while cfg_clk is stopped, and no transfer takes
+                                      place, since cfg_phase is low.
 rst_cfg_n     16 cfg_clk cycles       BOARD_ID and QUIET return to their reset values,
               (32 core_clk cycles)    and the AXI port accepts nothing. A transfer in
                                       progress is abandoned. Logs, checkpoints, LAST_EPOCH
@@ -394,10 +431,10 @@ the first edge after a reset input falls therefore completes normally, and
 from the second edge on the block behaves as follows.
 
 A port never accepts a transfer while the logic behind it is in reset:
-``fabric_inN_ready``, ``fabric_outN_valid`` and the AXI ready and valid
-outputs stay low, and received words are dropped. Transfers resume by
-themselves after the synchronizer delay, within 4 cycles of each clock
-involved. A valid/ready transfer that is pending when a reset starts is
+``fabric_inN_ready``, ``fabric_outN_valid`` and, in a cfg reset, the AXI
+ready and valid outputs stay low, and received words are dropped. Transfers
+resume by themselves after the synchronizer delay, within 4 cycles of each
+clock involved. A valid/ready transfer that is pending when a reset starts is
 abandoned, and the master must hold valid and retry after reset. A word in
 the crossing buffer at a reset of either side is lost, and so is a marker in
 it. Such a checkpoint can only end by an abort.
@@ -436,23 +473,32 @@ below.
 =================================================  =============================================
 Requests                                           Outcome
 =================================================  =============================================
-AXI write and read of one register                 write first, and the read returns the new value
+AXI write and read of one register                 a read valid at an edge with neither write
+                                                   channel valid goes first, otherwise the write
+                                                   goes first and the read returns the new value
 Window read and log write of one slot              old or new flit, and the order is free
 Window read and delivery read of one bank          window read first, and delivery waits a cycle
-Log write and delivery read of one bank            delivery read first, unless the log's two-entry
-                                                   write buffer holds two flits, or one with another
-                                                   arriving, when the write goes first and the read
-                                                   waits a cycle
+Log write and delivery read of one bank            the side that used the bank in the cycle before
+                                                   goes first, except that a full write buffer (two
+                                                   flits) always goes first, and the other waits a
+                                                   cycle
 Log write and window read of one bank              window read first, and the write waits a cycle
 Window read and a flit that could bypass           the window read takes the cycle, and the flit
                                                    is logged, and order is kept
 Marker of the active epoch and resume at one edge  the marker is dropped as stale
+Marker on its way to the log and a resume or a     the marker is dropped as stale, although it
+LAST_EPOCH write that changes LAST_EPOCH           passed its link's epoch check (section 6.3)
 Command and resume at one edge                     the resume applies to the active checkpoint,
-                                                   and the command is ignored and counted
+                                                   and the command is ignored and counted, or
+                                                   with no checkpoint active the resume is
+                                                   ignored and the command is judged alone
 Command and early marker at one edge               the marker counts as early, and LOG_START is
                                                    the head at that edge
 Command and ``ckpt_busy`` at one edge              ignored and counted
 Command one edge after a taken command             ignored and counted
+LAST_EPOCH write and a command                     the write applies first and the command is
+                                                   judged against the new value, or the write is
+                                                   ignored when the command is taken
 Marker and a full log                              the marker is accepted, and LOG_END is the tail
 Command while a reset is being released            ignored, since ``ckpt_busy`` is high
 Reset and a transfer                               section 8

@@ -154,8 +154,13 @@ Each cycle runs the steps below in order.
    read is issued when the log is not held, the head entry has landed in the
    SRAM, a credit is free, and an early marker does not stop it at LOG_END.
 #. The oldest write buffer entry writes its bank unless the read uses the
-   same bank. On that conflict the read goes first, except with a full write
-   buffer, when the write goes and the read waits a cycle.
+   same bank. On a conflict with a delivery read the write goes first when it
+   wrote in the cycle before or the write buffer is full, and the read goes
+   first otherwise. A window read gives way to a full write buffer only. The
+   side that gives way waits a cycle. When the head has reached the last
+   landed entry, the log is free, a credit is left and no window read is
+   pending, the entry being written is also delivered as a bypass and the
+   head moves with it.
 #. A received data flit bypasses the log when the log was empty at the start
    of the cycle (write buffer included), the log is free and a credit is left.
    Otherwise it enters the write buffer at the tail, or is dropped at a full
@@ -213,8 +218,8 @@ The model had to fix the points below.
 * A window read counts as a read in bank arbitration and so waits a cycle
   behind a full write buffer. This stays within the 16 ``cfg_clk`` cycles of
   a window read.
-* A bypass uses a credit but not the SRAM read slot, so a window read does not
-  stall it.
+* A bypass of a received flit uses a credit but not the SRAM read slot, so a
+  window read does not stall it.
 * The empty flag and busy are the values at the start of the cycle. A command
   can only be taken with the log clear, so no delivery read falls into the
   command cycle and LOG_START needs no correction for one.
@@ -239,7 +244,7 @@ Both models pass. The runs below were measured with four threads.
 Model              States      Rules fired   Run time  Memory
 =================  ==========  ============  ========  =========
 ckpt_messages      2,593,822   19,896,758    147 s     139 MB
-log_pipeline       531,192     6,844,600     38 s      28 MB
+log_pipeline       878,457     11,619,641    57 s      53 MB
 =================  ==========  ============  ========  =========
 
 The message model was cut down to the sizes of section 2.2 after two larger
@@ -248,8 +253,8 @@ two-word links and four-entry logs (12.4 million states), and three-word
 links carrying two data words with three-entry logs (9.3 million states).
 Each model reports cover points, and every one of them is reached, for example a board done
 with flits in its checkpoint log, flits behind an early marker before the
-command, a full log in the half-rate case, and a write that goes first on a
-full write buffer.
+command, a full log in the half-rate case, a write that goes first on a
+full write buffer, and a bypass from the write buffer while a flit arrives.
 
 4.1 Counterexamples
 -------------------
@@ -285,10 +290,15 @@ F2    ckpt_messages   busy ignores the logs                                  a f
                                                                              skew overflow the log, a flit is lost
 F3    ckpt_messages   busy ignores the acknowledges after a resume           done with a memory module that is running
 F4    ckpt_messages   marker token ahead of the queued send words            send order broken, after 2 steps
-P1    log_pipeline    read first even with a full write buffer               half-rate case, cycle 20, write buffer
-                                                                             overflow with 5 of 8 entries used
+P1    log_pipeline    delivery read first even with a full write buffer      a window read takes the bank of a one-entry
+                                                                             write buffer as a flit arrives, the delivery
+                                                                             read goes first on the full buffer and the
+                                                                             next flit overflows it, cycle 8
 P2    log_pipeline    hold one edge after the command                        a flit bypasses after the command, cycle 2
-P3    log_pipeline    empty flag leaves out the write buffer                 half-rate case, bypass passes a buffered flit
+P3    log_pipeline    empty flag leaves out the write buffer                 a bypass from the write buffer and one of a
+                                                                             received flit issue in one cycle, credits
+                                                                             and flits in the output path disagree,
+                                                                             cycle 3
 P4    log_pipeline    two output credits                                     delivery stalls with ``fabric_out`` ready
 ====  ==============  =====================================================  ===============================================
 
@@ -322,3 +332,9 @@ P3    a flit arriving while the write buffer holds the last entry is logged,
       not bypassed
 P4    with ``fabric_out`` ready, a full log replays in 1,024 consecutive cycles
 ====  ============================================================================
+
+Cases P1 and P3 were written for the counterexamples of the earlier bank
+arbitration and still run. The current P1 counterexample (a window read on
+the bank of a one-entry write buffer as a flit arrives, then a delivery read
+on the full buffer) and the current P3 counterexample (two bypasses in one
+cycle) have no testbench case of their own.

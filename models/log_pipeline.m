@@ -52,6 +52,7 @@ var
   credit     : 0..PREFETCH;
   window_bank : 0..BANKS;
   window_wait : 0..WINDOW_GAP;
+  write_before : boolean;
 
   -- log output
   inflight   : boolean;
@@ -123,6 +124,8 @@ var
   deliver_go  : boolean;
   write_go    : boolean;
   bypass_go   : boolean;
+  buffer_go   : boolean;
+  write_first : boolean;
   was_empty   : boolean;
   returned    : boolean;
   capture     : boolean;
@@ -145,6 +148,7 @@ begin
   deliver_go  := false;
   write_go    := false;
   bypass_go   := false;
+  buffer_go   := false;
 
   if window != BANKS then
     assert window_bank = BANKS "second window read while one waits";
@@ -165,10 +169,27 @@ begin
     read_go := false;
   endif;
 
-  -- bank arbitration: the read wins unless the write buffer is full
+  -- With every landed flit delivered, the flit written in this cycle also
+  -- goes out as a bypass, and the head moves with the write.
+  if window_bank = BANKS & mode = FREE & wb_count > 0 & head = Landed() &
+     credit > 0 then
+    buffer_go := true;
+  endif;
+  cover "log drains by a buffer bypass while a data flit arrives"
+    buffer_go & arrival = DATA;
+  cover "half-rate buffer bypass"
+    buffer_go & env = HALF_RATE;
+
+  -- bank arbitration
+  -- A delivery read yields to a write that went in the cycle before or to a
+  -- full write buffer. A window read yields to a full write buffer only.
+  write_first := write_before | (wb_count = WB_SIZE & FAULT != 1);
   if wb_count > 0 then
     if read_go & BankOf(wb[0].index) = read_bank then
-      if wb_count = WB_SIZE & FAULT != 1 then
+      cover "delivery read waits behind the write that went before"
+        deliver_go & write_before & wb_count < WB_SIZE;
+      if (deliver_go & write_first) |
+         (window_go & wb_count = WB_SIZE) then
         write_go   := true;
         read_go    := false;
         window_go  := false;
@@ -185,7 +206,23 @@ begin
       if !isundefined(sram[e.index % LOG_SIZE]) then
         error "log slot overwritten before it was read";
       endif;
-      sram[e.index % LOG_SIZE] := e.seq;
+      -- The RTL writes the bypassed flit too. The slot is behind the head,
+      -- so it is left free here.
+      if buffer_go then
+        if e.seq != next_issue then
+          error "buffer bypass out of order";
+        endif;
+        if checkpoint then
+          error "a flit bypassed the log after the command was taken";
+        endif;
+        inflight     := true;
+        inflight_seq := e.seq;
+        next_issue   := (next_issue + 1) % 4;
+        head   := Inc(head);
+        credit := credit - 1;
+      else
+        sram[e.index % LOG_SIZE] := e.seq;
+      endif;
     endalias;
     for i : 0..WB_SIZE-1 do
       if i + 1 < wb_count then wb[i] := wb[i + 1]; endif;
@@ -305,6 +342,7 @@ begin
     hold_next := false;
   endif;
 
+  write_before := write_go;
   if window_wait > 0 then window_wait := window_wait - 1; endif;
   if window != BANKS then window_wait := WINDOW_GAP; endif;
   ready_before := ready;
@@ -333,6 +371,7 @@ ruleset e : Env do
     credit       := OutputCap();
     window_bank  := BANKS;
     window_wait  := 0;
+    write_before := false;
     inflight     := false;
     buf_count    := 0;
     next_arrival := 0;
