@@ -200,6 +200,7 @@ module ckpt_model
   logic [15:0] active_epoch;
   logic [7:0]  board_at_cmd;
   logic [7:0]  ack_seen;
+  logic [7:0]  release_wait;
   logic [3:0]  marker_in;
   logic [3:0]  marker_early;
   logic [3:0]  marker_unknown;
@@ -259,7 +260,6 @@ module ckpt_model
   logic [3:0]        prev_ready;
   logic [3:0][129:0] prev_data;
   bit                prev_cfg_phase;
-  logic [7:0]        prev_ack;
 
   // AXI monitor
   logic [17:0]  aw_q [$];
@@ -288,6 +288,7 @@ module ckpt_model
     missing_known    = 1'b1;
     active           = 1'b0;
     ack_seen         = 8'h0;
+    release_wait     = 8'hFF;
     marker_in        = 4'h0;
     marker_early     = 4'h0;
     marker_unknown   = 4'h0;
@@ -814,8 +815,8 @@ module ckpt_model
       return "the core reset is being released";
     if (active && cycle >= cmd_cycle + 2)
       return "a checkpoint is active";
-    if (!active && resumes > 0 && cycle > resume_cycle && prev_ack != 0)
-      return $sformatf("freeze_ack %b is still high after the resume", prev_ack);
+    if (!active && release_wait != 8'h0)
+      return $sformatf("freeze_ack %b has not been seen low since freeze_req fell", release_wait);
 
     // A marker on the pins at this edge may take busy down with it.
     for (int p = 0; p < 4; p++)
@@ -882,9 +883,22 @@ module ckpt_model
       missing_known = (marker_unknown == 4'h0);
       incomplete = 1'b1;
     end
+
+    // A marker taken on its link shortly before an abort may still be on
+    // its way to the log, where the resume makes it stale. Whether it
+    // counted for this checkpoint is left to the test.
+    for (int p = 0; p < 4; p++)
+      if (last_abort && marker_in[p] && cycle - marker_cycle[p] < 32) begin
+        missing_known = 1'b0;
+        suspect_known = 1'b0;
+        counters_exact[p] = 1'b0;
+        counter_cycle[p] = cycle;
+      end
+
     last_epoch = active_epoch;
     active = 1'b0;
     resumes++;
+    release_wait = 8'hFF;
     resume_cycle = cycle;
     quiet_end = cycle + longint'(quiet < 16'd2 ? 16'd2 : quiet);
     marker_in = 4'h0;
@@ -935,8 +949,9 @@ module ckpt_model
   endfunction
 
   function automatic void dump_state(string what);
-    $display("STATE %s: cycle %0d active %b epoch %0d last %0d acks %b markers %b early %b unknown %b busy %b",
-             what, cycle, active, active_epoch, last_epoch, ack_seen, marker_in, marker_early, marker_unknown, ckpt_busy);
+    $display("STATE %s: cycle %0d active %b epoch %0d last %0d acks %b release %b markers %b early %b unknown %b busy %b",
+             what, cycle, active, active_epoch, last_epoch, ack_seen, release_wait, marker_in, marker_early, marker_unknown,
+             ckpt_busy);
     for (int p = 0; p < 4; p++)
       $display("STATE   link %0d: pending %0d mandatory %0d optional, first %s taken at %0d hold %0d, tx pending %0d",
                p, n_mand[p], n_opt[p], rx_q[p].size() > 0 ? seq_text(rx_q[p][0].flit) : "none",
@@ -966,7 +981,6 @@ module ckpt_model
     prev_ready = out_ready;
     prev_data = out_data;
     prev_cfg_phase = cfg_phase;
-    prev_ack = freeze_ack;
     prev_busy = ckpt_busy;
     prev_done = ckpt_done;
     for (int p = 0; p < 4; p++)
@@ -1010,6 +1024,7 @@ module ckpt_model
     end
     for (int p = 0; p < 4; p++)
       tx_q[p] = {};
+    release_wait = 8'hFF;
   endfunction
 
   function automatic void core_run_edge();
@@ -1042,11 +1057,15 @@ module ckpt_model
         take_command(ckpt_epoch);
     end
 
+    // An acknowledge that has not been seen low since freeze_req fell
+    // belongs to the request before, and never counts.
+    release_wait = release_wait & freeze_ack;
+
     // acknowledges seen for the active checkpoint
     if (active && cycle >= cmd_cycle + 2) begin
-      if ((ack_seen | freeze_ack) != ack_seen)
+      if ((ack_seen | (freeze_ack & ~release_wait)) != ack_seen)
         state_change_cycle = cycle;
-      ack_seen = ack_seen | freeze_ack;
+      ack_seen = ack_seen | (freeze_ack & ~release_wait);
     end
     if (active && !done_cond && ack_seen == 8'hFF && marker_in == 4'hF) begin
       done_cond = 1'b1;

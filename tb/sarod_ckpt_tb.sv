@@ -1805,6 +1805,7 @@ module sarod_ckpt_tb;
     out_mode[0] = READY_ON;
     rx_on[0] = 1'b0;
     drain(3000, "half-rate output");
+    check_no_drops(0, "half-rate output");
     read_counters();
 
     // random back-pressure on every stream
@@ -1973,6 +1974,350 @@ module sarod_ckpt_tb;
   endtask
 
   // ==========================================================================
+  // Test: released logs against a full-rate receive stream
+  // ==========================================================================
+
+  // With rx0 still at its full rate, log 0 must deliver one flit a cycle and
+  // drain at the difference of the two rates. A log that does not drain is
+  // emptied by stopping rx0, so that the next case still runs.
+  task automatic wait_log_drained(int limit, string what);
+    logic [31:0] head;
+    logic [31:0] tail;
+    longint      start;
+    start = tcyc;
+    while (s_busy && tcyc - start < limit)
+      @(tick);
+    if (s_busy) begin
+      model.dump_state(what);
+      dump_logs();
+      fail($sformatf("%s: ckpt_busy still high %0d cycles later with rx0 at its full rate (log 0 holds %0d flits)",
+                     what, limit, model.pending_data(0)));
+      rx_on[0] = 1'b0;
+      wait_not_busy(4000, {what, " with rx0 stopped"});
+      return;
+    end
+    $display("%s: ckpt_busy low after %0d cycles", what, tcyc - start);
+
+    // the log must be back in bypass, so its indices stay equal
+    for (int k = 0; k < 2; k++) begin
+      reg_read(port_addr(0, REG_LOG_HEAD), head);
+      reg_read(port_addr(0, REG_LOG_TAIL), tail);
+      if (head != tail)
+        fail($sformatf("%s: LOG_HEAD %0d and LOG_TAIL %0d differ after ckpt_busy fell", what, head, tail));
+      else
+        pass_check();
+      cycles(50);
+    end
+  endtask
+
+  task automatic check_no_drops(int p, string what);
+    logic [31:0] value;
+    reg_read(port_addr(p, REG_DROPS), value);
+    if (value[31:16] != 16'h0)
+      fail($sformatf("%s: %0d crossing buffer overruns on link %0d", what, value[31:16], p));
+    if (value[15:0] != 16'h0)
+      fail($sformatf("%s: %0d flits dropped by log %0d", what, value[15:0], p));
+    pass_check();
+  endtask
+
+  task automatic test_drain();
+    logic [15:0] epoch;
+    int          n;
+
+    start_up();
+    reg_write(ADDR_QUIET, 32'd100);
+    traffic(0, 0);
+    cycles(100);
+
+    // a checkpoint that logs 300 flits of rx0
+    epoch = next_epoch();
+    command(epoch, 1'b1, "drain checkpoint");
+    for (int k = 0; k < 300; k++) begin
+      rx_inject[0].push_back(data_word(0, 1, rx_seq[0]));
+      rx_seq[0]++;
+    end
+    send_markers(4'hF, epoch);
+    wait_markers(4'hF, 600);
+    wait_done(300);
+    cycles(20);
+    if (model.pending_data(0) != 300)
+      fail($sformatf("drain: log 0 holds %0d flits before the resume, expected 300", model.pending_data(0)));
+
+    // resume, with a data word on every rx_clk0 edge from then on
+    @(tick);
+    ckpt_resume <= 1'b1;
+    rx_on[0] = 1'b1;
+    rx_rate[0] = 100;
+    @(tick);
+    ckpt_resume <= 1'b0;
+    wait_log_drained(4000, "released log");
+    rx_on[0] = 1'b0;
+    drain(2000, "released log");
+    check_no_drops(0, "released log");
+
+    // no checkpoint: a stall fills part of log 0, then full-rate traffic
+    wait_not_busy(1000, "stall setup");
+    out_mode[0] = READY_OFF;
+    rx_on[0] = 1'b1;
+    rx_rate[0] = 100;
+    n = 0;
+    while (model.pending_data(0) < 300 && n < 1000) begin
+      @(tick);
+      n++;
+    end
+    out_mode[0] = READY_ON;
+    wait_log_drained(4000, "stalled log");
+    rx_on[0] = 1'b0;
+    stop_traffic_and_drain(2000, "drain end");
+    check_no_drops(0, "stalled log");
+    read_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: a marker of the active epoch close to an abort
+  // ==========================================================================
+
+  // Link 3's marker is taken on rx3 a set number of cycles ahead of the
+  // resume edge. Either it is in at the resume and ends with it, or the
+  // resume makes it stale. With +missing_check, MISSING must agree: a marker
+  // that is not stale was in, and its bit is clear.
+  bit missing_check;
+
+  task automatic late_marker_case(int position, inout int late_cases, inout int early_cases,
+                                  inout int last_stale);
+    logic [15:0] epoch;
+    logic [31:0] missing;
+    logic [31:0] stale_count;
+    logic [31:0] status;
+    logic [31:0] log_end;
+    logic [31:0] value;
+    longint      delivered;
+    bit          done_at_resume;
+    bit          late;
+    int          n;
+    string       what;
+
+    what = $sformatf("marker %0d cycles ahead of the resume", position);
+    wait_not_busy(2000, what);
+    reg_write(port_addr(3, REG_STALE), 32'h0);
+    epoch = next_epoch();
+    command(epoch, 1'b1, what);
+    send_markers(4'h7, epoch);
+    wait_markers(4'h7, 200);
+    n = 0;
+    while (model.ack_seen != 8'hFF && n < 200) begin
+      @(tick);
+      n++;
+    end
+    cycles(40);
+
+    // the marker is driven at one rx_clk3 edge and taken at the next
+    @(posedge rx_clk3);
+    #(0.01);
+    rx_inject[3].push_back(marker_word(epoch));
+    @(posedge rx_clk3);
+    @(posedge rx_clk3);
+    repeat (position - 1)
+      @(tick);
+    ckpt_resume <= 1'b1;
+    @(tick);
+    ckpt_resume <= 1'b0;
+    done_at_resume = s_done;
+    cycles(40);
+
+    // later flits of link 3 must pass
+    delivered = model.delivered[3];
+    for (int k = 0; k < 8; k++) begin
+      rx_inject[3].push_back(data_word(3, 1, rx_seq[3]));
+      rx_seq[3]++;
+    end
+    cycles(100);
+    if (model.delivered[3] < delivered + 8)
+      fail($sformatf("%s: link 3 held after the resume, %0d of 8 flits delivered", what,
+                     model.delivered[3] - delivered));
+
+    reg_read(ADDR_MISSING, missing);
+    reg_read(port_addr(3, REG_STALE), stale_count);
+    reg_read(ADDR_STATUS, status);
+    reg_read(port_addr(3, REG_LOG_END), log_end);
+    late = stale_count[15:0] != 16'd0;
+    if (late)
+      late_cases++;
+    else
+      early_cases++;
+    $display("%s: %s, done %b, MISSING %h, STALE %0d, STATUS %h, LOG_END %h", what,
+             late ? "stale" : "in at the resume", done_at_resume, missing[11:0], stale_count[15:0], status,
+             log_end);
+    if (status[11])
+      fail($sformatf("%s: STATUS bit 11 set after the resume", what));
+    if (log_end[31])
+      fail($sformatf("%s: LOG_END3 bit 31 set after the resume", what));
+    if (stale_count[15:0] > 16'd1)
+      fail($sformatf("%s: STALE %0d for one marker", what, stale_count[15:0]));
+    if (status[4] != late)
+      fail($sformatf("%s: suspect %b with STALE %0d", what, status[4], stale_count[15:0]));
+    if (last_stale >= 0 && !late)
+      fail($sformatf("%s: not stale, but stale %0d cycles ahead of the resume", what, last_stale));
+    if (late && last_stale < 0)
+      last_stale = position;
+    if (missing_check && !done_at_resume && missing[11] != late)
+      fail($sformatf("%s: MISSING bit 11 is %b with STALE %0d", what, missing[11], stale_count[15:0]));
+    pass_check();
+
+    // the next checkpoint waits for link 3's own marker
+    wait_not_busy(2000, {what, ", next checkpoint"});
+    epoch = next_epoch();
+    command(epoch, 1'b1, {what, ", next checkpoint"});
+    send_markers(4'h7, epoch);
+    n = 0;
+    while (!s_done && n < 200) begin
+      @(tick);
+      n++;
+    end
+    if (s_done)
+      fail($sformatf("%s: ckpt_done of epoch %0d %0d cycles after the command, without link 3's marker",
+                     what, epoch, n));
+    send_markers(4'h8, epoch);
+    wait_done(300);
+    cycles(20);
+    reg_read(port_addr(3, REG_STALE), value);
+    if (value[15:0] != stale_count[15:0])
+      fail($sformatf("%s: link 3's marker of epoch %0d counted as stale", what, epoch));
+    resume();
+  endtask
+
+  task automatic test_late_marker();
+    int late_cases;
+    int early_cases;
+    int last_stale;
+
+    missing_check = $test$plusargs("missing_check");
+    start_up();
+    reg_write(ADDR_QUIET, 32'd3);
+    for (int m = 0; m < 8; m++) begin
+      ack_rise[m] = 4;
+      ack_fall[m] = 2;
+    end
+    traffic(0, 0);
+    late_cases = 0;
+    early_cases = 0;
+    last_stale = -1;
+    for (int position = 16; position >= 4; position--)
+      late_marker_case(position, late_cases, early_cases, last_stale);
+    $display("late marker: %0d positions in at the resume, %0d stale", early_cases, late_cases);
+    if (late_cases == 0 || early_cases == 0)
+      fail("late marker: the positions did not cross the resume edge");
+    stop_traffic_and_drain(2000, "late marker end");
+    read_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: core reset while the memory modules are frozen
+  // ==========================================================================
+
+  // The modules release 300 to 400 cycles after freeze_req falls. A command
+  // is held on ckpt_start from the release of the core reset, so that it is
+  // taken at the first edge with ckpt_busy low.
+  task automatic test_reset_acks();
+    logic [15:0] epoch;
+    logic [7:0]  seen_low;
+    logic [7:0]  raised;
+    longint      release_edge;
+    longint      command_edge;
+    bit          taken;
+    bit          reported;
+    int          n;
+
+    start_up();
+    reg_write(ADDR_QUIET, 32'd40);
+    for (int attempt = 0; attempt < 4; attempt++) begin
+      for (int m = 0; m < 8; m++) begin
+        ack_rise[m] = 2 + $urandom_range(8);
+        ack_fall[m] = 300 + $urandom_range(100);
+      end
+
+      // a done checkpoint in light traffic
+      settle("reset acknowledge setup");
+      traffic(30, 30);
+      epoch = next_epoch();
+      command(epoch, 1'b1, "checkpoint before the core reset");
+      send_markers(4'hF, epoch);
+      wait_done(300);
+      n = 0;
+      while (freeze_ack != 8'hFF && n < 100) begin
+        @(tick);
+        n++;
+      end
+      cycles(10 + 7 * attempt);
+
+      // core reset alone, 16 to 20 cycles
+      @(tick);
+      #(0.3 * core_period);
+      rst_core_n = 1'b0;
+      #((16.0 + 1.3 * attempt) * core_period);
+      rst_core_n = 1'b1;
+      ckpt_start = 1'b1;
+      ckpt_epoch = 16'h1;
+      release_edge = tcyc;
+
+      // ckpt_busy stays high until every acknowledge has been seen low
+      seen_low = 8'h0;
+      taken = 1'b0;
+      reported = 1'b0;
+      do begin
+        @(tick);
+        if (!s_busy) begin
+          if (seen_low != 8'hFF && !reported) begin
+            fail($sformatf("core reset %0d: ckpt_busy low %0d edges after the release with freeze_ack %b not yet seen low",
+                           attempt, tcyc - release_edge, ~seen_low));
+            reported = 1'b1;
+          end
+          taken = 1'b1;
+          ckpt_start <= 1'b0;
+        end
+        seen_low = seen_low | ~freeze_ack;
+      end while (!taken && tcyc - release_edge < 1500);
+      if (!taken) begin
+        ckpt_start <= 1'b0;
+        stop_run($sformatf("core reset %0d: ckpt_busy still high %0d edges after the release", attempt,
+                           tcyc - release_edge));
+        return;
+      end
+      command_edge = tcyc;
+      $display("core reset %0d: ckpt_busy low %0d edges after the release", attempt, command_edge - release_edge);
+      cycles(2);
+      if (model.cp_count == 0 || model.active_epoch != 16'h1 || !model.active)
+        stop_run($sformatf("core reset %0d: command of epoch 1 not taken at the first edge with ckpt_busy low",
+                           attempt));
+
+      // done only once every module has acknowledged the new request
+      send_markers(4'hF, 16'h1);
+      raised = 8'h0;
+      reported = 1'b0;
+      n = 0;
+      while (!s_done && n < 600) begin
+        @(tick);
+        n++;
+        if (s_done && raised != 8'hFF && !reported) begin
+          fail($sformatf("core reset %0d: ckpt_done %0d edges after the command with freeze_ack %b not raised for it",
+                         attempt, tcyc - command_edge, ~raised));
+          reported = 1'b1;
+        end
+        raised = raised | (freeze_ack & seen_low);
+        seen_low = seen_low | ~freeze_ack;
+      end
+      wait_done(300);
+      cycles(20);
+      read_status();
+      resume();
+      wait_not_busy(1000, "the resume after the core reset");
+      traffic(0, 0);
+    end
+    stop_traffic_and_drain(4000, "reset acknowledge end");
+    read_counters();
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -1980,15 +2325,18 @@ module sarod_ckpt_tb;
     #(0.001);
     $display("test %s seed %0d core_clk %0.4f ns", test_name, seed, core_period);
     case (test_name)
-      "workload":   test_workload();
-      "resets":     test_resets();
-      "reset_min":  test_reset_min(16);
-      "review":     test_review();
-      "abort":      test_abort();
-      "errors":     test_errors();
-      "fabric":     test_fabric();
-      "axi":        test_axi();
-      default:      fail($sformatf("unknown test %s", test_name));
+      "workload":    test_workload();
+      "resets":      test_resets();
+      "reset_min":   test_reset_min(16);
+      "review":      test_review();
+      "abort":       test_abort();
+      "errors":      test_errors();
+      "fabric":      test_fabric();
+      "axi":         test_axi();
+      "drain":       test_drain();
+      "late_marker": test_late_marker();
+      "reset_acks":  test_reset_acks();
+      default:       fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);
     model.final_check();
