@@ -107,7 +107,9 @@
       "+test=errors +seed=1",
       "+test=fabric +seed=1",
       "+test=fabric +seed=2",
-      "+test=axi +seed=1"
+      "+test=axi +seed=1",
+      "+test=drain +seed=1",
+      "+test=edges +seed=1"
     ]
   },
   "spec": "doc/interface.rst",

@@ -2079,10 +2079,9 @@ module sarod_ckpt_tb;
 
   // Link 3's marker is taken on rx3 a set number of cycles ahead of the
   // resume edge. Either it is in at the resume and ends with it, or the
-  // resume makes it stale. With +missing_check, MISSING must agree: a marker
-  // that is not stale was in, and its bit is clear.
-  bit missing_check;
-
+  // resume makes it stale. An abort must show link 3 in MISSING, since
+  // ckpt_done was still waiting for its marker at the resume edge, even for a
+  // marker accepted at one of the two edges before it.
   task automatic late_marker_case(int position, inout int late_cases, inout int early_cases,
                                   inout int last_stale);
     logic [15:0] epoch;
@@ -2160,8 +2159,8 @@ module sarod_ckpt_tb;
       fail($sformatf("%s: not stale, but stale %0d cycles ahead of the resume", what, last_stale));
     if (late && last_stale < 0)
       last_stale = position;
-    if (missing_check && !done_at_resume && missing[11] != late)
-      fail($sformatf("%s: MISSING bit 11 is %b with STALE %0d", what, missing[11], stale_count[15:0]));
+    if (!done_at_resume && !missing[11])
+      fail($sformatf("%s: abort with MISSING bit 11 clear, STALE %0d", what, stale_count[15:0]));
     pass_check();
 
     // the next checkpoint waits for link 3's own marker
@@ -2191,7 +2190,6 @@ module sarod_ckpt_tb;
     int early_cases;
     int last_stale;
 
-    missing_check = $test$plusargs("missing_check");
     start_up();
     reg_write(ADDR_QUIET, 32'd3);
     for (int m = 0; m < 8; m++) begin
@@ -2336,6 +2334,10 @@ module sarod_ckpt_tb;
       "drain":       test_drain();
       "late_marker": test_late_marker();
       "reset_acks":  test_reset_acks();
+      "edges": begin
+        test_late_marker();
+        test_reset_acks();
+      end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
     cycles(10);

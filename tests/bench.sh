@@ -29,9 +29,7 @@ runs=(
   "fabric2     +test=fabric +seed=2"
   "axi         +test=axi +seed=1"
   "drain       +test=drain +seed=1"
-  "late_marker +test=late_marker +seed=1"
-  "missing     +test=late_marker +missing_check +seed=1"
-  "reset_acks  +test=reset_acks +seed=1"
+  "edges       +test=edges +seed=1"
 )
 
 header=0
