@@ -384,6 +384,8 @@ module sarod_ckpt_tb;
   int     out_pct      [4];
   int     txr_mode     [4];
   int     txr_pct      [4];
+  longint txr_low_from [4];
+  longint txr_low_to   [4];
 
   int     ack_rise     [8];
   int     ack_fall     [8];
@@ -414,7 +416,11 @@ module sarod_ckpt_tb;
         fin_valid[p] <= 1'b1;
       end
       out_ready[p] <= ready_pattern(out_mode[p], out_pct[p], out_ready[p]);
-      txr[p] <= ready_pattern(txr_mode[p], txr_pct[p], txr[p]);
+      // a set window of edges overrides the pattern
+      if (tcyc + 1 >= txr_low_from[p] && tcyc + 1 < txr_low_to[p])
+        txr[p] <= 1'b0;
+      else
+        txr[p] <= ready_pattern(txr_mode[p], txr_pct[p], txr[p]);
     end
     for (int m = 0; m < 8; m++) begin
       if (s_freeze_req[m] && !freeze_ack[m] && !ack_never[m]) begin
@@ -448,6 +454,8 @@ module sarod_ckpt_tb;
       txr_mode[p] = READY_ON;
       out_pct[p] = 100;
       txr_pct[p] = 100;
+      txr_low_from[p] = 0;
+      txr_low_to[p] = 0;
     end
     for (int m = 0; m < 8; m++) begin
       ack_rise[m] = 3 + m;
@@ -2316,6 +2324,102 @@ module sarod_ckpt_tb;
   endtask
 
   // ==========================================================================
+  // Test: txN_ready low around the command edge
+  // ==========================================================================
+
+  // fabric_in runs at the full rate, so every stage of the send path is full
+  // when txN_ready falls. At one offset of each width the first stalled cycle
+  // of the partition's send pipe meets the marker token, and the marker then
+  // waits in the pipe's skid register.
+  task automatic marker_skid_case(int offset, int width, inout int markers_checked);
+    logic [15:0] epoch;
+    longint      command_edge;
+    longint      sent [4];
+    longint      model_sent [4];
+    string       what;
+
+    what = $sformatf("txN_ready low for %0d edges at offset %0d", width, offset);
+    wait_not_busy(2000, what);
+    cycles(30);
+    epoch = next_epoch();
+    for (int p = 0; p < 4; p++) begin
+      sent[p] = tx_marker_count[p];
+      model_sent[p] = model.markers_sent[p];
+    end
+
+    // the window is set ahead of its first edge, the command follows at edge T + 10
+    @(tick);
+    command_edge = tcyc + 10;
+    for (int p = 0; p < 4; p++) begin
+      txr_low_from[p] = command_edge + longint'(offset);
+      txr_low_to[p] = command_edge + longint'(offset) + longint'(width);
+    end
+    cycles(8);
+    command(epoch, 1'b1, what);
+    if (model.cmd_cycle != command_edge)
+      fail($sformatf("%s: command taken at edge %0d, expected %0d", what, model.cmd_cycle, command_edge));
+
+    // one marker on each link, with the command's epoch
+    wait_tx_markers(sent, 4'hF, 100, what);
+    for (int p = 0; p < 4; p++) begin
+      if (tx_marker_epoch[p] != epoch)
+        fail($sformatf("%s: tx%0d marker epoch %0d, expected %0d", what, p, tx_marker_epoch[p], epoch));
+      else if (model.markers_sent[p] != model_sent[p] + 1)
+        fail($sformatf("%s: tx%0d marker not checked by the model", what, p));
+      else
+        markers_checked++;
+    end
+
+    send_markers(4'hF, epoch);
+    wait_markers(4'hF, 200);
+    wait_done(300);
+    resume();
+  endtask
+
+  task automatic test_marker_skid();
+    longint accepted [4];
+    longint driven [4];
+    int     markers_checked;
+    int     runs;
+
+    start_up();
+    reg_write(ADDR_QUIET, 32'd3);
+    for (int m = 0; m < 8; m++) begin
+      ack_rise[m] = 4;
+      ack_fall[m] = 2;
+    end
+    for (int p = 0; p < 4; p++) begin
+      accepted[p] = fin_accepted[p];
+      driven[p] = model.tx_data_sent[p];
+    end
+    traffic(0, 100);
+    cycles(50);
+
+    markers_checked = 0;
+    runs = 0;
+    for (int width = 1; width <= 3; width++)
+      for (int offset = -6; offset <= 10; offset++) begin
+        marker_skid_case(offset, width, markers_checked);
+        runs++;
+      end
+
+    // every word accepted on fabric_in in the sweep is driven on txN
+    stop_traffic_and_drain(2000, "marker skid end");
+    for (int p = 0; p < 4; p++)
+      if (fin_accepted[p] - accepted[p] != model.tx_data_sent[p] - driven[p])
+        fail($sformatf("marker skid: %0d words accepted on fabric_in%0d, %0d driven on tx%0d",
+                       fin_accepted[p] - accepted[p], p, model.tx_data_sent[p] - driven[p], p));
+      else
+        pass_check();
+    $display("marker skid: %0d checkpoints, %0d markers checked, %0d %0d %0d %0d words sent", runs,
+             markers_checked, model.tx_data_sent[0] - driven[0], model.tx_data_sent[1] - driven[1],
+             model.tx_data_sent[2] - driven[2], model.tx_data_sent[3] - driven[3]);
+    if (markers_checked != 4 * runs)
+      fail($sformatf("marker skid: %0d of %0d markers checked", markers_checked, 4 * runs));
+    read_counters();
+  endtask
+
+  // ==========================================================================
   // Test selection
   // ==========================================================================
 
@@ -2334,9 +2438,11 @@ module sarod_ckpt_tb;
       "drain":       test_drain();
       "late_marker": test_late_marker();
       "reset_acks":  test_reset_acks();
+      "marker_skid": test_marker_skid();
       "edges": begin
         test_late_marker();
         test_reset_acks();
+        test_marker_skid();
       end
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
