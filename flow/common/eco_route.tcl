@@ -76,8 +76,28 @@ proc ::eco_route::violations {drc_report} {
   return $count
 }
 
+# Every signal and clock net routed again from a new global route, with the
+# layer settings of the top's global route stage (flow/top/route_prepare.tcl).
+# Routing every net again inside the incremental bracket keeps the guides
+# that the bracket made, and on run top-route-10 the router left the same
+# 594 violations with them as with the kept wires, where new chains and the
+# nets of kept cells share the channels between the SRAMs.
+proc ::eco_route::route_fresh {block drc_report threads} {
+  destroy_wires [all_nets $block]
+  puts "eco_route: every signal and clock net routed again from a new global route"
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set arguments {-congestion_iterations 30 -congestion_report_iter_step 5 -verbose}
+  if {[info exists ::env(GLOBAL_ROUTE_ARGS)]} { set arguments $::env(GLOBAL_ROUTE_ARGS) }
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_route_congestion.rpt {*}$arguments
+  set_thread_count $threads
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
 # Route only the nets whose pins changed, keeping every other wire, and
-# the whole block again from its global routes if that fails. Called inside
+# the whole block again from a new global route if that fails. Called inside
 # a global_route -start_incremental bracket, like route. A pin that the
 # kept wires of an untouched net cut off from every access point stops the
 # router with DRT-1231; that net's wires are destroyed too and the router
@@ -89,7 +109,8 @@ proc ::eco_route::route_changed {block nets drc_report threads} {
   set_thread_count $threads
   for {set attempt 1} {$attempt <= 4} {incr attempt} {
     file delete $drc_report
-    if {![catch {detailed_route -output_drc $drc_report -verbose 1} message]} {
+    if {![catch {detailed_route -output_drc $drc_report -verbose 1 \
+                   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)} message]} {
       set count [violations $drc_report]
       if {$count == 0} { return changed }
       puts "eco_route: $count violations left with the other wires kept"
@@ -110,9 +131,7 @@ proc ::eco_route::route_changed {block nets drc_report threads} {
     destroy_wires $more
     global_route -end_incremental
   }
-  puts "eco_route: every signal and clock net routed again from the global routes"
-  global_route -start_incremental
-  route $block [all_nets $block] $drc_report $threads
+  route_fresh $block $drc_report $threads
   return all
 }
 

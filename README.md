@@ -252,7 +252,7 @@ Open items and known weaknesses:
   its `core_clk` pin, because the sign-off command accepts a source latency
   only on a clock.
 - The top's own logic is 45,152 cells against the planned 17,000.
-- Three mutants survive the sign-off draw. No port sequence that the
+- Four mutants survive the sign-off draws. No port sequence that the
   specification allows tells any of them from the design, so each stands
   here with its argument instead of a test.
   - Partition mutant 23 inverts the clock at the gate of crossing-buffer
@@ -292,6 +292,18 @@ Open items and known weaknesses:
     `send_ready` and tx during it, and it catches that copy
     (`tests/cases/bench_port_send_reset_lost.patch`, run by
     `tests/port/bench_cases.sh`).
+  - Top mutant 7 (drawn since the log control and coordinator changed)
+    removes the core reset from one bit of the write pointer's synchronizer
+    in u_port1's crossing buffer (`sync_bit`, both stages of
+    `g_write_sync[1]`). While the core side is in reset, the receive side
+    sees it as not alive within two rx_clk edges and holds its write
+    pointer code at zero, the synchronizer's reset value. The unreset
+    stages then sample zero within two more core_clk edges, about five
+    cycles in all, well inside the specification's minimum core reset of
+    16 cycles with the clocks running. From then on the state is the
+    design's. Only a core reset shorter than about five cycles, or one with
+    core_clk stopped, could show a difference, and the specification allows
+    neither.
 - RTL X-checks are optimistic. The four-state check now drives link
   traffic after reset and has a run with the receive clocks started after
   the core reset, where a copy without link 1's rx reset fails
