@@ -44,6 +44,7 @@ set delay_cell BUFx2_ASAP7_75t_R
 # load of their net took a chain (u_log2 bank 3's wd_in[87], whose twin pin
 # in bank 2 took a cell, from 6.3 to -0.3 ps).
 set hold_aim {fast 6.0 typical 5.0 slow 4.0}
+if {[info exists ::env(ECO_HOLD_AIM)]} { set hold_aim $::env(ECO_HOLD_AIM) }
 # Added to the aim of an endpoint whose hold path starts or ends at a
 # partition pin. Flat timing (both netlists and every copy's SPEF) read
 # those paths 8.5 to 12.1 ps worse at FF than the views did on run
@@ -53,6 +54,11 @@ set hold_aim {fast 6.0 typical 5.0 slow 4.0}
 # clock-to-output delay, the slowest path's, and its checks at an ideal
 # input edge (runs/flat_views.rst, section 3).
 set boundary_margin 14.0
+# Run top-route-10's first hold stage put 1,474 cells with these aims, and
+# its route did not end clean (runs/top_route.rst section 15). Both can be
+# set for a run, for example ECO_HOLD_AIM="fast 4.0 typical 3.0 slow 3.0"
+# ECO_HOLD_BOUNDARY_MARGIN=0.
+if {[info exists ::env(ECO_HOLD_BOUNDARY_MARGIN)]} { set boundary_margin $::env(ECO_HOLD_BOUNDARY_MARGIN) }
 # Setup slack that an edit leaves at least at SS, ps
 set setup_keep 30.0
 # Longest chain per endpoint
