@@ -19,9 +19,9 @@ edge, with sixteen SRAMs north of them and the shared logic along the north
 edge.
 
 The figures below come from the routed top of run top-route-3, on the
-partition of run port-eco-4, unless a row says otherwise. The top is not
-yet signed off (section 10.3), and the next top run will change its clock
-and IR figures. Those figures stand in tables with the run named, so that
+partition of run port-eco-4, unless a row says otherwise. The top of the
+current RTL is not signed off (section 10.3), and the next top run will
+change its clock and IR figures. Those figures stand in tables with the run named, so that
 a row can be replaced. What is seen at the ports and registers is specified
 in the SAROD-CKPT interface specification, and the floorplan, clocks and
 budgets are derived in the SAROD-CKPT design plan.
@@ -406,19 +406,18 @@ all three corners.
 10.3 Open items
 ---------------
 
-The items below are open at the top after top-route-6 and release 1.0 (run
-release-1, which rebuilt it byte for byte), as listed in signoff/pending,
-and each touches the chip.
+The top of the current RTL, run top-route-10, is not signed off, and each
+of its misses touches the chip:
 
-- ``core_clk`` skew is 146.9 ps against 100 ps across the hierarchy at SS,
-  counting the early SRAM clock pins. The registers alone span 86.1 ps,
-  and the port registers now lie within sign-off's 44.4 ps.
-- Functional setup misses by 43.0 ps at SS from ``u_port3/deliver_valid``
-  into the log control, since the partitions' registers come 50 ps after
-  the top's once routed. The next misses are 27.2 ps from ``scan_in[6]``
-  into ``u_port3`` on the west edge's func budget and 25.3 ps from
-  ``fabric_out3_ready``.
-- Hold misses by 14.5 ps at FF in both modes on SRAM write-data inputs of
-  ``u_log2``, and by 0.3 ps at TT.
-- 52 pins exceed the 0.32 ns slew limit at SS, most of them partition
-  inputs.
+- Functional setup misses by 31.8 ps at SS on 64 endpoints, from the
+  partitions' ``deliver_data`` outputs to the log control's ``log_end``
+  and ``marker_in`` registers, through the marker epoch check at the log.
+- Hold misses by 32.7 ps at FF and 13.8 ps at TT in both modes, mostly on
+  scan inputs of the log control's registers, and ``scan_out[1]`` misses
+  its output hold in shift by 24.0 ps at FF.
+- 35 pins exceed the 0.32 ns slew limit at SS, most of them partition
+  inputs, and one cfg_clk register's clock pin has an 82.0 ps edge at TT
+  against 60 ps.
+
+Release 2.0 (run release-2, top-route-9), for the RTL before the mend, is
+signed off at both levels.
