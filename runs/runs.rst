@@ -44,7 +44,7 @@ port-route-3    6c0ff31  final       .        .        -83.4    0         0    2
 port-eco-5      6c0ff31  ECO final   +0.9     0        +1.2     0         0    2,467 um2, 58.04%
 top-route-9     6f2948d  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
 release-2       a8d48df  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
-top-route-10    8aaddc2  final       -31.8    -675.9   -32.7    0         0    .
+top-route-10    8aaddc2  final       -31.8    -675.9   -32.7    0         0    7,682 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 top-route-10 is the top laid out from synthesis at 8aaddc2, with the
@@ -53,7 +53,7 @@ again byte for byte (``top_route.rst`` section 15). Its swap stage applied
 no swap, since a shift output hold miss that the swaps did not touch
 counted as broken, and its hold stage's route did not end clean, so its
 figures are sign-off's on the routed database without either stage
-(SIGNOFF FAIL); its area is not read.
+(SIGNOFF FAIL, 25 passed).
 
 release-2 is ``make signoff`` from a clean checkout at a8d48df, release
 2.0 (``release2.rst``). It rebuilt the partition of port-eco-5 byte for

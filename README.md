@@ -42,7 +42,7 @@ means the figure does not exist yet.
 | Hold at SS, TT, FF, partition, routed | 0 ps | +1.2 ps at FF in shift (entry_word[10] to rd_data[10]), +2.3 ps at FF in func, +7.8 ps at TT, +18.0 ps at SS (sign-off); the crossing buffer's shift hold, -83.4 ps on 97 endpoints at FF before the ECO, is closed (port-eco-4: +1.3 ps at FF) | port-eco-5 | met |
 | Setup and hold, top, routed, current RTL | 0 ps | func setup -31.8 ps at SS on 64 endpoints (TNS -675.9 ps) from u_port3/deliver_data[4] to u_log3.u_ctrl.log_end[5], the marker epoch check that the mend added; hold -32.7 ps at FF on 249 endpoints and -13.8 ps at TT in both modes, mostly SI pins of the log control's registers; scan_out[1] output hold -24.0 ps at FF in shift; 35 pins over the slew limit at SS; clock slew 82.0 ps at TT on u_regs.win_req[2] (sign-off, on the routed database without the swap and hold stages, which applied nothing) | top-route-10, 8aaddc2 | open |
 | Setup and hold, top, routed, release 2.0 | 0 ps | func setup +9.1 ps at SS (u_regs.board_id[7] into u_port3/board_id[7], a cfg_clk to core_clk path), shift setup +3,183.3 ps; hold +3.9 ps at FF, +10.5 ps at TT, +17.3 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; top-route-8: setup -12.9 ps at SS on fabric_in0_valid into u_send0.marker_epoch, hold +4.6 ps at FF) | top-route-9, 6f2948d | met |
-| Static IR drop, top | 1.5% | 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-9, 6f2948d | met |
+| Static IR drop, top | 1.5% | top-route-10: VSS 1.56% (10.9 mV, FAIL), VDD within the limit. Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-9, 6f2948d | met |
 | DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,417 markers in 17 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-9, 6f2948d | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
@@ -61,8 +61,8 @@ means the figure does not exist yet.
 | Static IR drop, partition | 0.5% | 0.33% (2.32 mV, VDD), 0.31% VSS (sign-off; port-eco-4: 0.34%) | port-eco-5 | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage (top on top-route-9, 6f2948d) | met |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 100%, 95% (on the RTL with the send_stage change) | sign-off mutants, top-route-9, 6f2948d | met |
-| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% with the partition bench (`tests/port/sarod_port_tb.sv`, an extra bench of the sign-off configuration); 86.7%, 95% by the design's own bench alone, as the release bars count (survivors 16, 19, 22, 23, 99) | CI mutants_port, 23ab9fc; release-2, a8d48df | met (thin at release) |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7%, 95% on the current RTL, whose draw changed with it (survivors 7 and 95, argued below); release 2.0: 100%, 95% | sign-off mutants, top-route-10, 8aaddc2 (bench of a0757c2); top-route-9, 6f2948d | met |
+| Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% with the partition bench (`tests/port/sarod_port_tb.sv`, an extra bench of the sign-off configuration); 86.7%, 95% by the design's own bench alone, as the release bars count (survivors 16, 19, 22, 23 and control 99; control 95, drawn with the new bench, is caught by the txN_ready sweep of `edges`) | mutants_port at 52abd6d; release-2, a8d48df | met (thin at release) |
 | Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-5; top-route-9 | met |
 | Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (the top's own chains and each partition's two) on the routed netlists (`make scan-shift`) | top-route-9 with port-eco-5 | met |
 | No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-9 with port-eco-5 | met |
@@ -79,7 +79,8 @@ core reset), and the interface specification and integration notes follow
 it. The partition is unchanged: it was built again byte for byte as
 port-eco-5 and its release run passed (SIGNOFF PASS, 28 passed, with the
 new bench). The top's new layout, run top-route-10, is not signed off
-(SIGNOFF FAIL on slack, electrical and clocks):
+(SIGNOFF FAIL, 25 passed; failed: slack, electrical, clocks and ir, where
+VSS drops 1.56% against 1.5%; drc, lvs, gatesim and mutants pass):
 
 - The marker epoch check that the log control gained sits on a path from
   the partition's deliver_data output to log_end and marker_in, which
