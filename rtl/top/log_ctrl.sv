@@ -185,35 +185,51 @@ module log_ctrl #(
   // epoch of two or three cycles before. A resume or a LAST_EPOCH write in
   // between changes the expected epoch, so the marker is checked again here
   // and is stale unless it still matches.
-  logic marker_take;
-  logic epoch_match;
+  //
+  // The check is registered at the edge that takes the marker, against the
+  // expected epoch in force at that edge, and the marker state is read
+  // through it in the cycle after. The outputs are those of state updated
+  // at that edge, while deliver_data from the partition drives a single
+  // comparison rather than the enables of the log end and the hold.
+  logic        marker_seen_q;
+  logic        marker_open_q;
+  logic        epoch_match_q;
+  logic        freeze_q;
+  logic        marker_in_q;
+  logic        hold_early_q;
+  logic [10:0] log_end_q;
+  logic        marker_took;
 
-  assign epoch_match = (in_data[15:0] == expect_epoch);
-  assign marker_take = arrive_marker & ~marker_in & ~resume & epoch_match;
+  // A marker is never written, so tail still holds where it stood when the
+  // marker was taken
+  assign marker_took = marker_open_q & epoch_match_q;
+  assign marker_in   = marker_in_q | marker_took;
+  assign hold_early  = hold_early_q | (marker_took & ~freeze_q);
+  assign log_end     = marker_took ? tail : log_end_q;
+  assign stale_pulse = marker_seen_q & ~marker_took;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      marker_in   <= 1'b0;
-      hold_early  <= 1'b0;
-      log_start   <= 11'd0;
-      log_end     <= 11'd0;
-      stale_pulse <= 1'b0;
-      drop_pulse  <= 1'b0;
-      port_clear  <= 1'b0;
+      marker_seen_q <= 1'b0;
+      marker_open_q <= 1'b0;
+      epoch_match_q <= 1'b0;
+      freeze_q      <= 1'b0;
+      marker_in_q   <= 1'b0;
+      hold_early_q  <= 1'b0;
+      log_end_q     <= 11'd0;
+      log_start     <= 11'd0;
+      drop_pulse    <= 1'b0;
+      port_clear    <= 1'b0;
     end else begin
-      if (resume)
-        marker_in <= 1'b0;
-      else if (marker_take)
-        marker_in <= 1'b1;
-      if (resume)
-        hold_early <= 1'b0;
-      else if (marker_take & ~freeze)
-        hold_early <= 1'b1;
+      marker_seen_q <= arrive_marker;
+      marker_open_q <= arrive_marker & ~marker_in & ~resume;
+      epoch_match_q <= (in_data[15:0] == expect_epoch);
+      freeze_q      <= freeze;
+      marker_in_q   <= marker_in & ~resume;
+      hold_early_q  <= hold_early & ~resume;
+      log_end_q     <= log_end;
       if (freeze)
         log_start <= head;
-      if (marker_take)
-        log_end <= tail;
-      stale_pulse <= arrive_marker & ~marker_take;
       drop_pulse  <= drop;
       port_clear  <= ~freeze & (hold_early ? (head == log_end) : empty);
     end
