@@ -296,8 +296,8 @@ the command until its resume), and is ignored otherwise. A resume:
 A resume before ``ckpt_done`` is an abort. It sets ``ckpt_incomplete`` and
 the MISSING register. MISSING has a bit for each acknowledge and marker that
 ``ckpt_done`` was still waiting for at the resume edge, so a marker accepted
-at either of the two edges before the resume edge is shown missing although
-its LOG_END bit 31 is set. ``ckpt_incomplete`` is cleared when the next
+at the resume edge or at either of the two edges before it is shown missing
+although its LOG_END bit 31 is set. ``ckpt_incomplete`` is cleared when the next
 command is taken. MISSING keeps its value until the next abort.
 
 With ``fabric_outN_ready`` high, a full log of 1,024 flits leaves on
@@ -485,7 +485,9 @@ Log write and delivery read of one bank            the side that used the bank i
 Log write and window read of one bank              window read first, and the write waits a cycle
 Window read and a flit that could bypass           the window read takes the cycle, and the flit
                                                    is logged, and order is kept
-Marker of the active epoch and resume at one edge  the marker is dropped as stale
+Marker of the active epoch and resume at one edge  the marker is accepted and shown missing
+                                                   (section 6.5), and a marker that reaches the
+                                                   log after the resume edge is dropped as stale
 Marker on its way to the log and a resume or a     the marker is dropped as stale, although it
 LAST_EPOCH write that changes LAST_EPOCH           passed its link's epoch check (section 6.3)
 Command and resume at one edge                     the resume applies to the active checkpoint,
