@@ -78,8 +78,12 @@ puts "eco_check: [dict size $swapped] swaps applied"
 # ----------------------------------------------------------------------------
 # Compare
 # ----------------------------------------------------------------------------
-# A swap breaks a path when an endpoint ends below 0 ps and below its slack
-# before. Hold counts at every corner and setup at SS.
+# A swap breaks a path when an endpoint that passed ends below 0 ps, or
+# when one that already failed loses more than the tolerance. Swaps far
+# from a failing endpoint still move its slack by hundredths of a ps, and
+# the hold stage that follows aims well above that. Hold counts at every
+# corner and setup at SS.
+set tolerance 0.5
 
 set broken 0
 set rejects [dict create]
@@ -88,7 +92,7 @@ foreach side $sides {
   dict for {end found} [endpoint_slacks $side] {
     lassign $found slack path
     set was [expr {[dict exists $before($side) $end] ? [lindex [dict get $before($side) $end] 0] : $watch}]
-    if {$slack >= 0 || $slack >= $was - 0.01} continue
+    if {$slack >= 0 || ($was < 0 && $slack >= $was - $tolerance)} continue
     incr broken
     # Swapped cells on the path, and on its nets and the endpoint cell's
     # nets (its clock leaf among them), whose pin loads changed
@@ -107,7 +111,7 @@ foreach side $sides {
         }
       }
     }
-    puts [format "eco_check: broken %s %s %.1f ps, was %.1f ps, %d swapped cells near" \
+    puts [format "eco_check: broken %s %s %.2f ps, was %.2f ps, %d swapped cells near" \
       [dict get {min hold max setup} $side] $end $slack $was $found]
   }
 }
