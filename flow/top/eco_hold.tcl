@@ -72,6 +72,7 @@ set fork_margin 8.0
 # cell: the reroute of run top-eco-3 took three pins that had been under
 # the limit to 1.010, 1.019 and 1.054 of it
 set slew_aim 0.92
+if {[info exists ::env(ECO_HOLD_SLEW_AIM)]} { set slew_aim $::env(ECO_HOLD_SLEW_AIM) }
 # A buffer over a slew limit is replaced by the one named here, of at least
 # twice its drive
 set upsize {BUFx2 BUFx4f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f BUFx8 BUFx16f
@@ -130,56 +131,6 @@ foreach mode {func shift} {
 }
 set slow_delay [expr {max([dict get $delay "func slow"], [dict get $delay "shift slow"])}]
 
-# Cells per endpoint: enough for the aim at every corner. They go in front
-# of the pin nearest the endpoint on its worst hold path whose setup slack
-# at SS takes them, the endpoint itself first; a pin shared with a setup
-# path that cannot take them is passed by.
-set plan {}
-set short {}
-dict for {name sessions} $hold {
-  set needed 0
-  dict for {session slack} $sessions {
-    lassign $session mode corner
-    set aim [dict get $hold_aim $corner]
-    if {[dict exists $boundary $name]} { set aim [expr {$aim + $boundary_margin}] }
-    if {$slack >= $aim} continue
-    set cells [expr {int(ceil(($aim - $slack) / [dict get $delay $session]))}]
-    set needed [expr {max($needed, $cells)}]
-  }
-  if {!$needed} continue
-  if {![dict exists $paths $name]} {
-    lappend short "$name needs $needed cells, 0 placed (no FF or TT path to place them on)"
-    continue
-  }
-  set best_pin ""
-  set best 0
-  set fork_limit [expr {[dict get $hold_aim fast] + $fork_margin}]
-  foreach pass {fork any} {
-    foreach pin [lreverse [dict get $paths $name]] {
-      if {![dict exists $setup $pin]} { fail "no setup slack at $pin" }
-      if {$pass eq "fork" && [dict exists $forks $pin] && [dict get $forks $pin] < $fork_limit} continue
-      set allowed [expr {int(floor(([dict get $setup $pin] - $setup_keep) / $slow_delay))}]
-      set cells [expr {min($needed, $allowed, $max_cells)}]
-      if {$cells > $best} {
-        set best $cells
-        set best_pin $pin
-      }
-      if {$cells == $needed} break
-    }
-    if {$best == $needed} break
-  }
-  if {$best < $needed} {
-    lappend short [format "%s needs %d cells, %d placed" $name $needed $best]
-  }
-  if {$best > 0} {
-    set planned [expr {[dict exists $plan $best_pin] ? [dict get $plan $best_pin] : 0}]
-    dict set plan $best_pin [expr {max($planned, $best)}]
-    if {$best_pin ne $name} { puts "eco_hold: $name delayed at $best_pin" }
-  }
-}
-puts "eco_hold: [dict size $hold] endpoints listed, cells in front of [dict size $plan] pins, [llength $short] endpoints short of their aim"
-foreach line $short { puts "eco_hold: short $line" }
-
 # ----------------------------------------------------------------------------
 # Database
 # ----------------------------------------------------------------------------
@@ -208,6 +159,73 @@ proc endpoint_iterm {block name {direction input}} {
   if {$direction eq "input" && ![$iterm isInputSignal]} { fail "$name is no input pin" }
   return $iterm
 }
+
+# A macro pin that shares its net with other loads, such as an SRAM write
+# data pin and its twin across the pin channel. A chain in front of it runs
+# a second wire beside the net's own down the channel, where the long M5
+# shorts of run top-route-10 lay, so the pin before it on the path takes
+# the chain and delays every load of the net.
+proc shared_macro_pin {block name} {
+  if {[string first / $name] < 0} { return 0 }
+  set iterm [endpoint_iterm $block $name any]
+  if {![[[$iterm getInst] getMaster] isBlock]} { return 0 }
+  set loads 0
+  foreach it [[$iterm getNet] getITerms] {
+    if {[$it isInputSignal]} { incr loads }
+  }
+  return [expr {$loads > 1}]
+}
+
+# Cells per endpoint: enough for the aim at every corner. They go in front
+# of the pin nearest the endpoint on its worst hold path whose setup slack
+# at SS takes them, the endpoint itself first; a pin shared with a setup
+# path that cannot take them is passed by.
+set plan {}
+set short {}
+dict for {name sessions} $hold {
+  set needed 0
+  dict for {session slack} $sessions {
+    lassign $session mode corner
+    set aim [dict get $hold_aim $corner]
+    if {[dict exists $boundary $name]} { set aim [expr {$aim + $boundary_margin}] }
+    if {$slack >= $aim} continue
+    set cells [expr {int(ceil(($aim - $slack) / [dict get $delay $session]))}]
+    set needed [expr {max($needed, $cells)}]
+  }
+  if {!$needed} continue
+  if {![dict exists $paths $name]} {
+    lappend short "$name needs $needed cells, 0 placed (no FF or TT path to place them on)"
+    continue
+  }
+  set best_pin ""
+  set best 0
+  set fork_limit [expr {[dict get $hold_aim fast] + $fork_margin}]
+  foreach pass {fork any} {
+    foreach pin [lreverse [dict get $paths $name]] {
+      if {![dict exists $setup $pin]} { fail "no setup slack at $pin" }
+      if {[shared_macro_pin $block $pin]} continue
+      if {$pass eq "fork" && [dict exists $forks $pin] && [dict get $forks $pin] < $fork_limit} continue
+      set allowed [expr {int(floor(([dict get $setup $pin] - $setup_keep) / $slow_delay))}]
+      set cells [expr {min($needed, $allowed, $max_cells)}]
+      if {$cells > $best} {
+        set best $cells
+        set best_pin $pin
+      }
+      if {$cells == $needed} break
+    }
+    if {$best == $needed} break
+  }
+  if {$best < $needed} {
+    lappend short [format "%s needs %d cells, %d placed" $name $needed $best]
+  }
+  if {$best > 0} {
+    set planned [expr {[dict exists $plan $best_pin] ? [dict get $plan $best_pin] : 0}]
+    dict set plan $best_pin [expr {max($planned, $best)}]
+    if {$best_pin ne $name} { puts "eco_hold: $name delayed at $best_pin" }
+  }
+}
+puts "eco_hold: [dict size $hold] endpoints listed, cells in front of [dict size $plan] pins, [llength $short] endpoints short of their aim"
+foreach line $short { puts "eco_hold: short $line" }
 
 # ----------------------------------------------------------------------------
 # Edits
@@ -244,19 +262,24 @@ proc new_cell {block master prefix x y} {
 }
 
 set new_insts {}
+set chains {}
 dict for {name cells} $plan {
   set iterm [endpoint_iterm $block $name]
   set net [$iterm getNet]
   if {$net eq "NULL"} { fail "endpoint $name is not connected" }
   lassign [$iterm getAvgXY] ok x y
   if {!$ok} { lassign [[$iterm getInst] getLocation] x y }
+  set chain [dict create iterm $iterm net $net x $x y $y insts {} nets {}]
   for {set i 0} {$i < $cells} {incr i} {
     lassign [new_cell $block $master eco_hold $x $y] inst mid
     $iterm disconnect
     [$inst findITerm A] connect $net
     $iterm connect $mid
     set net $mid
+    dict lappend chain insts $inst
+    dict lappend chain nets $mid
   }
+  dict set chains $name $chain
 }
 puts "eco_hold: [llength $new_insts] $delay_cell cells on [dict size $plan] endpoints"
 
@@ -336,6 +359,37 @@ if {[llength $new_insts]} {
 }
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
+
+# Chains moved far by legalization
+# A chain that the legalizer moved more than max_move from its start is
+# taken out again and its endpoint keeps its hold miss, because such a
+# chain's nets double back over the path that the pin's net took before.
+set max_move 10.0
+set new_names [lmap inst $new_insts {$inst getName}]
+set dbu [$block getDbUnitsPerMicron]
+set rejected {}
+set gone {}
+dict for {name chain} $chains {
+  set moved 0.0
+  foreach inst [dict get $chain insts] {
+    lassign [$inst getLocation] x y
+    set distance [expr {(abs($x - [dict get $chain x]) + abs($y - [dict get $chain y])) / double($dbu)}]
+    set moved [expr {max($moved, $distance)}]
+  }
+  if {$moved <= $max_move} continue
+  set iterm [dict get $chain iterm]
+  $iterm disconnect
+  $iterm connect [dict get $chain net]
+  foreach inst [dict get $chain insts] {
+    dict set gone [$inst getName] 1
+    odb::dbInst_destroy $inst
+  }
+  foreach net [dict get $chain nets] { odb::dbNet_destroy $net }
+  lappend rejected $name
+  puts [format "eco_hold: rejected %s, its chain moved %.1f um" $name $moved]
+}
+set new_insts [lmap inst $new_insts name $new_names {expr {[dict exists $gone $name] ? [continue] : $inst}}]
+puts "eco_hold: [llength $rejected] chains rejected, [llength $new_insts] new and resized cells kept"
 check_placement -verbose
 
 # ECO_TRIAL=1 stops here, with the plan and the legalization in the log
