@@ -152,6 +152,14 @@ scan-inputs:
 scan-inputs-cases:
 	scripts/scan_inputs.sh cases
 
+# The marker epoch check at the log: the top bench on clean RTL and on a
+# copy that compares against the expected epoch of the cycle before, and
+# the log control's equivalence with its enable-check form
+.PHONY: epoch-cases
+epoch-cases:
+	tests/top/bench_cases.sh
+	$(MAKE) -C tests/log equiv
+
 # ============================================================================
 # Flat timing and clock report
 # ============================================================================

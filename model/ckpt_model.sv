@@ -204,6 +204,10 @@ module ckpt_model
   logic [3:0]  marker_in;
   logic [3:0]  marker_early;
   logic [3:0]  marker_unknown;
+  int          marker_verdict [4];
+  bit          epoch_write_pending;
+  logic [15:0] epoch_write_value;
+  longint      epoch_write_cycle;
   longint      marker_seq   [4];
   longint      marker_fs    [4];
   longint      marker_cycle [4];
@@ -294,12 +298,14 @@ module ckpt_model
     marker_unknown   = 4'h0;
     done_cond        = 1'b0;
     quiet_end        = 0;
+    epoch_write_pending = 1'b0;
     for (int p = 0; p < 4; p++) begin
       crc_errors[p]     = 0;
       type_errors[p]    = 0;
       stale[p]          = 0;
       drops[p]          = 0;
       counters_exact[p] = 1'b1;
+      marker_verdict[p] = MARKER_BY_EPOCH;
       offset_known[p]   = 1'b0;
       latency_armed[p]  = 1'b0;
     end
@@ -560,15 +566,24 @@ module ckpt_model
     rx_q[p].push_back(e);
   endfunction
 
+  // A LAST_EPOCH write that meets a marker on its way to the log decides
+  // the marker at the log, which the model does not time. The test sets the
+  // outcome for the next marker of the link in marker_verdict.
   function automatic void rx_marker(int p, logic [127:0] flit, bit uncertain);
     logic [15:0] epoch;
+    bit          accept;
     epoch = flit[15:0];
     if (uncertain) begin
       marker_unknown[p] = 1'b1;
       suspect_known = 1'b0;
       return;
     end
-    if (epoch == 16'(last_epoch + 1) && !marker_in[p]) begin
+    accept = epoch == 16'(last_epoch + 1);
+    if (marker_verdict[p] != MARKER_BY_EPOCH) begin
+      accept = marker_verdict[p] == MARKER_IN;
+      marker_verdict[p] = MARKER_BY_EPOCH;
+    end
+    if (accept && !marker_in[p]) begin
       marker_in[p] = 1'b1;
       marker_early[p] = !active;
       marker_seq[p] = rx_seq[p];
@@ -1040,6 +1055,17 @@ module ckpt_model
       fail($sformatf("ckpt_busy low while %s", why));
     output_checks();
 
+    // A LAST_EPOCH write reaches the command check one cfg_clk cycle after
+    // its handshake, so a command at the edge after the handshake still
+    // meets the old value. A command taken in between cancels the write.
+    if (epoch_write_pending && cycle >= epoch_write_cycle + 2) begin
+      if (!active) begin
+        last_epoch = epoch_write_value;
+        state_change_cycle = cycle;
+      end
+      epoch_write_pending = 1'b0;
+    end
+
     // resume, then command
     resume_now = ckpt_resume && active;
     if (resume_now)
@@ -1220,7 +1246,9 @@ module ckpt_model
         if (cycle - busy_change_cycle < 4)
           last_epoch_known = 1'b0;
         if (!ckpt_busy) begin
-          last_epoch = data[15:0];
+          epoch_write_pending = 1'b1;
+          epoch_write_value = data[15:0];
+          epoch_write_cycle = cycle;
           state_change_cycle = cycle;
         end
       end

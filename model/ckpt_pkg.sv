@@ -20,6 +20,11 @@ package ckpt_pkg;
   localparam int QUIET_RESET  = 1125;
   localparam int MARKER_LIMIT = 7;
 
+  // outcome of a marker at the log, as set by a test
+  localparam int MARKER_BY_EPOCH = 0;
+  localparam int MARKER_IN       = 1;
+  localparam int MARKER_STALE    = 2;
+
   // ==========================================================================
   // Register map
   // ==========================================================================

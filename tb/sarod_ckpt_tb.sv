@@ -75,11 +75,20 @@ module sarod_ckpt_tb;
     end
   end
 
+  // A test can move the next rising edge of rx_clk3 to rx3_rise_at. The low
+  // phase before it is stretched, so the clock never runs faster than its
+  // period.
+  real rx3_rise_at = 0.0;
+
   initial begin
     #(0.829);
     while (running) begin
       #(rx_period / 2.0);
       rx_clk3 = ~rx_clk3;
+      if (!rx_clk3 && rx3_rise_at > $realtime + rx_period / 2.0) begin
+        #(rx3_rise_at - $realtime - rx_period / 2.0);
+        rx3_rise_at = 0.0;
+      end
     end
   end
 
@@ -2089,7 +2098,7 @@ module sarod_ckpt_tb;
   // resume edge. Either it is in at the resume and ends with it, or the
   // resume makes it stale. An abort must show link 3 in MISSING, since
   // ckpt_done was still waiting for its marker at the resume edge, even for a
-  // marker accepted at one of the two edges before it.
+  // marker accepted at the resume edge or at one of the two edges before it.
   task automatic late_marker_case(int position, inout int late_cases, inout int early_cases,
                                   inout int last_stale);
     logic [15:0] epoch;
@@ -2214,6 +2223,451 @@ module sarod_ckpt_tb;
     if (late_cases == 0 || early_cases == 0)
       fail("late marker: the positions did not cross the resume edge");
     stop_traffic_and_drain(2000, "late marker end");
+    read_counters();
+  endtask
+
+  // ==========================================================================
+  // Test: marker epoch check at the log
+  // ==========================================================================
+
+  // Link 3's marker is taken on rx3 at a set fraction of a core cycle after
+  // a core edge. The edge at which it is accepted at the log follows from a
+  // checkpoint that completes at the same phase, since ckpt_done rises after
+  // the second edge after it.
+  localparam int LOG_PHASES = 4;
+
+  int log_latency [LOG_PHASES];
+  int epoch_write_lag;
+
+  function automatic string edge_name(string base, int offset);
+    return $sformatf("%s%s%0d", base, offset < 0 ? "-" : "+", offset < 0 ? -offset : offset);
+  endfunction
+
+  function automatic real phase_fraction(int phase);
+    return (real'(phase) + 0.5) / real'(LOG_PHASES);
+  endfunction
+
+  // Called at a core edge. The word is driven at the rx_clk3 edge one period
+  // ahead of the take, which the clock moves into place.
+  task automatic take_marker3(longint edge_index, int phase, logic [129:0] word);
+    real take;
+    real drive;
+    take = $realtime + real'(edge_index - tcyc) * core_period + phase_fraction(phase) * core_period;
+    drive = take - rx_period;
+    if (drive < $realtime + 2.0 * rx_period) begin
+      stop_run($sformatf("marker take at edge %0d is too close to edge %0d", edge_index, tcyc));
+      return;
+    end
+    rx3_rise_at = drive;
+    #(drive - $realtime - 0.05);
+    rx_inject[3].push_back(word);
+    @(posedge rx_clk3);
+    if ($realtime - drive > 0.000002 || drive - $realtime > 0.000002)
+      stop_run($sformatf("rx_clk3 edge at %0.6f ns, placed at %0.6f ns", $realtime, drive));
+    @(posedge rx_clk3);
+  endtask
+
+  // The write is valid from the cfg_clk edge issue on.
+  task automatic epoch_write_at(longint issue, logic [15:0] value);
+    bit aw_done;
+    bit w_done;
+    int guard;
+    while (tcyc < issue - 2)
+      @(cfg_tick);
+    if (tcyc != issue - 2) begin
+      stop_run($sformatf("LAST_EPOCH write at edge %0d, which is not a cfg_clk edge", issue));
+      return;
+    end
+    axi_awaddr <= ADDR_LAST_EPOCH;
+    axi_awvalid <= 1'b1;
+    axi_wdata <= {16'($urandom), value};
+    axi_wstrb <= 4'($urandom);
+    axi_wvalid <= 1'b1;
+    axi_bready <= 1'b1;
+    aw_done = 1'b0;
+    w_done = 1'b0;
+    guard = 0;
+    forever begin
+      @(cfg_tick);
+      guard++;
+      if (!aw_done && s_awready) begin
+        aw_done = 1'b1;
+        axi_awvalid <= 1'b0;
+      end
+      if (!w_done && s_wready) begin
+        w_done = 1'b1;
+        axi_wvalid <= 1'b0;
+      end
+      if (s_bvalid) begin
+        axi_bready <= 1'b0;
+        if (s_bresp != RESP_OKAY)
+          fail($sformatf("LAST_EPOCH write: bresp %b", s_bresp));
+        break;
+      end
+      if (guard > 100) begin
+        stop_run("LAST_EPOCH write timed out");
+        {axi_awvalid, axi_wvalid, axi_bready} <= '0;
+        break;
+      end
+    end
+  endtask
+
+  task automatic wait_acks(int limit);
+    int n;
+    n = 0;
+    while (model.ack_seen != 8'hFF && n < limit) begin
+      @(tick);
+      n++;
+    end
+  endtask
+
+  // A checkpoint that link 3's marker completes at the given phase. With
+  // write set, the command is held on ckpt_start across a LAST_EPOCH write
+  // with the epoch that only the written value allows, so the first command
+  // taken is the first one judged against the write.
+  task automatic log_calibrate(int phase, bit write, output int latency, output int lag);
+    logic [15:0] epoch;
+    logic [15:0] written;
+    longint      issue;
+    longint      busy_edge;
+    longint      take_edge;
+    int          n;
+    string       what;
+    string       note;
+
+    what = $sformatf("calibration at phase %0d", phase);
+    latency = -1;
+    lag = -1;
+    wait_not_busy(2000, what);
+    epoch = next_epoch();
+    if (write) begin
+      written = 16'(epoch + 4);
+      epoch = 16'(written + 1);
+      @(cfg_tick);
+      issue = tcyc + 8;
+      ckpt_epoch <= epoch;
+      ckpt_start <= 1'b1;
+      busy_edge = -1;
+      fork
+        epoch_write_at(issue, written);
+        begin
+          n = 0;
+          do begin
+            @(tick);
+            n++;
+          end while (!s_busy && n < 100);
+          ckpt_start <= 1'b0;
+          if (s_busy)
+            busy_edge = tcyc;
+        end
+      join
+      if (busy_edge < 0) begin
+        stop_run($sformatf("%s: command of epoch %0d held across the LAST_EPOCH write was never taken",
+                           what, epoch));
+        return;
+      end
+      lag = int'(busy_edge - 2 - issue);
+    end else
+      command(epoch, 1'b1, what);
+
+    send_markers(4'h7, epoch);
+    wait_markers(4'h7, 200);
+    wait_acks(200);
+    cycles(20);
+    if (s_done) begin
+      stop_run($sformatf("%s: ckpt_done high before link 3's marker", what));
+      return;
+    end
+    @(tick);
+    take_edge = tcyc + 8;
+    take_marker3(take_edge, phase, marker_word(epoch));
+    n = 0;
+    while (!s_done && n < 100) begin
+      @(tick);
+      n++;
+    end
+    if (!s_done) begin
+      stop_run($sformatf("%s: ckpt_done still low 100 cycles after link 3's marker", what));
+      return;
+    end
+    latency = int'(tcyc - 3 - take_edge);
+    note = "";
+    if (write)
+      note = $sformatf(", commands judged against the LAST_EPOCH write from %0d edges after it is valid", lag);
+    $display("%s: marker taken %0.3f cycles after edge %0d, accepted at +%0d%s", what, phase_fraction(phase),
+             take_edge, latency, note);
+    cycles(10);
+    resume();
+  endtask
+
+  // The marker of the active epoch is accepted at edge r + 1 + position,
+  // where r is the resume edge. Up to r it is in and the resume is an abort
+  // that still shows link 3 in MISSING. From r + 1 on it is stale.
+  task automatic resume_epoch_case(int phase, longint offset, int position, inout int in_cases,
+                                   inout int stale_cases);
+    logic [15:0] epoch;
+    logic [31:0] missing;
+    logic [31:0] stale_count;
+    logic [31:0] status;
+    logic [31:0] log_end;
+    logic [31:0] log_tail;
+    longint      resume_edge;
+    longint      take_edge;
+    longint      delivered;
+    bit          done_at_resume;
+    bit          incomplete;
+    bit          expect_in;
+    string       what;
+    string       outcome;
+
+    expect_in = position <= -1;
+    what = $sformatf("marker at phase %0d accepted at %s", phase, edge_name("r", position + 1));
+    wait_not_busy(2000, what);
+    reg_write(port_addr(3, REG_STALE), 32'h0);
+    epoch = next_epoch();
+    command(epoch, 1'b1, what);
+
+    // two flits in link 3's log ahead of its marker
+    for (int k = 0; k < 2; k++) begin
+      rx_inject[3].push_back(data_word(3, 1, rx_seq[3]));
+      rx_seq[3]++;
+    end
+    send_markers(4'h7, epoch);
+    wait_markers(4'h7, 200);
+    wait_acks(200);
+    cycles(20);
+
+    @(tick);
+    resume_edge = tcyc + 24;
+    take_edge = resume_edge + offset;
+    fork
+      take_marker3(take_edge, phase, marker_word(epoch));
+      begin
+        while (tcyc < resume_edge - 1)
+          @(tick);
+        ckpt_resume <= 1'b1;
+        @(tick);
+        ckpt_resume <= 1'b0;
+        done_at_resume = s_done;
+      end
+    join
+    cycles(40);
+    incomplete = s_incomplete;
+
+    reg_read(port_addr(3, REG_LOG_TAIL), log_tail);
+    reg_read(port_addr(3, REG_LOG_END), log_end);
+    reg_read(port_addr(3, REG_STALE), stale_count);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_MISSING, missing);
+
+    // later flits of link 3 must pass
+    delivered = model.delivered[3];
+    for (int k = 0; k < 8; k++) begin
+      rx_inject[3].push_back(data_word(3, 1, rx_seq[3]));
+      rx_seq[3]++;
+    end
+    cycles(100);
+
+    outcome = stale_count[15:0] != 16'd0 ? "stale" : "in";
+    $display("%s: taken %0.3f cycles from the resume edge, %s, done %b, MISSING %h, STALE %0d, STATUS %h, LOG_END %h, LOG_TAIL %0d",
+             what, real'(offset) + phase_fraction(phase), outcome,
+             done_at_resume, missing[11:0], stale_count[15:0], status, log_end, log_tail[10:0]);
+    if (expect_in)
+      in_cases++;
+    else
+      stale_cases++;
+
+    if (done_at_resume || !incomplete || !missing[11])
+      fail($sformatf("%s: not an abort with link 3 missing (done %b, ckpt_incomplete %b, MISSING %h)", what,
+                     done_at_resume, incomplete, missing[11:0]));
+    if (log_end[31] || status[11])
+      fail($sformatf("%s: marker still in after the resume (LOG_END3 %h, STATUS %h)", what, log_end, status));
+    if (model.delivered[3] < delivered + 8)
+      fail($sformatf("%s: link 3 held after the resume, %0d of 8 flits delivered", what,
+                     model.delivered[3] - delivered));
+    if (expect_in) begin
+      if (stale_count[15:0] != 16'd0 || status[4])
+        fail($sformatf("%s: expected in, STALE %0d, suspect %b", what, stale_count[15:0], status[4]));
+      if (log_end[10:0] != log_tail[10:0])
+        fail($sformatf("%s: LOG_END3 %0d, expected the tail %0d", what, log_end[10:0], log_tail[10:0]));
+    end else if (stale_count[15:0] != 16'd1 || !status[4])
+      fail($sformatf("%s: expected stale, STALE %0d, suspect %b", what, stale_count[15:0], status[4]));
+    pass_check();
+  endtask
+
+  // A LAST_EPOCH write while link 3's early marker is on its way to the log.
+  // The write is valid from edge w and reaches the log at edge
+  // w + epoch_write_lag + 1, and the marker is accepted at that edge plus
+  // position. Writes are ignored while ckpt_busy is high, so the marker
+  // comes ahead of the command. Every write is valid before the marker is
+  // accepted, since LAST_EPOCH must not be written with LOG_END bit 31 set.
+  task automatic write_epoch_case(int phase, int position, inout int in_cases, inout int stale_cases);
+    logic [15:0] epoch;
+    logic [15:0] written;
+    logic [31:0] stale_count;
+    logic [31:0] status;
+    logic [31:0] log_end;
+    longint      issue;
+    longint      take_edge;
+    longint      delivered;
+    bit          expect_in;
+    int          n;
+    string       what;
+    string       outcome;
+
+    expect_in = position < 0;
+    what = $sformatf("LAST_EPOCH write in force from %s, marker at phase %0d", edge_name("a", -position), phase);
+    wait_not_busy(2000, what);
+    reg_write(port_addr(3, REG_STALE), 32'h0);
+    epoch = next_epoch();
+    written = epoch;
+    model.marker_verdict[3] = expect_in ? MARKER_IN : MARKER_STALE;
+
+    @(cfg_tick);
+    issue = tcyc + 24;
+    take_edge = issue + longint'(epoch_write_lag + 1 + position - log_latency[phase]);
+    if (take_edge + log_latency[phase] <= issue) begin
+      stop_run($sformatf("%s: marker accepted before the write is valid", what));
+      return;
+    end
+    fork
+      epoch_write_at(issue, written);
+      take_marker3(take_edge, phase, marker_word(epoch));
+    join
+    cycles(40);
+    reg_read(port_addr(3, REG_STALE), stale_count);
+    reg_read(ADDR_STATUS, status);
+    reg_read(port_addr(3, REG_LOG_END), log_end);
+
+    delivered = model.delivered[3];
+    for (int k = 0; k < 8; k++) begin
+      rx_inject[3].push_back(data_word(3, 1, rx_seq[3]));
+      rx_seq[3]++;
+    end
+    cycles(100);
+    outcome = stale_count[15:0] != 16'd0 ? "stale" : "in";
+    $display("%s: accepted at %s, %s, STALE %0d, STATUS %h, LOG_END %h, %0d of 8 later flits delivered",
+             what, edge_name("w", epoch_write_lag + 1 + position), outcome, stale_count[15:0],
+             status, log_end, model.delivered[3] - delivered);
+    if (expect_in) begin
+      in_cases++;
+      if (stale_count[15:0] != 16'd0 || status[4] || !log_end[31])
+        fail($sformatf("%s: expected in, STALE %0d, suspect %b, LOG_END3 %h", what, stale_count[15:0],
+                       status[4], log_end));
+      if (model.delivered[3] != delivered)
+        fail($sformatf("%s: %0d flits behind the early marker delivered", what, model.delivered[3] - delivered));
+    end else begin
+      stale_cases++;
+      if (stale_count[15:0] != 16'd1 || !status[4] || log_end[31])
+        fail($sformatf("%s: expected stale, STALE %0d, suspect %b, LOG_END3 %h", what, stale_count[15:0],
+                       status[4], log_end));
+      if (model.delivered[3] < delivered + 8)
+        fail($sformatf("%s: link 3 held by a stale marker, %0d of 8 flits delivered", what,
+                       model.delivered[3] - delivered));
+    end
+
+    // the next checkpoint is done by link 3's early marker, or waits for a new one
+    wait_not_busy(2000, {what, ", next checkpoint"});
+    epoch = next_epoch();
+    command(epoch, 1'b1, {what, ", next checkpoint"});
+    send_markers(4'h7, epoch);
+    n = 0;
+    while (!s_done && n < 200) begin
+      @(tick);
+      n++;
+    end
+    if (expect_in && !s_done)
+      fail($sformatf("%s: ckpt_done of epoch %0d low 200 cycles after the command, with link 3 closed early",
+                     what, epoch));
+    if (!expect_in && s_done)
+      fail($sformatf("%s: ckpt_done of epoch %0d %0d cycles after the command, without link 3's marker",
+                     what, epoch, n));
+    if (!s_done) begin
+      send_markers(4'h8, epoch);
+      wait_done(300);
+    end
+    cycles(10);
+    resume();
+    cycles(60);
+    if (model.delivered[3] < delivered + 8)
+      fail($sformatf("%s: %0d of 8 flits of link 3 delivered after the next resume", what,
+                     model.delivered[3] - delivered));
+    pass_check();
+  endtask
+
+  task automatic test_log_epoch();
+    int  latency;
+    int  lag;
+    int  in_cases;
+    int  stale_cases;
+    int  low;
+    int  high;
+    int  position;
+    bit  reached [7];
+    string seen;
+
+    start_up();
+    reg_write(ADDR_QUIET, 32'd3);
+    for (int m = 0; m < 8; m++) begin
+      ack_rise[m] = 4;
+      ack_fall[m] = 2;
+    end
+    traffic(0, 0);
+
+    // acceptance edge at each phase, and the edge of a LAST_EPOCH write
+    for (int phase = 0; phase < LOG_PHASES; phase++) begin
+      log_calibrate(phase, phase == 0, log_latency[phase], lag);
+      if (phase == 0)
+        epoch_write_lag = lag;
+      if (finished)
+        return;
+    end
+    low = log_latency[0];
+    high = log_latency[0];
+    for (int phase = 1; phase < LOG_PHASES; phase++) begin
+      low = log_latency[phase] < low ? log_latency[phase] : low;
+      high = log_latency[phase] > high ? log_latency[phase] : high;
+    end
+
+    // take times a quarter cycle apart, accepted from r - 2 to r + 4
+    in_cases = 0;
+    stale_cases = 0;
+    for (longint step = 4 * longint'(-3 - high); step <= 4 * longint'(5 - low) + 3; step++) begin
+      int     phase;
+      longint offset;
+      phase = int'(step - 4 * ((step + 4096) / 4 - 1024));
+      offset = (step + 4096) / 4 - 1024;
+      position = int'(offset) + log_latency[phase] - 1;
+      if (position < -3 || position > 3)
+        continue;
+      resume_epoch_case(phase, offset, position, in_cases, stale_cases);
+      reached[position + 3] = 1'b1;
+    end
+    seen = "";
+    for (int k = 0; k < 7; k++)
+      if (!reached[k])
+        seen = {seen, " ", edge_name("r", k - 2)};
+    $display("resume sweep: %0d cases in, %0d stale", in_cases, stale_cases);
+    if (seen != "")
+      fail($sformatf("resume sweep: no marker accepted at%s", seen));
+
+    // the calibration still holds
+    for (int phase = 0; phase < LOG_PHASES; phase++) begin
+      log_calibrate(phase, phase == 0, latency, lag);
+      if (latency != log_latency[phase] || (phase == 0 && lag != epoch_write_lag))
+        fail($sformatf("calibration at phase %0d moved: acceptance +%0d, was +%0d, write %0d, was %0d", phase,
+                       latency, log_latency[phase], lag, epoch_write_lag));
+    end
+
+    // LAST_EPOCH write around the acceptance edge
+    in_cases = 0;
+    stale_cases = 0;
+    for (position = -2; position <= 2; position++)
+      for (int phase = 0; phase < LOG_PHASES; phase++)
+        write_epoch_case(phase, position, in_cases, stale_cases);
+    $display("LAST_EPOCH write sweep: %0d cases in, %0d stale", in_cases, stale_cases);
+
+    stop_traffic_and_drain(2000, "log epoch end");
     read_counters();
   endtask
 
@@ -2439,7 +2893,9 @@ module sarod_ckpt_tb;
       "late_marker": test_late_marker();
       "reset_acks":  test_reset_acks();
       "marker_skid": test_marker_skid();
+      "log_epoch":   test_log_epoch();
       "edges": begin
+        test_log_epoch();
         test_late_marker();
         test_reset_acks();
         test_marker_skid();

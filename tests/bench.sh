@@ -9,7 +9,8 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 cd "$root"
 
-build=$root/build/tb
+build=${BENCH_BUILD:-$root/build/tb}
+jobs=${BENCH_JOBS:-4}
 period=${PERIOD_NS:-0.888}
 cell_lib=${FLOW_HOME:?FLOW_HOME is not set}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
@@ -105,7 +106,7 @@ done
 
 mkdir -p "$objdir"
 echo "bench: building in $objdir"
-if ! verilator --binary --timing -j 4 -Wno-fatal -Wno-SPECIFYIGN --output-split 20000 --output-split-cfuncs 2000 \
+if ! verilator --binary --timing -j "$jobs" -Wno-fatal -Wno-SPECIFYIGN --output-split 20000 --output-split-cfuncs 2000 \
       -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
       --top-module sarod_ckpt_tb -Mdir "$objdir" -o vbench "${files[@]}" \
       > "$objdir/build.log" 2>&1; then
