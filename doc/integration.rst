@@ -406,18 +406,17 @@ all three corners.
 10.3 Open items
 ---------------
 
-The top of the current RTL, run top-route-10, is not signed off, and each
+The top of the current RTL, run top-route-11, is not signed off, and each
 of its misses touches the chip:
 
-- Functional setup misses by 31.8 ps at SS on 64 endpoints, from the
-  partitions' ``deliver_data`` outputs to the log control's ``log_end``
-  and ``marker_in`` registers, through the marker epoch check at the log.
-- Hold misses by 32.7 ps at FF and 13.8 ps at TT in both modes, mostly on
-  scan inputs of the log control's registers, and ``scan_out[1]`` misses
-  its output hold in shift by 24.0 ps at FF.
-- 35 pins exceed the 0.32 ns slew limit at SS, most of them partition
-  inputs, and one cfg_clk register's clock pin has an 82.0 ps edge at TT
-  against 60 ps.
+- Hold misses by 28.0 ps at SS, 31.2 ps at TT and 39.6 ps at FF in
+  functional mode, mostly on scan inputs of the log control's registers,
+  and ``scan_out[1]`` misses its output hold in shift by 51.0 ps at FF.
+- Two partition inputs exceed the 0.32 ns slew limit at SS (worst
+  ``u_port1/send_data[125]``, 0.358 ns).
+
+Setup, clock slew and the static IR drop pass on that run (func setup
++5.9 ps at SS, VSS drop 1.42%).
 
 Release 2.0 (run release-2, top-route-9), for the RTL before the mend, is
 signed off at both levels.

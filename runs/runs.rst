@@ -45,6 +45,7 @@ port-eco-5      6c0ff31  ECO final   +0.9     0        +1.2     0         0    2
 top-route-9     6f2948d  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
 release-2       a8d48df  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
 top-route-10    8aaddc2  final       -31.8    -675.9   -32.7    0         0    7,682 um2 top
+top-route-11    d0aebef  ECO final   +5.9     0        -39.6    0         0    7,753 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 top-route-10 is the top laid out from synthesis at 8aaddc2, with the
@@ -54,6 +55,13 @@ no swap, since a shift output hold miss that the swaps did not touch
 counted as broken, and its hold stage's route did not end clean, so its
 figures are sign-off's on the routed database without either stage
 (SIGNOFF FAIL, 25 passed).
+
+top-route-11 is the top laid out from synthesis at d0aebef, with the
+marker epoch comparison registered at the log, on the same partition
+views (``top_route.rst`` section 16). Its swap stage applied 158 swaps
+(func SS setup -9.7 to +5.5 ps), and its hold stage's route stalled at
+237 violations, so its figures are sign-off's on the routed database with
+the swaps and without the hold stage's cells (SIGNOFF FAIL, 26 passed).
 
 release-2 is ``make signoff`` from a clean checkout at a8d48df, release
 2.0 (``release2.rst``). It rebuilt the partition of port-eco-5 byte for

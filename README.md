@@ -18,10 +18,9 @@ the log control, the coordinator and the register file.
 Each figure names the run and commit that made it (runs table in
 `runs/runs.rst`). The RTL at HEAD mends three port-level defects of
 release 2.0 in the top's log control and coordinator. Its layout, run
-top-route-10 (synthesis at 8aaddc2 on the partition of port-eco-5 built
-again byte for byte, `runs/top_route.rst` section 15), is not signed off:
-it misses setup, hold and slew, and the rows below give its figures
-first where it has them. The partition is unchanged. Run release-2 is `make signoff` from a clean checkout at
+top-route-11 (synthesis at d0aebef on the partition of port-eco-5,
+`runs/top_route.rst` section 16), is not signed off: it misses hold and
+slew, and the rows below give its figures first where it has them. The partition is unchanged. Run release-2 is `make signoff` from a clean checkout at
 commit a8d48df, release 2.0 (`runs/release2.rst`): it rebuilt the
 partition of port-eco-5 byte for byte and the top of top-route-9 with the
 same figures at every stage, and both levels are SIGNOFF PASS, so every
@@ -40,9 +39,9 @@ means the figure does not exist yet.
 | --- | --- | --- | --- | --- |
 | Setup at SS, partition, routed | 0 ps | func +0.9 ps (read_select[4] to rd_data[85], a read path that took delay cells), shift +401.8 ps (sign-off, run again at 6f2948d on the same database; port-eco-4: +11.5 ps) | port-eco-5, the flow of 6c0ff31 (run in its own checkout at c19f50e with 6c0ff31's partition changes), under top-route-9 | met (thin) |
 | Hold at SS, TT, FF, partition, routed | 0 ps | +1.2 ps at FF in shift (entry_word[10] to rd_data[10]), +2.3 ps at FF in func, +7.8 ps at TT, +18.0 ps at SS (sign-off); the crossing buffer's shift hold, -83.4 ps on 97 endpoints at FF before the ECO, is closed (port-eco-4: +1.3 ps at FF) | port-eco-5 | met |
-| Setup and hold, top, routed, current RTL | 0 ps | func setup -31.8 ps at SS on 64 endpoints (TNS -675.9 ps) from u_port3/deliver_data[4] to u_log3.u_ctrl.log_end[5], the marker epoch check that the mend added; hold -32.7 ps at FF on 249 endpoints and -13.8 ps at TT in both modes, mostly SI pins of the log control's registers; scan_out[1] output hold -24.0 ps at FF in shift; 35 pins over the slew limit at SS; clock slew 82.0 ps at TT on u_regs.win_req[2] (sign-off, on the routed database without the swap and hold stages, which applied nothing) | top-route-10, 8aaddc2 | open |
+| Setup and hold, top, routed, current RTL | 0 ps | func setup +5.9 ps at SS (fabric_in3_valid into u_send3.skid_data[124]), shift setup and removal pass; hold -28.0 ps at SS on 23 endpoints, -31.2 ps at TT on 54 and -39.6 ps at FF on 264 in func (288 at FF in shift), mostly scan inputs of the log control's registers; scan_out[1] output hold -51.0 ps at FF in shift; 2 pins over the slew limit at SS (u_port1/send_data[125], 0.358 ns); clock slew 24.2 ps at TT (sign-off, with the swap stage's 158 swaps and without the hold stage, whose route stalled at 237 violations; top-route-10: setup -31.8 ps, hold -32.7 ps at FF) | top-route-11, d0aebef | open (signoff/pending) |
 | Setup and hold, top, routed, release 2.0 | 0 ps | func setup +9.1 ps at SS (u_regs.board_id[7] into u_port3/board_id[7], a cfg_clk to core_clk path), shift setup +3,183.3 ps; hold +3.9 ps at FF, +10.5 ps at TT, +17.3 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; top-route-8: setup -12.9 ps at SS on fabric_in0_valid into u_send0.marker_epoch, hold +4.6 ps at FF) | top-route-9, 6f2948d | met |
-| Static IR drop, top | 1.5% | top-route-10: VSS 1.56% (10.9 mV, FAIL), VDD within the limit. Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-9, 6f2948d | met |
+| Static IR drop, top | 1.5% | top-route-11: VDD 1.15%, VSS 1.42% (9.9 mV) (top-route-10: VSS 1.56%, FAIL). Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-9, 6f2948d | met |
 | DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,417 markers in 17 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-9, 6f2948d | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
@@ -54,19 +53,19 @@ means the figure does not exist yet.
 | Top channels | at most 12 um | widest 10.805 um of 34 (`scripts/utilization.tcl`) | top-route-9, 6f2948d | met |
 | SLVT share | at most 25% | 0% of 117,562 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | top-route-9 with port-eco-5 | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 236.2 to 266.4 ps (late 288.9 ps), 30.1 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | top-route-9 with port-eco-5 | met |
-| core_clk insertion and skew | 595 ps, 100 ps | top-route-10: 429.9 to 528.6 ps (late 563.1 ps), skew 98.6 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat, PASS) on a layout that is not signed off. Release 2.0: 408.1 to 523.8 ps (late 558.2 ps), skew 115.8 ps at SS across the hierarchy, 100.3 ps at TT and 91.0 ps at FF, routed (`scripts/clock_report.tcl`, flat; it judges SS): from the SRAM clock pins of u_log1 banks 2 and 3 (408.1 ps) to 77 registers of u_log2's write buffer on a clock net that crosses the SRAM row (523.8 ps); SRAM clock lead 39.0 to 73.4 ps at SS and 21.3 to 54.1 ps at FF before the register mean; port registers within 23.6 ps of the mean against sign-off's 44.4 ps (clocks check) (top-route-8: skew 98.5 ps; top-route-6: 146.9 ps) | top-route-9, 6f2948d | open (signoff/pending) |
+| core_clk insertion and skew | 595 ps, 100 ps | top-route-11: 434.5 to 544.3 ps (late 580.1 ps), skew 109.8 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat, FAIL; top-route-10: 98.6 ps) on a layout that is not signed off. Release 2.0: 408.1 to 523.8 ps (late 558.2 ps), skew 115.8 ps at SS across the hierarchy, 100.3 ps at TT and 91.0 ps at FF, routed (`scripts/clock_report.tcl`, flat; it judges SS): from the SRAM clock pins of u_log1 banks 2 and 3 (408.1 ps) to 77 registers of u_log2's write buffer on a clock net that crosses the SRAM row (523.8 ps); SRAM clock lead 39.0 to 73.4 ps at SS and 21.3 to 54.1 ps at FF before the register mean; port registers within 23.6 ps of the mean against sign-off's 44.4 ps (clocks check) (top-route-8: skew 98.5 ps; top-route-6: 146.9 ps) | top-route-9, 6f2948d | open (signoff/pending) |
 | cfg_clk insertion | 714 ps | 562.7 to 569.7 ps at SS, routed (top-route-8: 545.9 to 557.0 ps) | top-route-9, 6f2948d | met |
 | Hold buffers, partition | under 8% | 7.97% (cross-domain 4.79%, scan shift 2.56%, SRAM input 0, link input 0.46%, port input 0.16%); port-eco-4: 7.86% | port-eco-5 | met (thin) |
-| Hold buffers, top and total | under 10% | top-route-10 (without the routed hold stage's cells): top 6.56%, total 7.36%. Release 2.0: top 7.93% (SRAM input 0.06%, cross-domain 0.00%, scan shift 0.89%, link input 4.84%, port input 1.55%, partition boundary 0.58%, reset 0.01%, same clock 0.00%), total 7.95% routed (`scripts/hold_buffers.tcl`; top-route-8: 6.93% and 7.45%) | top-route-9, 6f2948d (with port-eco-5) | met |
+| Hold buffers, top and total | under 10% | top-route-11 (without the routed hold stage's cells): top 6.74%, total 7.43%. Release 2.0: top 7.93% (SRAM input 0.06%, cross-domain 0.00%, scan shift 0.89%, link input 4.84%, port input 1.55%, partition boundary 0.58%, reset 0.01%, same clock 0.00%), total 7.95% routed (`scripts/hold_buffers.tcl`; top-route-8: 6.93% and 7.45%) | top-route-9, 6f2948d (with port-eco-5) | met |
 | Static IR drop, partition | 0.5% | 0.33% (2.32 mV, VDD), 0.31% VSS (sign-off; port-eco-4: 0.34%) | port-eco-5 | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage (top on top-route-9, 6f2948d) | met |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7%, 95% on the current RTL, whose draw changed with it (survivors 7 and 95, argued below); release 2.0: 100%, 95% | sign-off mutants, top-route-10, 8aaddc2 (bench of a0757c2); top-route-9, 6f2948d | met |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7%, 95% on the current RTL, whose draw changed with it (survivors 7 and control 97, argued below); release 2.0: 100%, 95% | sign-off mutants, top-route-11, d0aebef (bench of 510624e); top-route-9, 6f2948d | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% with the partition bench (`tests/port/sarod_port_tb.sv`, an extra bench of the sign-off configuration); 86.7%, 95% by the design's own bench alone, as the release bars count (survivors 16, 19, 22, 23 and control 99; control 95, drawn with the new bench, is caught by the txN_ready sweep of `edges`) | mutants_port at 52abd6d; release-2, a8d48df | met (thin at release) |
 | Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-5; top-route-9 | met |
 | Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (the top's own chains and each partition's two) on the routed netlists (`make scan-shift`) | top-route-9 with port-eco-5 | met |
 | No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-9 with port-eco-5 | met |
-| Flat timing across the hierarchy | equal to the levels' own | top-route-10: func setup -51.0 ps at SS, hold -32.7 ps at FF and -13.8 ps at TT in both modes (FAIL). Release 2.0: partition alone equals sign-off (func SS setup +0.9 ps, hold +2.3 ps at FF, shift hold +1.2 ps at FF); flat top, routed: func setup -77.2 ps at SS from u_regs.board_id[7] into u_port3's u_insert.board_number[7], through two hold cells on the partition's board_id input (HB4xp67 147.9 ps at a 210 ps edge; the views give +9.1 ps); shift hold -5.5 ps at FF on fabric_in1_data[73], a top input path whose budget counts from a reference register that the flat session picks among the partitions' registers too; func hold passes at every corner (+2.6 ps at FF) and so do the paths across the partition pins in shift (`runs/flat_views.rst`; top-route-8: setup -35.5 ps, hold -2.5 ps at FF in func, -5.3 ps in shift) | top-route-9, 6f2948d (with port-eco-5) | open (signoff/pending) |
+| Flat timing across the hierarchy | equal to the levels' own | top-route-11: func setup -63.3 ps at SS on the board_id crossing into u_port3, hold -28.0 ps at SS, -31.2 ps at TT and -39.6 ps at FF in func (FAIL). Release 2.0: partition alone equals sign-off (func SS setup +0.9 ps, hold +2.3 ps at FF, shift hold +1.2 ps at FF); flat top, routed: func setup -77.2 ps at SS from u_regs.board_id[7] into u_port3's u_insert.board_number[7], through two hold cells on the partition's board_id input (HB4xp67 147.9 ps at a 210 ps edge; the views give +9.1 ps); shift hold -5.5 ps at FF on fabric_in1_data[73], a top input path whose budget counts from a reference register that the flat session picks among the partitions' registers too; func hold passes at every corner (+2.6 ps at FF) and so do the paths across the partition pins in shift (`runs/flat_views.rst`; top-route-8: setup -35.5 ps, hold -2.5 ps at FF in func, -5.3 ps in shift) | top-route-9, 6f2948d (with port-eco-5) | open (signoff/pending) |
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
@@ -76,26 +75,33 @@ released log drained no faster than its link received, a marker of the
 active epoch that reached the log just after the resume was taken as an
 early marker, and freeze acknowledges of a checkpoint counted again after a
 core reset), and the interface specification and integration notes follow
-it. The partition is unchanged: it was built again byte for byte as
-port-eco-5 and its release run passed (SIGNOFF PASS, 28 passed, with the
-new bench). The top's new layout, run top-route-10, is not signed off
-(SIGNOFF FAIL, 25 passed; failed: slack, electrical, clocks and ir, where
-VSS drops 1.56% against 1.5%; drc, lvs, gatesim and mutants pass):
+it. The log control registers the marker epoch comparison at the edge that
+takes the marker (commit d0aebef), which takes it off the partition's
+deliver_data path and changes no output at any edge. The partition's
+layout is unchanged (port-eco-5), and its release run passed before the log
+control change (SIGNOFF PASS, 28 passed). The top's new
+layout, run top-route-11, is **not signed off** (SIGNOFF FAIL, 26 passed;
+failed: slack, electrical and levels; drc, lvs, ir, clocks, gatesim and
+mutants pass), and its misses stand in signoff/pending:
 
-- The marker epoch check that the log control gained sits on a path from
-  the partition's deliver_data output to log_end and marker_in, which
-  misses setup at SS by 31.8 ps on 64 endpoints. The check has to come
-  off that path, and the top be laid out again.
-- The routed swap stage applied no swap: its rule counts every failing
-  endpoint in a session as broken, and scan_out[1]'s output hold in shift
-  failed before and after the swaps alike (-23.2 ps at FF). With the
-  swaps, setup at SS read +2.4 ps.
-- The routed hold stage's 1,474 delay cells left 594 routing violations,
-  also after a new global route of every net, so the database without
-  them went to sign-off: hold -32.7 ps at FF on 249 endpoints. A run with
-  lower aims put 463 cells (`runs/top_route.rst` section 15).
-- The project's clock report passes on top-route-10 (core_clk skew 98.6 ps
-  at SS), and flat timing fails (setup -51.0 ps, hold -32.7 ps).
+- Setup passes at every corner (func +5.9 ps at SS), since the swap
+  stage now counts an endpoint that already failed as broken only when the
+  swaps take more than 0.5 ps from it, and applied 158 swaps.
+- Hold misses at every corner (-28.0 ps at SS, -31.2 ps at TT, -39.6 ps
+  at FF in func), mostly on the scan inputs of the log control's
+  registers, and scan_out[1]'s output hold in shift (-51.0 ps at FF). The
+  routed hold stage put 1,747 delay cells on 1,198 pins, but its route
+  stalled at 237 violations, nearly all inside new BUFx2 cells, so the
+  database without them went to sign-off. Its fallback route of every net
+  ran in the same session as the first router run and may not have started
+  from clean wires (`runs/top_route.rst` section 16).
+- Two partition inputs exceed the slew limit at SS (worst
+  u_port1/send_data[125], 0.358 ns against 0.32 ns); the hold stage's
+  stronger drivers for them were not kept either.
+- levels fails because the partition's release report predates the log
+  control change, which its inputs list.
+- The project's clock report fails (core_clk skew 109.8 ps at SS) and flat
+  timing fails (setup -63.3 ps on the board_id crossing, hold as above).
 
 Release 2.0 is the last signed-off state, for the RTL before the mend.
 Release 2.0 is commit a8d48df. Its `make signoff` from a clean checkout on
@@ -180,7 +186,14 @@ first) and delivers the flit being written as a bypass once every landed
 flit is out, so a released log drains at one flit a cycle against a
 full-rate link and returns to bypass. It checks a marker's epoch again
 against the expected epoch when the marker reaches the log, so a resume or
-a LAST_EPOCH write while the marker is on its way makes it stale. The
+a LAST_EPOCH write while the marker is on its way makes it stale. That
+comparison is registered at the edge that takes the marker, against the
+expected epoch in force at that edge, and the marker state is read through
+it (commit d0aebef), so the partition's deliver_data drives one comparison
+instead of the enables of the log end. A proof in `make epoch-cases` shows
+the log control equal at every edge to the form with the comparison in the
+enables, and fails on a copy that compares against the expected epoch of
+the cycle before. The
 coordinator resets its wait for falling acknowledges to all ones, so after
 a core reset ckpt_busy stays high until every freeze_ack has been seen low.
 Bench runs `drain` and `edges` fail on release 2.0 and pass now (the log's
@@ -198,10 +211,11 @@ The project's own scripts cover what the command does not measure:
 | `scripts/scan_shift.py` | a shift simulation through every chain of the final netlists |
 | `scripts/scan_inputs.tcl` | that no register captures a scan input in functional mode: every endpoint that a `scan_in` port reaches along any arc of the final netlists is an SI pin whose SE the functional case analysis holds at 0, the proof behind the functional SDC's false setup paths from `scan_in` |
 | `tests/xprop` | a four-state Icarus simulation in which no control output may be unknown after reset, with link traffic after reset and a run with the receive clocks started after the core reset |
+| `make epoch-cases` | the top bench's `edges` run on the RTL and on a copy whose log control compares a marker's epoch with the expected epoch of the cycle before, which must fail, and a proof (sby, abc pdr) that the log control equals at every edge the form with the comparison in the log end and hold enables, which the same copy must fail |
 
 Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
 `make flat-cases`, `make clock-tests`, `tests/scan/run.sh`, `tests/xprop/run.sh`,
-`make scan-inputs-cases`).
+`make scan-inputs-cases`, `make epoch-cases`).
 The routed hold stage's comparison of its sessions before and after
 (`flow/top/eco_hold_compare.py`) is seen to fail on bad lists in
 `make eco-hold-cases`.
@@ -254,15 +268,21 @@ Open items and known weaknesses:
   global routes (`flow/common/eco_route.tcl`). On top-route-9 it put 1,197
   BUFx2 in front of 985 pins and routed the 2,238 changed nets clean at
   the first try in 34 minutes. On top-route-10 its 1,474 cells left 594
-  routing violations with the other wires kept, after every net was
-  routed again from the bracket's guides, and after a new global route of
-  every net (the top's fallback now), so the cause lies in where the cells
-  go; not found yet. The aims can be set for a run (`ECO_HOLD_AIM`,
-  `ECO_HOLD_BOUNDARY_MARGIN`).
-- The swap stage (`make top-route-fix`) counts every failing endpoint of
-  a session as broken, also one that failed before the swaps and is
-  unchanged after them (scan_out[1]'s output hold in shift on
-  top-route-10), and then applies no swap. Not mended yet.
+  routing violations, 92 of them on chains in front of SRAM pins that
+  legalization had moved up to 44.5 um; such a pin now takes its delay on
+  the pin before it, and a chain moved more than 10 um is taken out. On
+  top-route-11 its 1,747 cells moved at most 7.3 um, and the route still
+  stalled at 237 violations, nearly all M2 shorts inside new BUFx2 cells
+  (91 of the 93 such cells stand on an even site, where the cell's pins
+  fall between M1 tracks, but the flow's own cells on even sites route
+  clean). The fallback route of every net runs in the same session as the
+  first router run, and on top-route-11 its first pass already showed the
+  earlier run's 237 markers, so it needs a session of its own. Neither is
+  mended yet. The aims and the slew aim can be set for a run
+  (`ECO_HOLD_AIM`, `ECO_HOLD_BOUNDARY_MARGIN`, `ECO_HOLD_SLEW_AIM`).
+- Two routes of the top side by side exceed the machine's 47 GB: on
+  top-route-11 the hold stage's route (25 GB at 10 threads) was stopped by
+  the memory limit while a second one ran.
 - Flat timing of the routed top (run top-route-9) reads func setup -77.2
   ps at SS from u_regs.board_id[7] into u_port3, where the views give +9.1
   ps: the partition's own hold repair put an HB4xp67 and an HB2xp67 on its
@@ -332,8 +352,8 @@ Open items and known weaknesses:
     exactly that band (at least one pulse per burst, never more than the
     drops), and both designs lie inside it. A test can tell them apart
     only if the specification fixes the spacing.
-  - Top mutant 95 removes the core reset from `skid_valid` alone in link
-    2's send pipe. `out_valid` and `send_ready` are still reset, and with
+  - Top control mutant 97 removes the core reset from `skid_valid` alone
+    in link 2's send pipe. `out_valid` and `send_ready` are still reset, and with
     `out_valid` low after the first reset edge the skid register empties
     through its own next-state logic at the second edge. From then on the
     state is the same as the design's. The partition's reset synchronizer
@@ -360,13 +380,15 @@ Open items and known weaknesses:
     design's. Only a core reset shorter than about five cycles, or one with
     core_clk stopped, could show a difference, and the specification allows
     neither.
-- The LAST_EPOCH-write form of the late marker has no bench case that
-  tells the mended design from release 2.0. A sweep of an early marker
-  around a LAST_EPOCH write sees only the two legal outcomes on both
-  (accepted, or stale), since the old design moves the boundary between
-  them by about three cycles and the specification gives no edge at which
-  the write takes effect. The resume form, which shares the same check at
-  the log, is covered by `edges`.
+- The epoch check at the log is swept in `edges` (`test_log_epoch`) with
+  acceptance edges found from `ckpt_done` at the same receive phase, not
+  seen in each case, and on link 3 at four phases only. In the LAST_EPOCH
+  write sweep the test tells the model the outcome of the marker, and the
+  early marker's acceptance edge is taken from an active checkpoint's
+  calibration, since no port shows it. The model applies a LAST_EPOCH write
+  to the command check two edges after its handshake, which the
+  specification does not fix. The sweep fails on the previous-epoch copy
+  (`make epoch-cases`); it was not run on release 2.0.
 - The log pipeline model's counterexamples for faults P1 and P3 changed
   with the new arbitration (`doc/models.rst` section 5); the bench has no
   case of their own for them.
