@@ -102,7 +102,11 @@ proc ::eco_route::route_fresh {block drc_report threads} {
 # kept wires of an untouched net cut off from every access point stops the
 # router with DRT-1231; that net's wires are destroyed too and the router
 # runs again. Returns "changed" or "all", the nets that were routed again.
-proc ::eco_route::route_changed {block nets drc_report threads} {
+# With fallback 0 a route that does not end clean returns "stalled" and
+# leaves the new route of every net to a session of its own: the router
+# keeps its copy of the block between runs in one session, and on run
+# top-route-11 a second run there began from the first one's markers.
+proc ::eco_route::route_changed {block nets drc_report threads {fallback 1}} {
   destroy_wires $nets
   puts "eco_route: [dict size $nets] changed nets routed again, the other wires kept"
   global_route -end_incremental
@@ -131,6 +135,7 @@ proc ::eco_route::route_changed {block nets drc_report threads} {
     destroy_wires $more
     global_route -end_incremental
   }
+  if {!$fallback} { return stalled }
   route_fresh $block $drc_report $threads
   return all
 }

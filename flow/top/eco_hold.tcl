@@ -418,21 +418,15 @@ foreach inst $new_insts {
     if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set changed [$net getName] $net }
   }
 }
-set routed [::eco_route::route_changed $block $changed $drc_report $::env(NUM_CORES)]
+set routed [::eco_route::route_changed $block $changed $drc_report $::env(NUM_CORES) 0]
 puts "eco_hold: routed again: $routed"
 
-if {![design_is_routed]} { fail "nets are left unrouted" }
-set violations [::eco_route::violations $drc_report]
-puts "eco_hold: $violations routing violations"
-if {$violations} { fail "$violations routing violations after the route ($drc_report)" }
+# A stalled route of the changed nets goes on in a session of its own
+# (eco_hold_route.tcl), which routes every net again
+if {$routed eq "stalled"} {
+  write_db [file rootname $out]_placed.odb
+  puts "eco_hold: route of the changed nets stalled, [file tail [file rootname $out]_placed.odb] written for a new route"
+  exit 0
+}
 
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-
-write_db $out
-
-# Extracted wires for the sessions that judge the edit
-if {![file exists $::env(RCX_RULES)]} { fail "no extraction rules $::env(RCX_RULES)" }
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_OUT_SPEF)
-puts "eco_hold: wrote $out and [file tail $::env(ECO_OUT_SPEF)]"
+source $::env(SAROD_ROOT)/flow/top/eco_hold_finish.tcl

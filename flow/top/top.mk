@@ -126,7 +126,9 @@ top-route-fix:
 # sessions (eco_hold_need.tcl) time 5_route_fix.odb on the wires that
 # top-route-fix extracted, FF and TT first and then SS, which reads their
 # paths; eco_hold.tcl puts BUFx2 chains in front of the missing endpoints,
-# routes the top again from its global routes and extracts it; six
+# routes the changed nets again and extracts it, or, when that route
+# stalls, writes the placed database for eco_hold_route.tcl, which routes
+# every net again in a session of its own; six
 # sessions time that, and eco_hold_compare.py compares the two. When a
 # session's hold or SS setup got worse, no cell is kept and 5_route.odb is
 # top-route-fix's; a list that cannot be read stops the stage. The lists
@@ -149,12 +151,17 @@ endef
 top-route-hold:
 	test -f $(TOP_RESULTS_DIR)/5_route_fix.odb
 	test -f $(TOP_RESULTS_DIR)/5_route_eco.spef
-	rm -f $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_hold.spef
+	rm -f $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_hold.spef $(TOP_RESULTS_DIR)/5_route_hold_placed.odb
 	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_before,$(TOP_RESULTS_DIR)/5_route_fix.odb,$(TOP_RESULTS_DIR)/5_route_eco.spef)
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_route_hold \
 	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_fix.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
 	  ECO_SOURCE_SPEF=$(TOP_RESULTS_DIR)/5_route_eco.spef ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef \
 	  ECO_NEED_DIR=$(TOP_RESULTS_DIR)/eco_hold_before
+	if [ -f $(TOP_RESULTS_DIR)/5_route_hold_placed.odb ]; then \
+	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_5_route_hold_all \
+	    ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_hold_placed.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
+	    ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef || exit 1; \
+	fi
 	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_after,$(TOP_RESULTS_DIR)/5_route_hold.odb,$(TOP_RESULTS_DIR)/5_route_hold.spef)
 	python3 flow/top/eco_hold_compare.py $(TOP_RESULTS_DIR)/eco_hold_before $(TOP_RESULTS_DIR)/eco_hold_after; \
 	rc=$$?; if [ $$rc -eq 0 ]; then cp -p $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route.odb; \

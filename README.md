@@ -78,8 +78,9 @@ core reset), and the interface specification and integration notes follow
 it. The log control registers the marker epoch comparison at the edge that
 takes the marker (commit d0aebef), which takes it off the partition's
 deliver_data path and changes no output at any edge. The partition's
-layout is unchanged (port-eco-5), and its release run passed before the log
-control change (SIGNOFF PASS, 28 passed). The top's new
+layout is unchanged (port-eco-5), and its release run at the current RTL
+(commit 510624e, whose sign-off inputs list the log control too) is
+**SIGNOFF PASS** (28 passed). The top's new
 layout, run top-route-11, is **not signed off** (SIGNOFF FAIL, 26 passed;
 failed: slack, electrical and levels; drc, lvs, ir, clocks, gatesim and
 mutants pass), and its misses stand in signoff/pending:
@@ -93,8 +94,9 @@ mutants pass), and its misses stand in signoff/pending:
   routed hold stage put 1,747 delay cells on 1,198 pins, but its route
   stalled at 237 violations, nearly all inside new BUFx2 cells, so the
   database without them went to sign-off. Its fallback route of every net
-  ran in the same session as the first router run and may not have started
-  from clean wires (`runs/top_route.rst` section 16).
+  ran in the same session as the first router run and started from that
+  run's markers; the same placement routed in a session of its own ended
+  clean, and the stage now does so (`runs/top_route.rst` section 16).
 - Two partition inputs exceed the slew limit at SS (worst
   u_port1/send_data[125], 0.358 ns against 0.32 ns); the hold stage's
   stronger drivers for them were not kept either.
@@ -275,10 +277,13 @@ Open items and known weaknesses:
   stalled at 237 violations, nearly all M2 shorts inside new BUFx2 cells
   (91 of the 93 such cells stand on an even site, where the cell's pins
   fall between M1 tracks, but the flow's own cells on even sites route
-  clean). The fallback route of every net runs in the same session as the
+  clean). The fallback route of every net ran in the same session as the
   first router run, and on top-route-11 its first pass already showed the
-  earlier run's 237 markers, so it needs a session of its own. Neither is
-  mended yet. The aims and the slew aim can be set for a run
+  earlier run's 237 markers. The same placement, routed in a session of
+  its own, ended with 0 violations in 39 minutes, so the stage now hands a
+  stalled route to `flow/top/eco_hold_route.tcl` in a new session; that
+  path has not run inside the stage end to end yet. The aims and the slew
+  aim can be set for a run
   (`ECO_HOLD_AIM`, `ECO_HOLD_BOUNDARY_MARGIN`, `ECO_HOLD_SLEW_AIM`).
 - Two routes of the top side by side exceed the machine's 47 GB: on
   top-route-11 the hold stage's route (25 GB at 10 threads) was stopped by
