@@ -61,7 +61,8 @@ marker epoch comparison registered at the log, on the same partition
 views (``top_route.rst`` section 16). Its swap stage applied 158 swaps
 (func SS setup -9.7 to +5.5 ps), and its hold stage's route stalled at
 237 violations, so its figures are sign-off's on the routed database with
-the swaps and without the hold stage's cells (SIGNOFF FAIL, 26 passed).
+the swaps and without the hold stage's cells (SIGNOFF OPEN, 27 passed,
+with slack and electrical pending).
 
 release-2 is ``make signoff`` from a clean checkout at a8d48df, release
 2.0 (``release2.rst``). It rebuilt the partition of port-eco-5 byte for

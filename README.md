@@ -81,9 +81,10 @@ deliver_data path and changes no output at any edge. The partition's
 layout is unchanged (port-eco-5), and its release run at the current RTL
 (commit 510624e, whose sign-off inputs list the log control too) is
 **SIGNOFF PASS** (28 passed). The top's new
-layout, run top-route-11, is **not signed off** (SIGNOFF FAIL, 26 passed;
-failed: slack, electrical and levels; drc, lvs, ir, clocks, gatesim and
-mutants pass), and its misses stand in signoff/pending:
+layout, run top-route-11, is **not signed off**: its sign-off after the
+partition's is SIGNOFF OPEN (27 passed; open: slack and electrical, which
+stand in signoff/pending; drc, lvs, ir, clocks, levels, gatesim and
+mutants pass):
 
 - Setup passes at every corner (func +5.9 ps at SS), since the swap
   stage now counts an endpoint that already failed as broken only when the
@@ -100,8 +101,8 @@ mutants pass), and its misses stand in signoff/pending:
 - Two partition inputs exceed the slew limit at SS (worst
   u_port1/send_data[125], 0.358 ns against 0.32 ns); the hold stage's
   stronger drivers for them were not kept either.
-- levels fails because the partition's release report predates the log
-  control change, which its inputs list.
+- levels failed in the first sign-off run, before the partition's
+  release run at the current RTL; it passes in the second.
 - The project's clock report fails (core_clk skew 109.8 ps at SS) and flat
   timing fails (setup -63.3 ps on the board_id crossing, hold as above).
 
