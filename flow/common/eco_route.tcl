@@ -96,6 +96,22 @@ proc ::eco_route::route_fresh {block drc_report threads} {
   detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
 
+# Every signal and clock net routed again in a new session, on the global
+# routes that the database holds: the incremental bracket's for the changed
+# nets and the flow's own for every other net. Untouched nets keep their
+# layers and detours, so the paths that later stages judged move less than
+# with a new global route.
+proc ::eco_route::route_guides {block drc_report threads} {
+  if {![grt::have_routes]} { error "eco_route: the database holds no global routes" }
+  destroy_wires [all_nets $block]
+  puts "eco_route: every signal and clock net routed again on the global routes of the database"
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_thread_count $threads
+  file delete $drc_report
+  detailed_route -output_drc $drc_report -verbose 1 -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+
 # Route only the nets whose pins changed, keeping every other wire, and
 # the whole block again from a new global route if that fails. Called inside
 # a global_route -start_incremental bracket, like route. A pin that the

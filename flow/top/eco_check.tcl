@@ -6,7 +6,7 @@ set source  $::env(ECO_SOURCE)
 set results $::env(RESULTS_DIR)
 set mode    $::env(ECO_MODE)
 set corner  $::env(ECO_CORNER)
-set spef    $results/5_route_eco.spef
+set spef    $::env(ECO_SPEF)
 set tag     ${mode}_$corner
 # Endpoints at or above this slack before the swaps are not listed, ps
 set watch   100.0

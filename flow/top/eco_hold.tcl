@@ -28,9 +28,8 @@
 # access point) on two SE pins of u_log0.u_out.fifo flops (run
 # top-eco-2), where the kept wires of untouched nets covered a pin's access
 # points. The nets of such pins are now routed again too, and the router
-# runs once more; if that does not end clean, every signal and clock wire
-# is destroyed and the top is routed again from its global routes, as in
-# runs top-eco-3 and top-eco-4 (flow/common/eco_route.tcl).
+# runs once more; if that does not end clean, the placed database is
+# written, and eco_hold_route.tcl routes every net again in a new session.
 
 set source   $::env(ECO_SOURCE)
 set out      $::env(ECO_OUT)

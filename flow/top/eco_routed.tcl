@@ -11,7 +11,7 @@
 
 set source  $::env(ECO_SOURCE)
 set results $::env(RESULTS_DIR)
-set spef    $results/5_route_eco.spef
+set spef    $::env(ECO_SPEF)
 # Paths are taken up to this slack, ps
 set setup_margin 5
 

@@ -78,27 +78,85 @@ top-route-eco:
 	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_1_grt_hold.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_1_grt.odb
 	test $(TOP_RESULTS_DIR)/5_1_grt.odb -nt $(TOP_RESULTS_DIR)/5_1_grt_hold.odb
 
+# Hold delay cells on the routed top (eco_hold.tcl), first after detailed
+# routing. Six sessions (eco_hold_need.tcl) time 5_route_flow.odb on its
+# extracted wires, FF and TT first and then SS, which reads their paths;
+# eco_hold.tcl puts BUFx2 chains in front of the missing endpoints and
+# stronger drivers on the pins near the slew limit, and routes the changed
+# nets again. When that route stalls, it writes the placed database, and
+# eco_hold_route.tcl routes every net again in a session of its own, on the
+# database's global routes and, if that does not end clean, on a new global
+# route. Six sessions time the result, and eco_hold_compare.py keeps it
+# when no session's hold got worse, no more pins are over the slew limit
+# and SS setup lost no more than the swap stage after it can take back. A
+# list that cannot be read stops the stage. 5_route_held.odb and its SPEF
+# are the result, or the flow's database when no cell is kept.
+ECO_HOLD_NEED = $(TOP_FLOW_MAKE) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_need.tcl
+ECO_HOLD_ROUTE = $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_route.tcl \
+  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_hold_placed.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
+  ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef
+
+define eco_hold_sessions
+	rm -rf $(1) && mkdir -p $(1)
+	pids=""; for check in func:fast func:typical shift:fast shift:typical; do \
+	  $(ECO_HOLD_NEED) RUN_LOG_NAME_STEM=5_5_$(notdir $(1))_$$(echo $$check | tr : _) ECO_SOURCE=$(2) ECO_SPEF=$(3) \
+	    ECO_MODE=$${check%:*} ECO_CORNER=$${check#*:} ECO_NEED_DIR=$(1) > /dev/null & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+	pids=""; for mode in func shift; do \
+	  $(ECO_HOLD_NEED) RUN_LOG_NAME_STEM=5_5_$(notdir $(1))_$${mode}_slow ECO_SOURCE=$(2) ECO_SPEF=$(3) \
+	    ECO_MODE=$$mode ECO_CORNER=slow ECO_NEED_DIR=$(1) > /dev/null & pids="$$pids $$!"; \
+	done; for pid in $$pids; do wait $$pid || exit 1; done
+endef
+
+.PHONY: top-route-hold
+top-route-hold:
+	test -f $(TOP_RESULTS_DIR)/5_route_flow.odb
+	rm -f $(TOP_RESULTS_DIR)/5_route_flow.spef $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_hold.spef \
+	  $(TOP_RESULTS_DIR)/5_route_hold_placed.odb $(TOP_RESULTS_DIR)/5_route_held.odb $(TOP_RESULTS_DIR)/5_route_held.spef
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_5_route_extract \
+	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_flow.spef
+	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_before,$(TOP_RESULTS_DIR)/5_route_flow.odb,$(TOP_RESULTS_DIR)/5_route_flow.spef)
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_route_hold \
+	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
+	  ECO_SOURCE_SPEF=$(TOP_RESULTS_DIR)/5_route_flow.spef ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef \
+	  ECO_NEED_DIR=$(TOP_RESULTS_DIR)/eco_hold_before
+	if [ -f $(TOP_RESULTS_DIR)/5_route_hold_placed.odb ]; then \
+	  $(ECO_HOLD_ROUTE) RUN_LOG_NAME_STEM=5_5_route_hold_guides ECO_HOLD_ROUTE=guides || \
+	  $(ECO_HOLD_ROUTE) RUN_LOG_NAME_STEM=5_5_route_hold_fresh ECO_HOLD_ROUTE=fresh || exit 1; \
+	fi
+	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_after,$(TOP_RESULTS_DIR)/5_route_hold.odb,$(TOP_RESULTS_DIR)/5_route_hold.spef)
+	python3 flow/top/eco_hold_compare.py $(TOP_RESULTS_DIR)/eco_hold_before $(TOP_RESULTS_DIR)/eco_hold_after; \
+	rc=$$?; if [ $$rc -eq 0 ]; then \
+	  cp -p $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_held.odb; \
+	  cp -p $(TOP_RESULTS_DIR)/5_route_hold.spef $(TOP_RESULTS_DIR)/5_route_held.spef; \
+	elif [ $$rc -eq 1 ]; then echo "top-route-hold: the delay cells made a session worse, so none is kept"; \
+	  cp -p $(TOP_RESULTS_DIR)/5_route_flow.odb $(TOP_RESULTS_DIR)/5_route_held.odb; \
+	  cp -p $(TOP_RESULTS_DIR)/5_route_flow.spef $(TOP_RESULTS_DIR)/5_route_held.spef; \
+	else exit 1; fi
+
 # Functional setup repair on the routed top by threshold-voltage swaps
-# alone (eco_routed.tcl), with extracted wires, so that no net is routed
-# again. On top-route-3 the incremental detailed route stopped on a
-# segmentation fault. Each round's swaps are judged in six sessions side by
-# side, one per mode and corner (eco_check.tcl, logs in the logs folder),
-# and the swapped cells on paths that they broke are kept out of the next
-# round. 5_route_flow.odb keeps the flow's routed database, and the swapped
-# one is written as 5_route.odb, from which top-final goes on. When the last
-# round still breaks a path, no swap is applied and 5_route.odb is the
-# flow's. In run top-route-6 round one gained 5.8 ps of setup but broke hold
-# at FF, and rounds two and three each broke four setup endpoints at SS.
+# alone (eco_routed.tcl), after the hold stage and on its extracted wires,
+# so that no net is routed again. On top-route-3 the incremental detailed
+# route stopped on a segmentation fault. Each round's swaps are judged in
+# six sessions side by side, one per mode and corner (eco_check.tcl, logs
+# in the logs folder), and the swapped cells on paths that they broke are
+# kept out of the next round. The swapped database is written as
+# 5_route.odb, from which top-final goes on. When the last round still
+# breaks a path, no swap is applied and 5_route.odb is the hold stage's.
+# In run top-route-6 round one gained 5.8 ps of setup but broke hold at FF,
+# and rounds two and three each broke four setup endpoints at SS.
 # ECO_TRIAL=1 runs the rounds and writes no 5_route.odb.
 ECO_CHECKS = func:slow func:typical func:fast shift:slow shift:typical shift:fast
 ECO_ROUNDS = 3
-ECO_FLOW   = $(TOP_FLOW_MAKE) run ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb
+ECO_FIX_SOURCE = $(TOP_RESULTS_DIR)/5_route_held.odb
+ECO_FLOW   = $(TOP_FLOW_MAKE) run ECO_SOURCE=$(ECO_FIX_SOURCE) ECO_SPEF=$(TOP_RESULTS_DIR)/5_route_held.spef
 
 .PHONY: top-route-fix
 top-route-fix:
-	test -f $(TOP_RESULTS_DIR)/5_route_flow.odb
+	test -f $(ECO_FIX_SOURCE)
+	test -f $(TOP_RESULTS_DIR)/5_route_held.spef
 	rm -f $(TOP_RESULTS_DIR)/eco_keep.txt $(TOP_RESULTS_DIR)/eco_check_*.txt $(TOP_RESULTS_DIR)/eco_reject_*.txt \
-	  $(TOP_RESULTS_DIR)/5_route_swap.odb $(TOP_RESULTS_DIR)/5_route_eco.spef
+	  $(TOP_RESULTS_DIR)/5_route_swap.odb
 	for round in $$(seq $(ECO_ROUNDS)); do \
 	  $(ECO_FLOW) RUN_SCRIPT=$(CURDIR)/flow/top/eco_routed.tcl RUN_LOG_NAME_STEM=5_4_route_eco_$$round || exit 1; \
 	  pids=""; \
@@ -119,55 +177,8 @@ top-route-fix:
 	done
 	if [ -n "$(ECO_TRIAL)" ]; then echo "top-route-fix: trial run and no 5_route.odb written"; \
 	elif [ -f $(TOP_RESULTS_DIR)/5_route_swap.odb ]; then cp -p $(TOP_RESULTS_DIR)/5_route_swap.odb $(TOP_RESULTS_DIR)/5_route.odb; \
-	else cp -p $(TOP_RESULTS_DIR)/5_route_flow.odb $(TOP_RESULTS_DIR)/5_route.odb; fi
+	else cp -p $(ECO_FIX_SOURCE) $(TOP_RESULTS_DIR)/5_route.odb; fi
 	[ -n "$(ECO_TRIAL)" ] || cp -p $(TOP_RESULTS_DIR)/5_route.odb $(TOP_RESULTS_DIR)/5_route_fix.odb
-
-# Hold delay cells on the routed top (eco_hold.tcl), after the swaps. Six
-# sessions (eco_hold_need.tcl) time 5_route_fix.odb on the wires that
-# top-route-fix extracted, FF and TT first and then SS, which reads their
-# paths; eco_hold.tcl puts BUFx2 chains in front of the missing endpoints,
-# routes the changed nets again and extracts it, or, when that route
-# stalls, writes the placed database for eco_hold_route.tcl, which routes
-# every net again in a session of its own; six
-# sessions time that, and eco_hold_compare.py compares the two. When a
-# session's hold or SS setup got worse, no cell is kept and 5_route.odb is
-# top-route-fix's; a list that cannot be read stops the stage. The lists
-# stay in eco_hold_before/ and eco_hold_after/.
-ECO_HOLD_NEED = $(TOP_FLOW_MAKE) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_need.tcl
-
-define eco_hold_sessions
-	rm -rf $(1) && mkdir -p $(1)
-	pids=""; for check in func:fast func:typical shift:fast shift:typical; do \
-	  $(ECO_HOLD_NEED) RUN_LOG_NAME_STEM=5_5_$(notdir $(1))_$$(echo $$check | tr : _) ECO_SOURCE=$(2) ECO_SPEF=$(3) \
-	    ECO_MODE=$${check%:*} ECO_CORNER=$${check#*:} ECO_NEED_DIR=$(1) > /dev/null & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || exit 1; done
-	pids=""; for mode in func shift; do \
-	  $(ECO_HOLD_NEED) RUN_LOG_NAME_STEM=5_5_$(notdir $(1))_$${mode}_slow ECO_SOURCE=$(2) ECO_SPEF=$(3) \
-	    ECO_MODE=$$mode ECO_CORNER=slow ECO_NEED_DIR=$(1) > /dev/null & pids="$$pids $$!"; \
-	done; for pid in $$pids; do wait $$pid || exit 1; done
-endef
-
-.PHONY: top-route-hold
-top-route-hold:
-	test -f $(TOP_RESULTS_DIR)/5_route_fix.odb
-	test -f $(TOP_RESULTS_DIR)/5_route_eco.spef
-	rm -f $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_hold.spef $(TOP_RESULTS_DIR)/5_route_hold_placed.odb
-	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_before,$(TOP_RESULTS_DIR)/5_route_fix.odb,$(TOP_RESULTS_DIR)/5_route_eco.spef)
-	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_route_hold \
-	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_fix.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
-	  ECO_SOURCE_SPEF=$(TOP_RESULTS_DIR)/5_route_eco.spef ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef \
-	  ECO_NEED_DIR=$(TOP_RESULTS_DIR)/eco_hold_before
-	if [ -f $(TOP_RESULTS_DIR)/5_route_hold_placed.odb ]; then \
-	  $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_route.tcl RUN_LOG_NAME_STEM=5_5_route_hold_all \
-	    ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_hold_placed.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
-	    ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef || exit 1; \
-	fi
-	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_after,$(TOP_RESULTS_DIR)/5_route_hold.odb,$(TOP_RESULTS_DIR)/5_route_hold.spef)
-	python3 flow/top/eco_hold_compare.py $(TOP_RESULTS_DIR)/eco_hold_before $(TOP_RESULTS_DIR)/eco_hold_after; \
-	rc=$$?; if [ $$rc -eq 0 ]; then cp -p $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route.odb; \
-	elif [ $$rc -eq 1 ]; then echo "top-route-hold: the delay cells made a session worse, so none is kept"; \
-	  cp -p $(TOP_RESULTS_DIR)/5_route_fix.odb $(TOP_RESULTS_DIR)/5_route.odb; \
-	else exit 1; fi
 
 # Congestion map of the global route, in the reports folder
 top-route-picture:
@@ -195,8 +206,8 @@ top-layout:
 	$(TOP_FLOW_MAKE) do-3_6_place_repair_timing
 	$(MAKE) top-cts
 	$(MAKE) top-route
-	$(MAKE) top-route-fix
 	$(MAKE) top-route-hold
+	$(MAKE) top-route-fix
 	$(MAKE) top-final
 
 top-clean:

@@ -35,7 +35,8 @@ expect() {
 
 expect pass         0 true
 expect hold_worse   1 "sed -i 's/^wns\thold\t4.10/wns\thold\t-25.00/' after/need_shift_fast.tsv"
-expect setup_worse  1 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-75.00/' after/need_func_slow.tsv"
+expect setup_within 0 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-80.00/' after/need_func_slow.tsv"
+expect setup_worse  1 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-90.00/' after/need_func_slow.tsv"
 expect slew_worse   1 "printf 'slew\tu_p2/send_data[%s]\t1.010\n' 3 4 5 >> after/need_shift_slow.tsv"
 expect unreadable   2 "printf 'hold\tu_b/D\tlate\n' >> after/need_func_typical.tsv"
 expect missing      2 "rm after/need_shift_typical.tsv"
