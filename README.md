@@ -258,34 +258,21 @@ Open items and known weaknesses:
   the crossing FIFO are caught only by the partition bench, an extra bench
   of the sign-off configuration, and have no test in the design's own
   bench yet.
-- Two routed-top ECO stages follow detailed routing. `make top-route-fix`
-  (`flow/top/eco_routed.tcl`) swaps RVT cells on failing setup paths for
-  their LVT twins and needs no router; on top-route-9 one round of 498
-  swaps took func setup at SS from -29.5 to +9.6 ps and broke no path.
-  `make top-route-hold` (`flow/top/eco_hold.tcl`) puts BUFx2 chains in
-  front of hold misses, 14 ps more on paths that start or end at a
-  partition pin, gives pins over 92% of the slew limit stronger drivers
-  and routes the nets on those cells again, keeping every other wire; a
-  DRT-1231 pin's net is added and the router runs again, and a route that
-  does not end clean falls back to routing the whole top again from its
-  global routes (`flow/common/eco_route.tcl`). On top-route-9 it put 1,197
-  BUFx2 in front of 985 pins and routed the 2,238 changed nets clean at
-  the first try in 34 minutes. On top-route-10 its 1,474 cells left 594
-  routing violations, 92 of them on chains in front of SRAM pins that
-  legalization had moved up to 44.5 um; such a pin now takes its delay on
-  the pin before it, and a chain moved more than 10 um is taken out. On
-  top-route-11 its 1,747 cells moved at most 7.3 um, and the route still
-  stalled at 237 violations, nearly all M2 shorts inside new BUFx2 cells
-  (91 of the 93 such cells stand on an even site, where the cell's pins
-  fall between M1 tracks, but the flow's own cells on even sites route
-  clean). The fallback route of every net ran in the same session as the
-  first router run, and on top-route-11 its first pass already showed the
-  earlier run's 237 markers. The same placement, routed in a session of
-  its own, ended with 0 violations in 39 minutes, so the stage now hands a
-  stalled route to `flow/top/eco_hold_route.tcl` in a new session; that
-  path has not run inside the stage end to end yet. The aims and the slew
-  aim can be set for a run
-  (`ECO_HOLD_AIM`, `ECO_HOLD_BOUNDARY_MARGIN`, `ECO_HOLD_SLEW_AIM`).
+- Two routed-top ECO stages follow detailed routing. `make top-route-hold`
+  (`flow/top/eco_hold.tcl`) comes first: it puts BUFx2 chains in front of
+  hold misses, 14 ps more on paths that start or end at a partition pin,
+  gives pins over 92% of the slew limit stronger drivers and routes the
+  nets on those cells again, keeping every other wire. A route that does
+  not end clean is written placed, and `flow/top/eco_hold_route.tcl`
+  routes every net again in a session of its own, on the database's global
+  routes and, failing that, on a new global route. The router keeps its
+  state between runs in one session, and a second run there started from
+  the first one's markers (run top-route-11). `make top-route-fix`
+  (`flow/top/eco_routed.tcl`) then swaps RVT cells on failing setup paths
+  for their LVT twins on the hold stage's wires and needs no router, so
+  setup that the new route moved is repaired where the delay cells stand.
+  The aims and the slew aim can be set for a run (`ECO_HOLD_AIM`,
+  `ECO_HOLD_BOUNDARY_MARGIN`, `ECO_HOLD_SLEW_AIM`).
 - Two routes of the top side by side exceed the machine's 47 GB: on
   top-route-11 the hold stage's route (25 GB at 10 threads) was stopped by
   the memory limit while a second one ran.
@@ -420,7 +407,7 @@ The test command, which CI runs, is `make ci`.
 | `make model` | the two Murphi models (outside CI) |
 | `make port-place`, `make top-place` | one level through placement |
 | `make port-final`, `make port-eco2`, `make port-views` | the partition to GDS, its shift-hold ECO in two rounds on the routed database (`flow/port/eco_hold.tcl`: delay cells and a full reroute, then LVT to RVT swaps), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
-| `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk with its north spur, the taps of SRAMs, the cfg_clk gate and every late branch, and the scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), removal chains on asynchronous pins (`removal_chains.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, hold at FF alone, removal in shift at FF), and after detailed routing `make top-route-fix`, which swaps RVT cells on failing setup paths for their LVT twins on the routed database (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner, six sessions side by side), and `make top-route-hold`, which puts delay cells in front of the routed hold misses and stronger drivers on the pins over the slew limit and routes the top again (`flow/top/eco_hold.tcl`, with `eco_hold_need.tcl` sessions before and after and `eco_hold_compare.py` to keep or drop the result) |
+| `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk with its north spur, the taps of SRAMs, the cfg_clk gate and every late branch, and the scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), removal chains on asynchronous pins (`removal_chains.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, hold at FF alone, removal in shift at FF), and after detailed routing `make top-route-hold`, which puts delay cells in front of the routed hold misses and stronger drivers on the pins over the slew limit and routes the changed nets again, or every net in a new session (`flow/top/eco_hold.tcl`, `eco_hold_route.tcl`, with `eco_hold_need.tcl` sessions before and after and `eco_hold_compare.py` to keep or drop the result), then `make top-route-fix`, which swaps RVT cells on failing setup paths for their LVT twins on the hold stage's wires (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner, six sessions side by side) |
 | `make metrics`, `make clock-report`, `make scan-shift`, `make scan-inputs`, `make xprop` | the project's own scripts on the final databases |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and its release bars, the project's own scripts and the hand-off views (`make views`), with stages side by side (`scripts/signoff_all.sh`; run release-2: 5 hours 49 minutes to the top's verdict, 6 hours 39 minutes with the top's release run) |
 
