@@ -4,15 +4,14 @@
 # ============================================================================
 """Compare the need lists of the routed top before and after the hold ECO.
 
-Usage: eco_hold_compare.py BEFORE_DIR AFTER_DIR
+Usage: eco_hold_compare.py BEFORE_DIR AFTER_DIR [SETUP_TOLERANCE_PS]
 
 Each folder holds need_MODE_CORNER.tsv for func and shift at slow, typical
 and fast, as flow/top/eco_hold_need.tcl writes them. The script prints each
 session's hold figures (and setup and the pins over the slew limit at SS)
 before and after, and passes when no session's hold WNS got worse, setup
-WNS at SS lost at most SETUP_TOLERANCE_PS (the swap stage that follows
-repairs setup) and no more pins are over the
-slew limit. It exits 0 on PASS, 1 on FAIL and 2 when a list is
+WNS at SS lost at most the tolerance (SETUP_TOLERANCE_PS unless given) and
+no more pins are over the slew limit. It exits 0 on PASS, 1 on FAIL and 2 when a list is
 missing or has a line it cannot read, which is a failure too.
 """
 
@@ -64,10 +63,15 @@ def read_need(path):
 
 
 def main(argv):
-    if len(argv) != 3:
+    if len(argv) not in (3, 4):
         print(__doc__.strip().splitlines()[2], file=sys.stderr)
         return 2
     before_dir, after_dir = Path(argv[1]), Path(argv[2])
+    try:
+        tolerance = float(argv[3]) if len(argv) == 4 else SETUP_TOLERANCE_PS
+    except ValueError:
+        print(f"ECO hold compare: FAIL setup tolerance '{argv[3]}' is no number")
+        return 2
     failures = []
     print(f"{'session':<14} {'hold wns before':>16} {'after':>8} {'tns before':>11} {'after':>8}"
           f" {'misses':>9} {'setup wns before':>17} {'after':>8} {'slew pins':>10}")
@@ -82,7 +86,7 @@ def main(argv):
                 if corner == "slow":
                     setup_b, setup_a = before["setup"][0], after["setup"][0]
                     setup = f" {setup_b:17.1f} {setup_a:8.1f} {slew_before:5d}>{slew_after:<4d}"
-                    if setup_a < setup_b - SETUP_TOLERANCE_PS:
+                    if setup_a < setup_b - tolerance:
                         failures.append(f"{mode} {corner}: setup wns {setup_b:.1f} -> {setup_a:.1f} ps")
                     if slew_after > slew_before:
                         failures.append(f"{mode} {corner}: pins over the slew limit {slew_before} -> {slew_after}")

@@ -92,9 +92,7 @@ top-route-eco:
 # list that cannot be read stops the stage. 5_route_held.odb and its SPEF
 # are the result, or the flow's database when no cell is kept.
 ECO_HOLD_NEED = $(TOP_FLOW_MAKE) run NUM_CORES=2 RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_need.tcl
-ECO_HOLD_ROUTE = $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_route.tcl \
-  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_hold_placed.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
-  ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef
+ECO_HOLD_ROUTE = $(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold_route.tcl
 
 define eco_hold_sessions
 	rm -rf $(1) && mkdir -p $(1)
@@ -108,31 +106,41 @@ define eco_hold_sessions
 	done; for pid in $$pids; do wait $$pid || exit 1; done
 endef
 
+# eco_hold_stage SOURCE,SPEF,STEM,RESULT,TOLERANCE: the stage on SOURCE and
+# its SPEF, with its lists in eco_STEM_before and eco_STEM_after, written
+# as RESULT.odb and RESULT.spef, or SOURCE and SPEF when no cell is kept
+define eco_hold_stage
+	rm -f $(TOP_RESULTS_DIR)/5_route_$(3).odb $(TOP_RESULTS_DIR)/5_route_$(3).spef \
+	  $(TOP_RESULTS_DIR)/5_route_$(3)_placed.odb $(TOP_RESULTS_DIR)/$(4).odb $(TOP_RESULTS_DIR)/$(4).spef
+	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_$(3)_before,$(1),$(2))
+	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_route_$(3) \
+	  ECO_SOURCE=$(1) ECO_OUT=$(TOP_RESULTS_DIR)/5_route_$(3).odb \
+	  ECO_SOURCE_SPEF=$(2) ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_$(3).spef \
+	  ECO_NEED_DIR=$(TOP_RESULTS_DIR)/eco_$(3)_before
+	if [ -f $(TOP_RESULTS_DIR)/5_route_$(3)_placed.odb ]; then \
+	  $(ECO_HOLD_ROUTE) ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_$(3)_placed.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_$(3).odb \
+	    ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_$(3).spef RUN_LOG_NAME_STEM=5_5_route_$(3)_guides ECO_HOLD_ROUTE=guides || \
+	  $(ECO_HOLD_ROUTE) ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_$(3)_placed.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_$(3).odb \
+	    ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_$(3).spef RUN_LOG_NAME_STEM=5_5_route_$(3)_fresh ECO_HOLD_ROUTE=fresh || exit 1; \
+	fi
+	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_$(3)_after,$(TOP_RESULTS_DIR)/5_route_$(3).odb,$(TOP_RESULTS_DIR)/5_route_$(3).spef)
+	python3 flow/top/eco_hold_compare.py $(TOP_RESULTS_DIR)/eco_$(3)_before $(TOP_RESULTS_DIR)/eco_$(3)_after $(5); \
+	rc=$$?; if [ $$rc -eq 0 ]; then \
+	  cp -p $(TOP_RESULTS_DIR)/5_route_$(3).odb $(TOP_RESULTS_DIR)/$(4).odb; \
+	  cp -p $(TOP_RESULTS_DIR)/5_route_$(3).spef $(TOP_RESULTS_DIR)/$(4).spef; \
+	elif [ $$rc -eq 1 ]; then echo "eco hold stage $(3): the delay cells made a session worse, so none is kept"; \
+	  cp -p $(1) $(TOP_RESULTS_DIR)/$(4).odb; \
+	  cp -p $(2) $(TOP_RESULTS_DIR)/$(4).spef; \
+	else exit 1; fi
+endef
+
 .PHONY: top-route-hold
 top-route-hold:
 	test -f $(TOP_RESULTS_DIR)/5_route_flow.odb
-	rm -f $(TOP_RESULTS_DIR)/5_route_flow.spef $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_hold.spef \
-	  $(TOP_RESULTS_DIR)/5_route_hold_placed.odb $(TOP_RESULTS_DIR)/5_route_held.odb $(TOP_RESULTS_DIR)/5_route_held.spef
+	rm -f $(TOP_RESULTS_DIR)/5_route_flow.spef
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/extract.tcl RUN_LOG_NAME_STEM=5_5_route_extract \
 	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_flow.spef
-	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_before,$(TOP_RESULTS_DIR)/5_route_flow.odb,$(TOP_RESULTS_DIR)/5_route_flow.spef)
-	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/eco_hold.tcl RUN_LOG_NAME_STEM=5_5_route_hold \
-	  ECO_SOURCE=$(TOP_RESULTS_DIR)/5_route_flow.odb ECO_OUT=$(TOP_RESULTS_DIR)/5_route_hold.odb \
-	  ECO_SOURCE_SPEF=$(TOP_RESULTS_DIR)/5_route_flow.spef ECO_OUT_SPEF=$(TOP_RESULTS_DIR)/5_route_hold.spef \
-	  ECO_NEED_DIR=$(TOP_RESULTS_DIR)/eco_hold_before
-	if [ -f $(TOP_RESULTS_DIR)/5_route_hold_placed.odb ]; then \
-	  $(ECO_HOLD_ROUTE) RUN_LOG_NAME_STEM=5_5_route_hold_guides ECO_HOLD_ROUTE=guides || \
-	  $(ECO_HOLD_ROUTE) RUN_LOG_NAME_STEM=5_5_route_hold_fresh ECO_HOLD_ROUTE=fresh || exit 1; \
-	fi
-	$(call eco_hold_sessions,$(TOP_RESULTS_DIR)/eco_hold_after,$(TOP_RESULTS_DIR)/5_route_hold.odb,$(TOP_RESULTS_DIR)/5_route_hold.spef)
-	python3 flow/top/eco_hold_compare.py $(TOP_RESULTS_DIR)/eco_hold_before $(TOP_RESULTS_DIR)/eco_hold_after; \
-	rc=$$?; if [ $$rc -eq 0 ]; then \
-	  cp -p $(TOP_RESULTS_DIR)/5_route_hold.odb $(TOP_RESULTS_DIR)/5_route_held.odb; \
-	  cp -p $(TOP_RESULTS_DIR)/5_route_hold.spef $(TOP_RESULTS_DIR)/5_route_held.spef; \
-	elif [ $$rc -eq 1 ]; then echo "top-route-hold: the delay cells made a session worse, so none is kept"; \
-	  cp -p $(TOP_RESULTS_DIR)/5_route_flow.odb $(TOP_RESULTS_DIR)/5_route_held.odb; \
-	  cp -p $(TOP_RESULTS_DIR)/5_route_flow.spef $(TOP_RESULTS_DIR)/5_route_held.spef; \
-	else exit 1; fi
+	$(call eco_hold_stage,$(TOP_RESULTS_DIR)/5_route_flow.odb,$(TOP_RESULTS_DIR)/5_route_flow.spef,hold,5_route_held,15.0)
 
 # Functional setup repair on the routed top by threshold-voltage swaps
 # alone (eco_routed.tcl), after the hold stage and on its extracted wires,
@@ -180,6 +188,19 @@ top-route-fix:
 	else cp -p $(ECO_FIX_SOURCE) $(TOP_RESULTS_DIR)/5_route.odb; fi
 	[ -n "$(ECO_TRIAL)" ] || cp -p $(TOP_RESULTS_DIR)/5_route.odb $(TOP_RESULTS_DIR)/5_route_fix.odb
 
+# The last hold misses and slew pins, on the swapped database and the hold
+# stage's wires, which the swaps do not change. The same stage with aims
+# of 1 ps, so that only the endpoints that still miss take cells (run
+# top-route-12: scan_out[1], whose chain of 6 cells the first stage cut to
+# 4), and setup at SS may lose no more than 2 ps, since no swap stage
+# follows. Its result is 5_route.odb, from which top-final goes on.
+.PHONY: top-route-touch
+top-route-touch: export ECO_HOLD_AIM = fast 1.0 typical 1.0 slow 1.0
+top-route-touch:
+	test -f $(TOP_RESULTS_DIR)/5_route_fix.odb
+	$(call eco_hold_stage,$(TOP_RESULTS_DIR)/5_route_fix.odb,$(TOP_RESULTS_DIR)/5_route_held.spef,touch,5_route_touched,2.0)
+	cp -p $(TOP_RESULTS_DIR)/5_route_touched.odb $(TOP_RESULTS_DIR)/5_route.odb
+
 # Congestion map of the global route, in the reports folder
 top-route-picture:
 	$(TOP_FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/top/route_picture.tcl RUN_LOG_NAME_STEM=5_1_grt_picture
@@ -208,6 +229,7 @@ top-layout:
 	$(MAKE) top-route
 	$(MAKE) top-route-hold
 	$(MAKE) top-route-fix
+	$(MAKE) top-route-touch
 	$(MAKE) top-final
 
 top-clean:

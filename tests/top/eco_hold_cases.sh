@@ -15,14 +15,15 @@ scratch=build/eco_hold_cases
 passed=0
 failed=0
 
-# expect NAME STATUS EDIT: copy the pair, run EDIT in the copy, compare
+# expect NAME STATUS EDIT [TOLERANCE]: copy the pair, run EDIT in the copy,
+# compare
 expect() {
-  local name=$1 expected=$2 edit=$3 status=0
+  local name=$1 expected=$2 edit=$3 tolerance=${4:-} status=0
   rm -rf "$scratch/$name"
   mkdir -p "$scratch/$name"
   cp -r "$cases/before" "$cases/after" "$scratch/$name/"
   (cd "$scratch/$name" && eval "$edit")
-  python3 flow/top/eco_hold_compare.py "$scratch/$name/before" "$scratch/$name/after" \
+  python3 flow/top/eco_hold_compare.py "$scratch/$name/before" "$scratch/$name/after" $tolerance \
     > "$scratch/$name.log" 2>&1 || status=$?
   if [ "$status" -eq "$expected" ]; then
     echo "ok   $name (exit $status: $(tail -n 1 "$scratch/$name.log"))"
@@ -37,6 +38,8 @@ expect pass         0 true
 expect hold_worse   1 "sed -i 's/^wns\thold\t4.10/wns\thold\t-25.00/' after/need_shift_fast.tsv"
 expect setup_within 0 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-80.00/' after/need_func_slow.tsv"
 expect setup_worse  1 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-90.00/' after/need_func_slow.tsv"
+expect setup_tight  1 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-72.00/' after/need_func_slow.tsv" 2.0
+expect tolerance    2 true late
 expect slew_worse   1 "printf 'slew\tu_p2/send_data[%s]\t1.010\n' 3 4 5 >> after/need_shift_slow.tsv"
 expect unreadable   2 "printf 'hold\tu_b/D\tlate\n' >> after/need_func_typical.tsv"
 expect missing      2 "rm after/need_shift_typical.tsv"
