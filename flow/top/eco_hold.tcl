@@ -241,14 +241,15 @@ if {![dict size $plan] && !$slew_over} {
 global_route -start_incremental
 remove_fillers
 
-# A new cell PREFIX_N at x y, with its output net PREFIX_net_N
 set ::made {}
+# A new cell PREFIX_N at x y, with its output net PREFIX_net_N, numbered
+# past the cells of an earlier run of the stage
 proc new_cell {block master prefix x y} {
-  dict incr ::made $prefix
-  set cell_name ${prefix}_[dict get $::made $prefix]
-  set net_name ${prefix}_net_[dict get $::made $prefix]
-  if {[$block findInst $cell_name] ne "NULL" || [$block findNet $net_name] ne "NULL"} {
-    fail "$cell_name or $net_name exists already"
+  while 1 {
+    dict incr ::made $prefix
+    set cell_name ${prefix}_[dict get $::made $prefix]
+    set net_name ${prefix}_net_[dict get $::made $prefix]
+    if {[$block findInst $cell_name] eq "NULL" && [$block findNet $net_name] eq "NULL"} break
   }
   set inst [odb::dbInst_create $block $master $cell_name]
   set net [odb::dbNet_create $block $net_name]
