@@ -9,10 +9,11 @@ Usage: eco_hold_compare.py BEFORE_DIR AFTER_DIR [SETUP_TOLERANCE_PS]
 Each folder holds need_MODE_CORNER.tsv for func and shift at slow, typical
 and fast, as flow/top/eco_hold_need.tcl writes them. The script prints each
 session's hold figures (and setup and the pins over the slew limit at SS)
-before and after, and passes when no session's hold WNS got worse, setup
-WNS at SS lost at most the tolerance (SETUP_TOLERANCE_PS unless given) and
-no more pins are over the slew limit. It exits 0 on PASS, 1 on FAIL and 2 when a list is
-missing or has a line it cannot read, which is a failure too.
+before and after, and passes when no session's hold WNS got worse below
+HOLD_MET_PS, setup WNS at SS lost at most the tolerance (SETUP_TOLERANCE_PS
+unless given) and no more pins are over the slew limit. It exits 0 on PASS,
+1 on FAIL and 2 when a list is missing or has a line it cannot read, which
+is a failure too.
 """
 
 import sys
@@ -21,6 +22,11 @@ from pathlib import Path
 MODES = ("func", "shift")
 CORNERS = ("slow", "typical", "fast")
 HOLD_TOLERANCE_PS = 0.05
+# A session whose hold WNS stays at or above this counts as not worse, since
+# it is above every aim of the stage. The touch stage of run top-route-12
+# closed scan_out[1] (-4.7 to +1.6 ps at FF in shift) and was dropped
+# because SS hold went from +24.6 to +23.9 ps.
+HOLD_MET_PS = 10.0
 # The stage may route the whole top again, which moves paths that it does
 # not edit, and the swap stage after it repairs setup at SS on the stage's
 # own wires. One swap round took func setup at SS from -9.7 to +5.5 ps on
@@ -90,7 +96,7 @@ def main(argv):
                         failures.append(f"{mode} {corner}: setup wns {setup_b:.1f} -> {setup_a:.1f} ps")
                     if slew_after > slew_before:
                         failures.append(f"{mode} {corner}: pins over the slew limit {slew_before} -> {slew_after}")
-                if hold_a[0] < hold_b[0] - HOLD_TOLERANCE_PS:
+                if hold_a[0] < hold_b[0] - HOLD_TOLERANCE_PS and hold_a[0] < HOLD_MET_PS:
                     failures.append(f"{mode} {corner}: hold wns {hold_b[0]:.1f} -> {hold_a[0]:.1f} ps")
                 print(f"{mode + ' ' + corner:<14} {hold_b[0]:16.1f} {hold_a[0]:8.1f} {hold_b[1]:11.1f}"
                       f" {hold_a[1]:8.1f} {misses_before:4d}>{misses_after:<4d}{setup}")

@@ -36,6 +36,8 @@ expect() {
 
 expect pass         0 true
 expect hold_worse   1 "sed -i 's/^wns\thold\t4.10/wns\thold\t-25.00/' after/need_shift_fast.tsv"
+expect hold_met     0 "sed -i 's/^wns\thold\t-21.00/wns\thold\t30.00/' before/need_shift_fast.tsv; sed -i 's/^wns\thold\t4.10/wns\thold\t25.00/' after/need_shift_fast.tsv"
+expect hold_below   1 "sed -i 's/^wns\thold\t-21.00/wns\thold\t30.00/' before/need_shift_fast.tsv; sed -i 's/^wns\thold\t4.10/wns\thold\t8.00/' after/need_shift_fast.tsv"
 expect setup_within 0 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-80.00/' after/need_func_slow.tsv"
 expect setup_worse  1 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-90.00/' after/need_func_slow.tsv"
 expect setup_tight  1 "sed -i 's/^wns\tsetup\t-68.90/wns\tsetup\t-72.00/' after/need_func_slow.tsv" 2.0
