@@ -46,6 +46,7 @@ top-route-9     6f2948d  ECO final   +9.1     0        +3.9     0         0    7
 release-2       a8d48df  ECO final   +9.1     0        +3.9     0         0    7,708 um2 top
 top-route-10    8aaddc2  final       -31.8    -675.9   -32.7    0         0    7,682 um2 top
 top-route-11    d0aebef  ECO final   +5.9     0        -39.6    0         0    7,753 um2 top
+top-route-12    9bdcd31  ECO final   +5.1     0        +1.7     0         0    7,882 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 top-route-10 is the top laid out from synthesis at 8aaddc2, with the
@@ -63,6 +64,14 @@ views (``top_route.rst`` section 16). Its swap stage applied 158 swaps
 237 violations, so its figures are sign-off's on the routed database with
 the swaps and without the hold stage's cells (SIGNOFF OPEN, 27 passed,
 with slack and electrical pending).
+
+top-route-12 is the top laid out again from synthesis at 9bdcd31 (the RTL
+of d0aebef), on the views of the partition's release run at the same
+commit, with the hold stage first, its route in a new session on the
+database's global routes, the swap stage after it and a touch stage
+(``top_route.rst`` section 17; the touch stage's comparison rule is
+21a60ea's). Its figures are sign-off's on the final database (SIGNOFF
+PASS, 29 passed).
 
 release-2 is ``make signoff`` from a clean checkout at a8d48df, release
 2.0 (``release2.rst``). It rebuilt the partition of port-eco-5 byte for

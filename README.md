@@ -39,7 +39,7 @@ means the figure does not exist yet.
 | --- | --- | --- | --- | --- |
 | Setup at SS, partition, routed | 0 ps | func +0.9 ps (read_select[4] to rd_data[85], a read path that took delay cells), shift +401.8 ps (sign-off, run again at 6f2948d on the same database; port-eco-4: +11.5 ps) | port-eco-5, the flow of 6c0ff31 (run in its own checkout at c19f50e with 6c0ff31's partition changes), under top-route-9 | met (thin) |
 | Hold at SS, TT, FF, partition, routed | 0 ps | +1.2 ps at FF in shift (entry_word[10] to rd_data[10]), +2.3 ps at FF in func, +7.8 ps at TT, +18.0 ps at SS (sign-off); the crossing buffer's shift hold, -83.4 ps on 97 endpoints at FF before the ECO, is closed (port-eco-4: +1.3 ps at FF) | port-eco-5 | met |
-| Setup and hold, top, routed, current RTL | 0 ps | func setup +5.9 ps at SS (fabric_in3_valid into u_send3.skid_data[124]), shift setup and removal pass; hold -28.0 ps at SS on 23 endpoints, -31.2 ps at TT on 54 and -39.6 ps at FF on 264 in func (288 at FF in shift), mostly scan inputs of the log control's registers; scan_out[1] output hold -51.0 ps at FF in shift; 2 pins over the slew limit at SS (u_port1/send_data[125], 0.358 ns); clock slew 24.2 ps at TT (sign-off, with the swap stage's 158 swaps and without the hold stage, whose route stalled at 237 violations; top-route-10: setup -31.8 ps, hold -32.7 ps at FF) | top-route-11, d0aebef | open (signoff/pending) |
+| Setup and hold, top, routed, current RTL | 0 ps | func setup +5.1 ps at SS (fabric_out3_ready into u_fabric_out3.out_data[121]), shift setup +3,110.3 ps; hold +1.7 ps at FF (u_fabric_out2.out_data[54] into skid_data[104]), +11.1 ps at TT, +23.8 ps at SS in both modes; scan_out[1]'s output hold passes; no pin over the slew limit (sign-off; top-route-11: hold -39.6 ps at FF on 264 endpoints, 2 slew pins) | top-route-12, 9bdcd31 to 21a60ea | met |
 | Setup and hold, top, routed, release 2.0 | 0 ps | func setup +9.1 ps at SS (u_regs.board_id[7] into u_port3/board_id[7], a cfg_clk to core_clk path), shift setup +3,183.3 ps; hold +3.9 ps at FF, +10.5 ps at TT, +17.3 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; top-route-8: setup -12.9 ps at SS on fabric_in0_valid into u_send0.marker_epoch, hold +4.6 ps at FF) | top-route-9, 6f2948d | met |
 | Static IR drop, top | 1.5% | top-route-11: VDD 1.15%, VSS 1.42% (9.9 mV) (top-route-10: VSS 1.56%, FAIL). Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-9, 6f2948d | met |
 | DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,417 markers in 17 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-9, 6f2948d | met |
@@ -56,7 +56,7 @@ means the figure does not exist yet.
 | core_clk insertion and skew | 595 ps, 100 ps | top-route-11: 434.5 to 544.3 ps (late 580.1 ps), skew 109.8 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat, FAIL; top-route-10: 98.6 ps) on a layout that is not signed off. Release 2.0: 408.1 to 523.8 ps (late 558.2 ps), skew 115.8 ps at SS across the hierarchy, 100.3 ps at TT and 91.0 ps at FF, routed (`scripts/clock_report.tcl`, flat; it judges SS): from the SRAM clock pins of u_log1 banks 2 and 3 (408.1 ps) to 77 registers of u_log2's write buffer on a clock net that crosses the SRAM row (523.8 ps); SRAM clock lead 39.0 to 73.4 ps at SS and 21.3 to 54.1 ps at FF before the register mean; port registers within 23.6 ps of the mean against sign-off's 44.4 ps (clocks check) (top-route-8: skew 98.5 ps; top-route-6: 146.9 ps) | top-route-9, 6f2948d | open (signoff/pending) |
 | cfg_clk insertion | 714 ps | 562.7 to 569.7 ps at SS, routed (top-route-8: 545.9 to 557.0 ps) | top-route-9, 6f2948d | met |
 | Hold buffers, partition | under 8% | 7.97% (cross-domain 4.79%, scan shift 2.56%, SRAM input 0, link input 0.46%, port input 0.16%); port-eco-4: 7.86% | port-eco-5 | met (thin) |
-| Hold buffers, top and total | under 10% | top-route-11 (without the routed hold stage's cells): top 6.74%, total 7.43%. Release 2.0: top 7.93% (SRAM input 0.06%, cross-domain 0.00%, scan shift 0.89%, link input 4.84%, port input 1.55%, partition boundary 0.58%, reset 0.01%, same clock 0.00%), total 7.95% routed (`scripts/hold_buffers.tcl`; top-route-8: 6.93% and 7.45%) | top-route-9, 6f2948d (with port-eco-5) | met |
+| Hold buffers, top and total | under 10% | top-route-12: top 8.23% (link input 4.72%, port input 1.84%, partition boundary 0.97%, scan shift 0.60%, SRAM input 0.09%, reset 0.01%, cross-domain 0.00%), total 8.09% routed (`scripts/hold_buffers.tcl`). Release 2.0: top 7.93%, total 7.95% | top-route-12 (with port-eco-5) | met |
 | Static IR drop, partition | 0.5% | 0.33% (2.32 mV, VDD), 0.31% VSS (sign-off; port-eco-4: 0.34%) | port-eco-5 | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage (top on top-route-9, 6f2948d) | met |
