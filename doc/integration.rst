@@ -406,17 +406,16 @@ all three corners.
 10.3 Open items
 ---------------
 
-The top of the current RTL, run top-route-11, is not signed off, and each
-of its misses touches the chip:
+The top of the current RTL, run top-route-12, is signed off at both
+levels (hold +1.7 ps at FF, setup +5.1 ps at SS, no pin over the slew
+limit). Two of the project's own checks still fail on it:
 
-- Hold misses by 28.0 ps at SS, 31.2 ps at TT and 39.6 ps at FF in
-  functional mode, mostly on scan inputs of the log control's registers,
-  and ``scan_out[1]`` misses its output hold in shift by 51.0 ps at FF.
-- Two partition inputs exceed the 0.32 ns slew limit at SS (worst
-  ``u_port1/send_data[125]``, 0.358 ns).
-
-Setup, clock slew and the static IR drop pass on that run (func setup
-+5.9 ps at SS, VSS drop 1.42%).
+- core_clk skew across the hierarchy is 109.6 ps at SS against 100 ps,
+  and the routed hold stage closes the hold misses that it leaves.
+- Flat timing reads func setup -39.6 ps at SS on the board_id crossing
+  into ``u_port3``, where the partition's view passes it, and shift hold
+  -4.0 ps at FF inside ``u_port2``'s crossing FIFO and on ``axi_awaddr``
+  into ``u_regs``.
 
 Release 2.0 (run release-2, top-route-9), for the RTL before the mend, is
 signed off at both levels.

@@ -11,16 +11,17 @@ The top level `sarod_ckpt` holds four placements of the hardened partition
 `sarod_port`, sixteen 256 x 128 SRAMs (four banks a port, 1,024 flits a log),
 the log control, the coordinator and the register file.
 
-![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-9)](runs/sarod_ckpt_final.png)
+![Top level routed: four partitions along the south edge, sixteen SRAMs in facing pairs above them, log control and shared logic in the north region (run top-route-12)](runs/sarod_ckpt_route12.png)
 
 ## Targets and results
 
 Each figure names the run and commit that made it (runs table in
 `runs/runs.rst`). The RTL at HEAD mends three port-level defects of
 release 2.0 in the top's log control and coordinator. Its layout, run
-top-route-11 (synthesis at d0aebef on the partition of port-eco-5,
-`runs/top_route.rst` section 16), is not signed off: it misses hold and
-slew, and the rows below give its figures first where it has them. The partition is unchanged. Run release-2 is `make signoff` from a clean checkout at
+top-route-12 (synthesis at 9bdcd31 on the partition of port-eco-5, rebuilt
+at the same commit, `runs/top_route.rst` section 17), is signed off, and
+the rows below give its figures first where it has them. The partition is
+unchanged. Run release-2 is `make signoff` from a clean checkout at
 commit a8d48df, release 2.0 (`runs/release2.rst`): it rebuilt the
 partition of port-eco-5 byte for byte and the top of top-route-9 with the
 same figures at every stage, and both levels are SIGNOFF PASS, so every
@@ -41,8 +42,8 @@ means the figure does not exist yet.
 | Hold at SS, TT, FF, partition, routed | 0 ps | +1.2 ps at FF in shift (entry_word[10] to rd_data[10]), +2.3 ps at FF in func, +7.8 ps at TT, +18.0 ps at SS (sign-off); the crossing buffer's shift hold, -83.4 ps on 97 endpoints at FF before the ECO, is closed (port-eco-4: +1.3 ps at FF) | port-eco-5 | met |
 | Setup and hold, top, routed, current RTL | 0 ps | func setup +5.1 ps at SS (fabric_out3_ready into u_fabric_out3.out_data[121]), shift setup +3,110.3 ps; hold +1.7 ps at FF (u_fabric_out2.out_data[54] into skid_data[104]), +11.1 ps at TT, +23.8 ps at SS in both modes; scan_out[1]'s output hold passes; no pin over the slew limit (sign-off; top-route-11: hold -39.6 ps at FF on 264 endpoints, 2 slew pins) | top-route-12, 9bdcd31 to 21a60ea | met |
 | Setup and hold, top, routed, release 2.0 | 0 ps | func setup +9.1 ps at SS (u_regs.board_id[7] into u_port3/board_id[7], a cfg_clk to core_clk path), shift setup +3,183.3 ps; hold +3.9 ps at FF, +10.5 ps at TT, +17.3 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; top-route-8: setup -12.9 ps at SS on fabric_in0_valid into u_send0.marker_epoch, hold +4.6 ps at FF) | top-route-9, 6f2948d | met |
-| Static IR drop, top | 1.5% | top-route-11: VDD 1.15%, VSS 1.42% (9.9 mV) (top-route-10: VSS 1.56%, FAIL). Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-9, 6f2948d | met |
-| DRC, LVS, antennas, top | clean | drc 0 violations on 136 of 680 windows (114,417 markers in 17 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | top-route-9, 6f2948d | met |
+| Static IR drop, top | 1.5% | top-route-12: VDD 1.12% (7.9 mV), VSS 1.42% (9.9 mV) (top-route-10: VSS 1.56%, FAIL). Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-12, 9bdcd31; top-route-9, 6f2948d | met |
+| DRC, LVS, antennas, top | clean | top-route-12: drc 0 violations on 136 windows (115,044 markers in rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off). Release 2.0: 0 violations (114,417 markers in 17 rules that stock blocks break) | top-route-12, 9bdcd31; top-route-9, 6f2948d | met |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
@@ -53,19 +54,19 @@ means the figure does not exist yet.
 | Top channels | at most 12 um | widest 10.805 um of 34 (`scripts/utilization.tcl`) | top-route-9, 6f2948d | met |
 | SLVT share | at most 25% | 0% of 117,562 standard cells in total (RVT and LVT only, `scripts/slvt_share.tcl`) | top-route-9 with port-eco-5 | met |
 | rx_clk insertion and skew | 350 ps, 80 ps | 236.2 to 266.4 ps (late 288.9 ps), 30.1 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat) | top-route-9 with port-eco-5 | met |
-| core_clk insertion and skew | 595 ps, 100 ps | top-route-11: 434.5 to 544.3 ps (late 580.1 ps), skew 109.8 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat, FAIL; top-route-10: 98.6 ps) on a layout that is not signed off. Release 2.0: 408.1 to 523.8 ps (late 558.2 ps), skew 115.8 ps at SS across the hierarchy, 100.3 ps at TT and 91.0 ps at FF, routed (`scripts/clock_report.tcl`, flat; it judges SS): from the SRAM clock pins of u_log1 banks 2 and 3 (408.1 ps) to 77 registers of u_log2's write buffer on a clock net that crosses the SRAM row (523.8 ps); SRAM clock lead 39.0 to 73.4 ps at SS and 21.3 to 54.1 ps at FF before the register mean; port registers within 23.6 ps of the mean against sign-off's 44.4 ps (clocks check) (top-route-8: skew 98.5 ps; top-route-6: 146.9 ps) | top-route-9, 6f2948d | open (signoff/pending) |
+| core_clk insertion and skew | 595 ps, 100 ps | top-route-12: 436.4 to 545.9 ps (late 581.8 ps), skew 109.6 ps at SS across the hierarchy (`scripts/clock_report.tcl`, flat, FAIL; top-route-11: 109.8 ps, top-route-10: 98.6 ps). Release 2.0: 408.1 to 523.8 ps (late 558.2 ps), skew 115.8 ps at SS across the hierarchy, 100.3 ps at TT and 91.0 ps at FF, routed (`scripts/clock_report.tcl`, flat; it judges SS): from the SRAM clock pins of u_log1 banks 2 and 3 (408.1 ps) to 77 registers of u_log2's write buffer on a clock net that crosses the SRAM row (523.8 ps); SRAM clock lead 39.0 to 73.4 ps at SS and 21.3 to 54.1 ps at FF before the register mean; port registers within 23.6 ps of the mean against sign-off's 44.4 ps (clocks check) (top-route-8: skew 98.5 ps; top-route-6: 146.9 ps) | top-route-12, 9bdcd31; top-route-9, 6f2948d | open (signoff/pending) |
 | cfg_clk insertion | 714 ps | 562.7 to 569.7 ps at SS, routed (top-route-8: 545.9 to 557.0 ps) | top-route-9, 6f2948d | met |
 | Hold buffers, partition | under 8% | 7.97% (cross-domain 4.79%, scan shift 2.56%, SRAM input 0, link input 0.46%, port input 0.16%); port-eco-4: 7.86% | port-eco-5 | met (thin) |
 | Hold buffers, top and total | under 10% | top-route-12: top 8.23% (link input 4.72%, port input 1.84%, partition boundary 0.97%, scan shift 0.60%, SRAM input 0.09%, reset 0.01%, cross-domain 0.00%), total 8.09% routed (`scripts/hold_buffers.tcl`). Release 2.0: top 7.93%, total 7.95% | top-route-12 (with port-eco-5) | met |
 | Static IR drop, partition | 0.5% | 0.33% (2.32 mV, VDD), 0.31% VSS (sign-off; port-eco-4: 0.34%) | port-eco-5 | met |
 | DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage (top on top-route-9, 6f2948d) | met |
-| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7%, 95% on the current RTL, whose draw changed with it (survivors 7 and control 97, argued below); release 2.0: 100%, 95% | sign-off mutants, top-route-11, d0aebef (bench of 510624e); top-route-9, 6f2948d | met |
+| Mutants caught, top | 85% of 30, 70% of 20 control | 96.7%, 95% on the current RTL, whose draw changed with it (survivors 7 and control 97, argued below); release 2.0: 100%, 95% | sign-off mutants, top-route-12, 9bdcd31 (the same survivors on top-route-11); top-route-9, 6f2948d | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% with the partition bench (`tests/port/sarod_port_tb.sv`, an extra bench of the sign-off configuration); 86.7%, 95% by the design's own bench alone, as the release bars count (survivors 16, 19, 22, 23 and control 99; control 95, drawn with the new bench, is caught by the txN_ready sweep of `edges`) | mutants_port at 52abd6d; release-2, a8d48df | met (thin at release) |
-| Gate-level simulation | every run, three random starts and all ones | partition 20 of 20, top 20 of 20 (sign-off gatesim) | port-eco-5; top-route-9 | met |
-| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (the top's own chains and each partition's two) on the routed netlists (`make scan-shift`) | top-route-9 with port-eco-5 | met |
-| No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-9 with port-eco-5 | met |
-| Flat timing across the hierarchy | equal to the levels' own | top-route-11: func setup -63.3 ps at SS on the board_id crossing into u_port3, hold -28.0 ps at SS, -31.2 ps at TT and -39.6 ps at FF in func (FAIL). Release 2.0: partition alone equals sign-off (func SS setup +0.9 ps, hold +2.3 ps at FF, shift hold +1.2 ps at FF); flat top, routed: func setup -77.2 ps at SS from u_regs.board_id[7] into u_port3's u_insert.board_number[7], through two hold cells on the partition's board_id input (HB4xp67 147.9 ps at a 210 ps edge; the views give +9.1 ps); shift hold -5.5 ps at FF on fabric_in1_data[73], a top input path whose budget counts from a reference register that the flat session picks among the partitions' registers too; func hold passes at every corner (+2.6 ps at FF) and so do the paths across the partition pins in shift (`runs/flat_views.rst`; top-route-8: setup -35.5 ps, hold -2.5 ps at FF in func, -5.3 ps in shift) | top-route-9, 6f2948d (with port-eco-5) | open (signoff/pending) |
+| Gate-level simulation | every run, three random starts and all ones | partition 24 of 24 at its release run, top 24 of 24 (sign-off gatesim, with the epoch sweep of `edges`; release 2.0: 20 of 20 at both levels) | port-eco-5 at 9bdcd31; top-route-12 | met |
+| Scan shift through every chain | every chain | partition 2 of 2 (1,450 and 2,128 flops); top 11 of 11 (the top's own chains and each partition's two) on the routed netlists (`make scan-shift`) | top-route-12 with port-eco-5; top-route-9 | met |
+| No register captures a scan input in func | none | 11 scan inputs reach 11 SI pins, each with SE held at 0 (`make scan-inputs`) | top-route-12 with port-eco-5; top-route-9 | met |
+| Flat timing across the hierarchy | equal to the levels' own | top-route-12: func setup -39.6 ps at SS on the board_id crossing into u_port3 (the cause below), shift hold -4.0 ps at FF on 20 endpoints, inside u_port2's crossing FIFO (+1.2 ps in the partition's own sign-off) and on axi_awaddr into u_regs.address; func hold passes at every corner (+1.7 ps at FF) (FAIL). Release 2.0: partition alone equals sign-off (func SS setup +0.9 ps, hold +2.3 ps at FF, shift hold +1.2 ps at FF); flat top, routed: func setup -77.2 ps at SS from u_regs.board_id[7] into u_port3's u_insert.board_number[7], through two hold cells on the partition's board_id input (HB4xp67 147.9 ps at a 210 ps edge; the views give +9.1 ps); shift hold -5.5 ps at FF on fabric_in1_data[73], a top input path whose budget counts from a reference register that the flat session picks among the partitions' registers too; func hold passes at every corner (+2.6 ps at FF) and so do the paths across the partition pins in shift (`runs/flat_views.rst`; top-route-8: setup -35.5 ps, hold -2.5 ps at FF in func, -5.3 ps in shift) | top-route-12, 9bdcd31; top-route-9, 6f2948d (with port-eco-5) | open (signoff/pending) |
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
@@ -78,35 +79,31 @@ core reset), and the interface specification and integration notes follow
 it. The log control registers the marker epoch comparison at the edge that
 takes the marker (commit d0aebef), which takes it off the partition's
 deliver_data path and changes no output at any edge. The partition's
-layout is unchanged (port-eco-5), and its release run at the current RTL
-(commit 510624e, whose sign-off inputs list the log control too) is
-**SIGNOFF PASS** (28 passed). The top's new
-layout, run top-route-11, is **not signed off**: its sign-off after the
-partition's is SIGNOFF OPEN (27 passed; open: slack and electrical, which
-stand in signoff/pending; drc, lvs, ir, clocks, levels, gatesim and
-mutants pass):
+layout is unchanged (port-eco-5, rebuilt from an empty build folder at
+9bdcd31), and its release run at the current RTL is **SIGNOFF PASS** (28
+passed). The top's layout on it, run top-route-12 (`runs/top_route.rst`
+section 17), is **SIGNOFF PASS** (29 passed, none pending):
 
-- Setup passes at every corner (func +5.9 ps at SS), since the swap
-  stage now counts an endpoint that already failed as broken only when the
-  swaps take more than 0.5 ps from it, and applied 158 swaps.
-- Hold misses at every corner (-28.0 ps at SS, -31.2 ps at TT, -39.6 ps
-  at FF in func), mostly on the scan inputs of the log control's
-  registers, and scan_out[1]'s output hold in shift (-51.0 ps at FF). The
-  routed hold stage put 1,747 delay cells on 1,198 pins, but its route
-  stalled at 237 violations, nearly all inside new BUFx2 cells, so the
-  database without them went to sign-off. Its fallback route of every net
-  ran in the same session as the first router run and started from that
-  run's markers; the same placement routed in a session of its own ended
-  clean, and the stage now does so (`runs/top_route.rst` section 16).
-- Two partition inputs exceed the slew limit at SS (worst
-  u_port1/send_data[125], 0.358 ns against 0.32 ns); the hold stage's
-  stronger drivers for them were not kept either.
-- levels failed in the first sign-off run, before the partition's
-  release run at the current RTL; it passes in the second.
-- The project's clock report fails (core_clk skew 109.8 ps at SS) and flat
-  timing fails (setup -63.3 ps on the board_id crossing, hold as above).
+- Setup +5.1 ps at SS (fabric_out3_ready into u_fabric_out3.out_data),
+  hold +1.7 ps at FF, +11.1 ps at TT and +23.8 ps at SS in both modes,
+  scan_out[1]'s output hold met, and no pin over the slew limit.
+- The routed hold stage runs first after detailed routing: 1,745 BUFx2 on
+  1,195 pins and 17 stronger drivers, routed in a session of its own on
+  the database's global routes (0 violations). The swap stage follows on
+  its wires (152 swaps, func setup at SS -6.8 to +5.6 ps), and a touch
+  stage closes what the first stage left short (scan_out[1], one slew pin).
+- IR drop VDD 1.12%, VSS 1.42%; hold buffers 8.23% in the top, 8.09% in
+  total and 7.97% in the partition; drc, lvs, clocks, levels, gatesim,
+  bench and mutants pass.
+- The project's clock report still fails (core_clk skew 109.6 ps at SS,
+  release 2.0: 115.8 ps) and flat timing fails (func setup -39.6 ps at SS
+  on the board_id crossing, release 2.0: -77.2 ps; shift hold -4.0 ps at
+  FF, release 2.0: -5.5 ps); both stand in signoff/pending with their
+  causes.
+- Not run on top-route-12: `make views` and a full `make signoff` from a
+  clean checkout.
 
-Release 2.0 is the last signed-off state, for the RTL before the mend.
+Release 2.0 is the signed-off state of the RTL before the mend.
 Release 2.0 is commit a8d48df. Its `make signoff` from a clean checkout on
 an empty build folder, run release-2 (`runs/release2.rst`), signs off both
 levels: the partition (port-eco-5 again, byte for byte) and the top
@@ -258,6 +255,13 @@ Open items and known weaknesses:
   the crossing FIFO are caught only by the partition bench, an extra bench
   of the sign-off configuration, and have no test in the design's own
   bench yet.
+- The tree stage's wire model reads its stage errors by net name from a
+  table measured on top-route-6 (`flow/top/clock_calibration.tsv`). On
+  top-route-12's tree 2,204 of its 2,215 nets exist by name but only 1,086
+  of its net and load pairs, so about half of the errors fall on other
+  loads or none. Global-route hold at FF read +8.2 ps on that model where
+  the routed top read -39.6 ps, and the routed hold stage carries the
+  difference (1,745 cells). The table has not been measured again.
 - Two routed-top ECO stages follow detailed routing. `make top-route-hold`
   (`flow/top/eco_hold.tcl`) comes first: it puts BUFx2 chains in front of
   hold misses, 14 ps more on paths that start or end at a partition pin,
