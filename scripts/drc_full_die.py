@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
-"""The flow's KLayout deck on the whole die, in tiles.
+"""The flow's KLayout deck on the whole die.
 
 The sign-off drc runs the flow's deck for the kit ($FLOW_HOME/platforms/
 asap7/drc/asap7.lydrc) on a draw of 10 um windows of a large die (a fifth of
 them, at least 36), so a fault in a window that is not drawn is not seen.
 This script runs the same deck, read from the flow at run time, on the whole
-GDS in KLayout's tiled mode, and counts the markers of each rule.
+GDS in the deck's own hierarchical mode on a given thread count, and counts
+the markers of each rule.
 
 The sign-off's drc counts markers in rules that stock blocks of the kit
 break too (the kit's cells and their abutment, wire rules that the
@@ -18,7 +19,7 @@ Those rules are counted here and not judged. Every marker of any other rule
 fails the check, and its place is listed.
 
 Usage:
-  drc_full_die.py GDS TOP_CELL OUT_DIR --signoff RUN_DIR [--jobs N] [--tile UM]
+  drc_full_die.py GDS TOP_CELL OUT_DIR --signoff RUN_DIR [--jobs N]
 
 Writes OUT_DIR/deck.drc (the run-time copy), OUT_DIR/markers.lyrdb,
 OUT_DIR/drc_full_die.txt. Exit status: 0 when no judged rule has a marker,
@@ -91,7 +92,6 @@ def main():
     parser.add_argument("top")
     parser.add_argument("out")
     parser.add_argument("--jobs", type=int, default=4)
-    parser.add_argument("--tile", type=float, default=40.0, help="tile size in um")
     parser.add_argument("--signoff", required=True, help="the sign-off run folder of the same GDS")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
@@ -116,10 +116,13 @@ def main():
     text = ElementTree.parse(source).findtext("text")
     if not text or "report(" not in text:
         cannot(f"no deck text in {source}")
-    # The deck's own run set-up (hierarchical mode, 8 threads, one 1 mm tile)
-    # gives way to flat tiles of our size, on our thread count
-    text = re.sub(r"^(deep|threads\(.*|tiles\(.*|tile_borders\(.*|verbose\(.*|no_borders)\s*$", "", text, flags=re.M)
-    setup = f"tiles({args.tile}.um)\ntile_borders(1.um)\nthreads({args.jobs})\n"
+    # The deck keeps its own run set-up (hierarchical mode), on our thread
+    # count. Flat tiles are slower and wrong at their borders for the
+    # latch-up rule, whose shapes are sized by 30 um.
+    text, count = re.subn(r"^threads\(.*\)\s*$", "", text, flags=re.M)
+    if count != 1 or not re.search(r"^deep\s*$", text, flags=re.M):
+        cannot("the deck has not one threads() line and a deep line")
+    setup = f"threads({args.jobs})\n"
     text = text.replace("# DRC section", setup + "# DRC section", 1)
     if setup not in text:
         cannot("the deck has no '# DRC section' line to put the tile set-up before")
@@ -160,7 +163,7 @@ def main():
     judged = {rule: found for rule, found in places.items() if rule not in stock}
     stock = {rule: found for rule, found in places.items() if rule in stock}
     lines = [f"drc_full_die: {args.gds}, cell {args.top}, the flow's deck ({len(set(rules))} rules) on the whole die "
-             f"in tiles of {args.tile:g} um, {args.jobs} threads, {seconds:.0f} s",
+             f"in its hierarchical mode, {args.jobs} threads, {seconds:.0f} s",
              "", "judged rules with markers:"]
     for rule in sorted(judged):
         shown = ", ".join(f"({x:.3f}, {y:.3f})" for x, y in [p for p in judged[rule] if p][:10])

@@ -14,7 +14,8 @@ The sign-off drc runs the flow's KLayout deck, whose S.2 to S.5 checks drop
 every marker that touches an edge of the other length class; a marker at a
 line end always touches the end's side edges, so gaps at short edges are not
 seen there. This script measures them on the whole die, in tiles, with
-projection metrics on whole edges (a third shape in between shields).
+projection metrics (a third shape in between shields), and chooses each
+gap's rule by the lengths of the whole polygon edges that face each other.
 
 Each gap is put in one of two classes:
   drawn   at least one of its edges comes from shapes that the flow drew
@@ -75,23 +76,78 @@ def rule_of(length1, length2, dbu):
     return "S.4"
 
 
+def line_of(edge):
+    """(line key, low, high) of an axis-parallel edge; the key holds its direction."""
+    if edge.p1.y == edge.p2.y:
+        return ("h", edge.p1.y, edge.p2.x > edge.p1.x), min(edge.p1.x, edge.p2.x), max(edge.p1.x, edge.p2.x)
+    if edge.p1.x == edge.p2.x:
+        return ("v", edge.p1.x, edge.p2.y > edge.p1.y), min(edge.p1.y, edge.p2.y), max(edge.p1.y, edge.p2.y)
+    return None, 0, 0
+
+
+def whole_edges(region):
+    """The merged polygons' edges by line and direction, with collinear
+    pieces of one boundary joined: key -> [(low, high)]."""
+    lines = {}
+    for edge in region.edges().each():
+        key, low, high = line_of(edge)
+        if key is not None:
+            lines.setdefault(key, []).append((low, high))
+    for key, spans in lines.items():
+        spans.sort()
+        joined = [list(spans[0])]
+        for low, high in spans[1:]:
+            if low <= joined[-1][1]:
+                joined[-1][1] = max(joined[-1][1], high)
+            else:
+                joined.append([low, high])
+        lines[key] = joined
+    return lines
+
+
+def length_of(part, lines):
+    """Length of the polygon edge that holds this part of an edge (dbu); None if none does."""
+    key, low, high = line_of(part)
+    if key is None:
+        return None
+    for flip in (False, True):
+        probe = (key[0], key[1], key[2] != flip)
+        for start, end in lines.get(probe, ()):
+            if start <= low and high <= end:
+                return end - start
+    return None
+
+
 def gaps(region, dbu):
-    """Every facing pair closer than its rule allows, as (rule, gap nm, pair)."""
+    """Every facing pair closer than its rule allows, as (rule, gap nm, pair, length1, length2).
+
+    The check returns the parts of two edges that face each other across the
+    gap (projection metrics); each rule is chosen by the lengths of the
+    whole polygon edges that hold those parts."""
     to_dbu = lambda nm: int(round(nm / 1000.0 / dbu))
-    pairs = region.space_check(to_dbu(31), True, db.Metrics.Projection)
+    pairs = region.space_check(to_dbu(31), False, db.Metrics.Projection)
+    lines = whole_edges(region)
     found = []
     for pair in pairs.each():
-        rule = rule_of(pair.first.length(), pair.second.length(), dbu)
         gap = pair.distance() * dbu * 1000.0
+        if gap <= 0 or pair.first.length() == 0 or pair.second.length() == 0:
+            continue
+        length1, length2 = length_of(pair.first, lines), length_of(pair.second, lines)
+        if length1 is None or length2 is None:
+            raise RuntimeError(f"no polygon edge holds the part {pair.first} or {pair.second}")
+        rule = rule_of(length1, length2, dbu)
         if gap < NEED_NM[rule] - 1e-6:
-            found.append((rule, gap, pair))
+            found.append((rule, gap, pair, length1, length2))
     return found
 
 
-def key(pair):
-    edges = sorted([(pair.first.p1.x, pair.first.p1.y, pair.first.p2.x, pair.first.p2.y),
-                    (pair.second.p1.x, pair.second.p1.y, pair.second.p2.x, pair.second.p2.y)])
-    return tuple(edges[0] + edges[1])
+GRID = 400  # dbu buckets for the kit's gap places
+
+
+def buckets(box):
+    for x in range(box.left // GRID, box.right // GRID + 1):
+        for y in range(box.bottom // GRID, box.top // GRID + 1):
+            yield x, y
 
 
 def iterate(cell, index, box, kit):
@@ -121,14 +177,21 @@ def tile(job):
             drawn.insert(iterate(cell, index, outer, False))
             kit.insert(iterate(cell, index, outer, True))
         everything = (drawn + kit).merged()
-        kit_keys = {key(pair) for _, _, pair in gaps(kit.merged(), dbu)}
-        for rule, gap, pair in gaps(everything, dbu):
-            centre = pair.bbox().center()
+        # A gap that the kit's cells show alone, at the same place, is the
+        # kit's: its box overlaps the box of such a gap
+        kit_boxes = {}
+        for _, _, pair, _, _ in gaps(kit.merged(), dbu):
+            for bucket in buckets(pair.bbox()):
+                kit_boxes.setdefault(bucket, []).append(pair.bbox())
+        for rule, gap, pair, length1, length2 in gaps(everything, dbu):
+            box = pair.bbox()
+            centre = box.center()
             if not (x0 <= centre.x < x1 and y0 <= centre.y < y1):
                 continue
-            kind = "cells" if key(pair) in kit_keys else "drawn"
-            rows.append((name, kind, rule, gap, centre.x * dbu, centre.y * dbu,
-                         pair.first.length() * dbu * 1000.0, pair.second.length() * dbu * 1000.0))
+            kit_gap = any(box.overlaps(other) or box.inside(other) or other.inside(box)
+                          for bucket in buckets(box) for other in kit_boxes.get(bucket, ()))
+            rows.append((name, "cells" if kit_gap else "drawn", rule, gap, centre.x * dbu, centre.y * dbu,
+                         length1 * dbu * 1000.0, length2 * dbu * 1000.0))
     return rows
 
 

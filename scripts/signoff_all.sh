@@ -89,6 +89,9 @@ wait $port_lane || status=1
     true &
   fi
   release=$!
+  # The flow's deck on the whole die of both levels, judged by the rules
+  # that each level's sign-off run on the same GDS judges
+  stage drc-full make -k drc-full || rc=1
   stage views make -k views views-cases || rc=1
   wait $release || rc=1
   exit $rc
@@ -100,6 +103,7 @@ top_lane=$!
   stage flat-timing make -k flat-timing clock-report flat-cases || rc=1
   stage scan-xprop make -k scan-shift xprop scan-inputs scan-inputs-cases || rc=1
   stage metrics make -k metrics metrics-cases clock-tests eco-hold-cases || rc=1
+  stage short-edges make -k short-edges drc-cases || rc=1
   exit $rc
 ) &
 own_lane=$!
