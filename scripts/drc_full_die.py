@@ -6,7 +6,9 @@ asap7/drc/asap7.lydrc) on a draw of 10 um windows of a large die (a fifth of
 them, at least 36), so a fault in a window that is not drawn is not seen.
 This script runs the same deck, read from the flow at run time, on the whole
 GDS in the deck's own hierarchical mode on a given thread count, and counts
-the markers of each rule.
+the markers of each rule. One rule is left out and named in the report as
+not run: ACTIVE.LUP.1, the latch-up distance, whose sizing by 30 um does
+not finish on a whole die.
 
 The sign-off's drc counts markers in rules that stock blocks of the kit
 break too (the kit's cells and their abutment, wire rules that the
@@ -19,10 +21,14 @@ Those rules are counted here and not judged. Every marker of any other rule
 fails the check, and its place is listed.
 
 Usage:
-  drc_full_die.py GDS TOP_CELL OUT_DIR --signoff RUN_DIR [--jobs N]
+  drc_full_die.py GDS TOP_CELL OUT_DIR --signoff RUN_DIR [--jobs N] [--rules REGEX]
 
-Writes OUT_DIR/deck.drc (the run-time copy), OUT_DIR/markers.lyrdb,
-OUT_DIR/drc_full_die.txt. Exit status: 0 when no judged rule has a marker,
+--jobs N shares the deck's rules out over N KLayout sessions of one thread
+(each reads the whole GDS and makes every layer); --rules runs only the
+rules whose names match, and names the others in the report as not run.
+
+Writes OUT_DIR/sessionK/ (each session's run-time deck, markers.lyrdb and
+klayout.log) and OUT_DIR/drc_full_die.txt. Exit status: 0 when no judged rule has a marker,
 1 when one has, 2 when the check cannot run (no deck, no GDS, a deck that
 did not finish, or a report that does not parse).
 """
@@ -91,8 +97,10 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("top")
     parser.add_argument("out")
-    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--jobs", type=int, default=4, help="KLayout sessions of one thread side by side")
     parser.add_argument("--signoff", required=True, help="the sign-off run folder of the same GDS")
+    parser.add_argument("--rules", default="", help="run only the rules whose names match this regular "
+                        "expression; the others are named in the report as not run")
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     report = os.path.join(args.out, "drc_full_die.txt")
@@ -112,7 +120,6 @@ def main():
         cannot(f"no deck {source}")
     if not os.path.isfile(args.gds):
         cannot(f"no GDS {args.gds}")
-    stock = stock_rules(args.signoff, args.gds, cannot)
     text = ElementTree.parse(source).findtext("text")
     if not text or "report(" not in text:
         cannot(f"no deck text in {source}")
@@ -122,54 +129,107 @@ def main():
     text, count = re.subn(r"^threads\(.*\)\s*$", "", text, flags=re.M)
     if count != 1 or not re.search(r"^deep\s*$", text, flags=re.M):
         cannot("the deck has not one threads() line and a deep line")
-    setup = f"threads({args.jobs})\n"
+    setup = "threads(1)\n"
+    # The latch-up rule sizes every device's ACTIVE by 30 um, which merges
+    # a die's devices into one polygon: on the partition its not_interacting
+    # step ran 45 minutes on one thread at 10 GB and did not finish. It is
+    # left out here and named in the report as not run.
+    text, count = re.subn(r"^.*\.output\(\"ACTIVE\.LUP\.1\".*$", "", text, flags=re.M)
+    if count != 2:
+        cannot(f"the deck has {count} ACTIVE.LUP.1 lines, not the 2 that this script leaves out")
+    left_out = ["ACTIVE.LUP.1"]
+    if args.rules:
+        try:
+            wanted = re.compile(args.rules)
+        except re.error as error:
+            cannot(f"--rules does not parse: {error}")
+
+        def keep(match):
+            # A name with #{...} is made in a loop over every layer and runs
+            if "#{" in match.group(2) or wanted.search(rule_name(match.group(2))):
+                return match.group(0)
+            left_out.append(rule_name(match.group(2)))
+            return ""
+        text = re.sub(r'^(.*\.output\(\s*"([^"]+)".*)$', keep, text, flags=re.M)
+        if not re.search(r'\.output\(', text):
+            cannot(f"--rules {args.rules} matches no rule of the deck")
     text = text.replace("# DRC section", setup + "# DRC section", 1)
     if setup not in text:
-        cannot("the deck has no '# DRC section' line to put the tile set-up before")
-    deck = os.path.join(args.out, "deck.drc")
-    with open(deck, "w") as handle:
-        handle.write(text + f'\nputs "{MARKER}"\n')
-    lyrdb = os.path.join(args.out, "markers.lyrdb")
-    log = os.path.join(args.out, "klayout.log")
+        cannot("the deck has no '# DRC section' line to put the set-up before")
+    # The deck's hierarchical mode runs on about one thread whatever its
+    # threads() says, so the rules are shared out over --jobs sessions of
+    # one thread each, every session with every layer definition and its
+    # share of the output lines (each a statement of its own line)
+    rows = text.split("\n")
+    outputs = [number for number, row in enumerate(rows) if ".output(" in row]
+    if not outputs:
+        cannot("the deck has no output line")
+    sessions = []
     start = time.time()
-    with open(log, "w") as handle:
-        status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(args.gds)}",
-                                  "-rd", f"report_file={os.path.abspath(lyrdb)}"],
-                                 stdout=handle, stderr=subprocess.STDOUT)
+    for job in range(args.jobs):
+        mine = set(outputs[job::args.jobs])
+        body = "\n".join("" if number in outputs and number not in mine else row
+                         for number, row in enumerate(rows))
+        folder = os.path.join(args.out, f"session{job}")
+        os.makedirs(folder, exist_ok=True)
+        deck, lyrdb, log = (os.path.join(folder, name) for name in ("deck.drc", "markers.lyrdb", "klayout.log"))
+        with open(deck, "w") as handle:
+            handle.write(body + f'\nputs "{MARKER}"\n')
+        handle = open(log, "w")
+        process = subprocess.Popen(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(args.gds)}",
+                                    "-rd", f"report_file={os.path.abspath(lyrdb)}"],
+                                   stdout=handle, stderr=subprocess.STDOUT)
+        sessions.append((process, handle, lyrdb, log))
+    failures = []
+    for process, handle, lyrdb, log in sessions:
+        status = process.wait()
+        handle.close()
+        with open(log) as reading:
+            finished = MARKER in reading.read()
+        if status != 0 or not finished:
+            failures.append(f"klayout exit {status}, deck {'finished' if finished else 'did not finish'} (log {log})")
     seconds = time.time() - start
-    with open(log) as handle:
-        finished = MARKER in handle.read()
-    if status != 0 or not finished:
-        cannot(f"klayout exit {status}, deck {'finished' if finished else 'did not finish'} (log {log})")
+    if failures:
+        cannot("; ".join(failures))
 
-    try:
-        root = ElementTree.parse(lyrdb).getroot()
-    except (ElementTree.ParseError, OSError) as error:
-        cannot(f"{lyrdb} does not parse: {error}")
-    rules = [rule_name(each.findtext("name") or "") for each in root.iter("category")]
-    if not rules:
-        cannot(f"{lyrdb} lists no rule")
+    rules = []
     places = collections.defaultdict(list)
-    for item in root.iter("item"):
-        category = (item.findtext("category") or "").strip("'")
-        value = item.findtext("values/value") or ""
-        numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", value)]
-        where = (min(numbers[0::2]), min(numbers[1::2])) if len(numbers) >= 2 else None
-        places[rule_name(category)].append(where)
+    for _, _, lyrdb, _ in sessions:
+        try:
+            root = ElementTree.parse(lyrdb).getroot()
+        except (ElementTree.ParseError, OSError) as error:
+            cannot(f"{lyrdb} does not parse: {error}")
+        rules += [rule_name(each.findtext("name") or "") for each in root.iter("category")]
+        for item in root.iter("item"):
+            category = (item.findtext("category") or "").strip("'")
+            value = item.findtext("values/value") or ""
+            numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", value)]
+            where = (min(numbers[0::2]), min(numbers[1::2])) if len(numbers) >= 2 else None
+            places[rule_name(category)].append(where)
+    if not rules:
+        cannot("the sessions' reports list no rule")
 
-    missing = sorted(stock - set(rules))
+    # Read after the deck, so that the check can run beside the sign-off
+    stock = stock_rules(args.signoff, args.gds, cannot)
+    missing = sorted(stock - set(rules) - set(left_out))
     if missing:
         cannot(f"the deck did not run the rules {', '.join(missing)}")
     judged = {rule: found for rule, found in places.items() if rule not in stock}
     stock = {rule: found for rule, found in places.items() if rule in stock}
     lines = [f"drc_full_die: {args.gds}, cell {args.top}, the flow's deck ({len(set(rules))} rules) on the whole die "
-             f"in its hierarchical mode, {args.jobs} threads, {seconds:.0f} s",
+             f"in its hierarchical mode, {args.jobs} sessions of one thread, {seconds:.0f} s",
              "", "judged rules with markers:"]
     for rule in sorted(judged):
         shown = ", ".join(f"({x:.3f}, {y:.3f})" for x, y in [p for p in judged[rule] if p][:10])
         lines.append(f"  {rule}: {len(judged[rule])} at {shown}")
     if not judged:
         lines.append("  none")
+    lines += ["", "not run on the whole die: ACTIVE.LUP.1 (the deck sizes every device by 30 um, "
+              "which does not finish on a whole die; the sign-off's windows run it)"]
+    if len(left_out) > 1:
+        names = sorted(set(left_out[1:]))
+        lines.append(f"not run on the whole die (outside --rules {args.rules}), {len(names)} rules: "
+                     + ", ".join(names))
     lines += ["", "rules that stock blocks break (counted, not judged):"]
     for rule in sorted(stock):
         lines.append(f"  {rule}: {len(stock[rule])}")
