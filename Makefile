@@ -176,8 +176,10 @@ DRC_TOP_GDS   ?= $(TOP_FINAL)/6_final.gds
 DRC_PORT_SIGNOFF ?= build/signoff/sarod_port
 DRC_TOP_SIGNOFF  ?= build/signoff/sarod_ckpt
 # The top runs the rules of the layers that routing and the supply grid
-# draw (M2 to M9, V2 to V9); the whole deck does not finish on the top's
-# die in the time of a release run. The partition runs every rule.
+# draw (M2 to M9, V2 to V9); the whole deck took 4,548 s in 3 sessions on
+# the partition, whose die is a fourteenth of the top's. On top-route-13
+# even these rules had not finished after 50 minutes in 4 sessions. The
+# partition runs every rule.
 DRC_TOP_RULES ?= ^(M[2-9]|V[2-9])\.
 
 .PHONY: drc-full short-edges drc-cases

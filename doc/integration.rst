@@ -417,5 +417,20 @@ limit). Two of the project's own checks still fail on it:
   -4.0 ps at FF inside ``u_port2``'s crossing FIFO and on ``axi_awaddr``
   into ``u_regs``.
 
+The layout misses rules that the sign-off's drc does not read:
+
+- Gaps at short edges on M1 to M3 are below the design rule manual's
+  rules (section 3.12, Table 3.12.1, S.2 to S.5) at both levels: 45,343 in
+  the top with its partitions and 5,160 in each partition, worst 18.0 nm
+  against 25 nm, where the router's via pads and wire ends meet cell pins
+  (``make short-edges``). The kit's cells alone show none.
+- In the partition, one abutment of a BUFx2, a FILLERxp5 and an INVx1
+  breaks the exact gate pitch (GATE.S.1, 11 markers at x = 24.229 to
+  24.317 um, y = 55.600 to 55.906 um), as the three kit cells do alone
+  (``make drc-full``).
+- The top's drc rests on the sign-off's windows (136 of 680) and on the
+  grid step's check of every V3 to V7 cut of the supply; the deck's run on
+  the whole top did not finish.
+
 Release 2.0 (run release-2, top-route-9), for the RTL before the mend, is
 signed off at both levels.

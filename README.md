@@ -43,7 +43,7 @@ means the figure does not exist yet.
 | Setup and hold, top, routed, current RTL | 0 ps | func setup +5.1 ps at SS (fabric_out3_ready into u_fabric_out3.out_data[121]), shift setup +3,110.3 ps; hold +1.7 ps at FF (u_fabric_out2.out_data[54] into skid_data[104]), +11.1 ps at TT, +23.8 ps at SS in both modes; scan_out[1]'s output hold passes; no pin over the slew limit (sign-off; top-route-11: hold -39.6 ps at FF on 264 endpoints, 2 slew pins) | top-route-12, 9bdcd31 to 21a60ea | met |
 | Setup and hold, top, routed, release 2.0 | 0 ps | func setup +9.1 ps at SS (u_regs.board_id[7] into u_port3/board_id[7], a cfg_clk to core_clk path), shift setup +3,183.3 ps; hold +3.9 ps at FF, +10.5 ps at TT, +17.3 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; top-route-8: setup -12.9 ps at SS on fabric_in0_valid into u_send0.marker_epoch, hold +4.6 ps at FF) | top-route-9, 6f2948d | met |
 | Static IR drop, top | 1.5% | top-route-12: VDD 1.12% (7.9 mV), VSS 1.42% (9.9 mV) (top-route-10: VSS 1.56%, FAIL). Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-12, 9bdcd31; top-route-9, 6f2948d | met |
-| DRC, LVS, antennas, top | clean | top-route-12: drc 0 violations on 136 windows (115,044 markers in rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off). Release 2.0: 0 violations (114,417 markers in 17 rules that stock blocks break) | top-route-12, 9bdcd31; top-route-9, 6f2948d | met |
+| DRC, LVS, antennas, top | clean | top-route-13: drc 0 violations on the 136 windows of seed 9, which hold the place of top-route-12's V5.M5.EN.1 fault at (334.908, 71.793) um (sign-off `--only drc --seed 9`, 119,511 markers in 18 rules that stock blocks break, not judged); the grid step checks all 464,694 supply cuts of V3 to V7 and lengthened the one strap that ended inside a cut's enclosure. Gaps at short edges on M1 to M3 (`make short-edges`, design rule manual, Table 3.12.1): 45,343 below the rule with the four partitions, worst 18.0 nm against 25 nm (FAIL). The flow's deck on the whole top did not finish (`make drc-full`). top-route-12: drc 0 violations on 136 windows, lvs pass; the kit has no antenna rules (sign-off). Release 2.0: 0 violations (114,417 markers in 17 rules that stock blocks break) | top-route-13, 9513a1a; top-route-12, 9bdcd31; top-route-9, 6f2948d | open (signoff/pending) |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
@@ -59,7 +59,7 @@ means the figure does not exist yet.
 | Hold buffers, partition | under 8% | 7.97% (cross-domain 4.79%, scan shift 2.56%, SRAM input 0, link input 0.46%, port input 0.16%); port-eco-4: 7.86% | port-eco-5 | met (thin) |
 | Hold buffers, top and total | under 10% | top-route-12: top 8.23% (link input 4.72%, port input 1.84%, partition boundary 0.97%, scan shift 0.60%, SRAM input 0.09%, reset 0.01%, cross-domain 0.00%), total 8.09% routed (`scripts/hold_buffers.tcl`). Release 2.0: top 7.93%, total 7.95% | top-route-12 (with port-eco-5) | met |
 | Static IR drop, partition | 0.5% | 0.33% (2.32 mV, VDD), 0.31% VSS (sign-off; port-eco-4: 0.34%) | port-eco-5 | met |
-| DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off) | port-eco-5 | met |
+| DRC, LVS, antennas, partition | clean | drc 0 violations on 36 of 54 windows (13,517 markers in 14 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off). On the whole die (`make drc-full`, the flow's deck but ACTIVE.LUP.1, 4,548 s in 3 sessions): GATE.S.1 11 markers at one abutment of BUFx2, FILLERxp5 and INVx1, which the three kit cells give alone too (FAIL). Gaps at short edges on M1 to M3 (`make short-edges`, design rule manual, Table 3.12.1): 5,160 below the rule, worst 18.0 nm against 25 nm (FAIL) | port-eco-5, sign-off drc and whole-die checks on its rebuild at 9513a1a | open (signoff/pending) |
 | Coverage | 90% lines and branches | top 98.5% / 96.9%, partition 97.5% / 96.9% | sign-off coverage (top on top-route-9, 6f2948d) | met |
 | Mutants caught, top | 85% of 30, 70% of 20 control | 96.7%, 95% on the current RTL, whose draw changed with it (survivors 7 and control 97, argued below); release 2.0: 100%, 95% | sign-off mutants, top-route-12, 9bdcd31 (the same survivors on top-route-11); top-route-9, 6f2948d | met |
 | Mutants caught, partition | 85% of 30, 70% of 20 control | 96.7%, 95% with the partition bench (`tests/port/sarod_port_tb.sv`, an extra bench of the sign-off configuration); 86.7%, 95% by the design's own bench alone, as the release bars count (survivors 16, 19, 22, 23 and control 99; control 95, drawn with the new bench, is caught by the txN_ready sweep of `edges`) | mutants_port at 52abd6d; release-2, a8d48df | met (thin at release) |
@@ -70,6 +70,17 @@ means the figure does not exist yet.
 | No control output unknown after reset | none | 0 unknown cycles in 500 in the run with every clock from the start and in the run with the receive clocks started after the core reset; the copies without the core reset or without link 1's rx reset fail (`tests/xprop`) | f7d884a | met |
 
 ## Status
+
+Run top-route-13 lays the top out again at 9513a1a, where a step after
+the supply grid lengthens a strap that ends inside a via cut's enclosure:
+top-route-12's GDS broke V5.M5.EN.1 at (334.908, 71.793) um, in a window
+that its sign-off did not draw. The layout gave top-route-12's figures at
+every stage (`runs/top_route.rst` section 18). Two checks of the project
+now read the whole die: the flow's deck (`make drc-full`) and the gaps at
+short edges on M1 to M3 that the deck does not see (`make short-edges`).
+Both levels miss the design rule manual's short-edge gaps, and the
+partition breaks the exact gate pitch at one abutment of kit cells (Open
+items).
 
 The RTL at HEAD mends three defects of release 2.0 at the ports (a
 released log drained no faster than its link received, a marker of the
@@ -211,17 +222,40 @@ The project's own scripts cover what the command does not measure:
 | `scripts/scan_shift.py` | a shift simulation through every chain of the final netlists |
 | `scripts/scan_inputs.tcl` | that no register captures a scan input in functional mode: every endpoint that a `scan_in` port reaches along any arc of the final netlists is an SI pin whose SE the functional case analysis holds at 0, the proof behind the functional SDC's false setup paths from `scan_in` |
 | `tests/xprop` | a four-state Icarus simulation in which no control output may be unknown after reset, with link traffic after reset and a run with the receive clocks started after the core reset |
+| `scripts/drc_full_die.py` (`make drc-full`) | the flow's DRC deck on the whole die, where the sign-off's drc reads a draw of 10 um windows: every rule but the latch-up distance (ACTIVE.LUP.1, whose 30 um sizing does not finish on a whole die) on the partition, and the rules of M2 to M9 and V2 to V9, which routing and the supply grid draw, on the top; judged by the rules that the sign-off's own run on the same GDS judges |
+| `scripts/short_edge_gaps.py` (`make short-edges`) | gaps at short edges on M1 to M3 by the design rule manual (section 3.12, Table 3.12.1, S.1 to S.5: 18 to 31 nm by the lengths of the facing edges), which the flow's deck does not see at a line end; gaps that the kit's cells show alone are counted apart |
 | `make epoch-cases` | the top bench's `edges` run on the RTL and on a copy whose log control compares a marker's epoch with the expected epoch of the cycle before, which must fail, and a proof (sby, abc pdr) that the log control equals at every edge the form with the comparison in the log end and hold enables, which the same copy must fail |
 
 Each is seen to fail on bad inputs in `tests/cases/` (`make metrics-cases`,
 `make flat-cases`, `make clock-tests`, `tests/scan/run.sh`, `tests/xprop/run.sh`,
-`make scan-inputs-cases`, `make epoch-cases`).
+`make scan-inputs-cases`, `make epoch-cases`, `make drc-cases`).
 The routed hold stage's comparison of its sessions before and after
 (`flow/top/eco_hold_compare.py`) is seen to fail on bad lists in
 `make eco-hold-cases`.
 
 Open items and known weaknesses:
 
+- Gaps at short edges on M1 to M3 break the design rule manual's rules
+  (section 3.12, Table 3.12.1, S.2 to S.5: 25 to 31 nm at an edge of 36 nm
+  or shorter) at both levels: 5,160 in the partition and 45,343 in the top
+  with its partitions (worst 18.0 nm, M1 S.2), all where the router's via
+  pads and wire ends meet cell pins; the kit's cells alone show none. The
+  flow's deck, which the sign-off's drc runs, does not see a gap at a line
+  end, and the technology LEF that the router follows asks 18 nm there, so
+  the router draws them (`make short-edges`; signoff/pending, key
+  short_edge_gaps; `runs/top_route.rst` section 18).
+- The flow's deck on the whole die (`make drc-full`) fails on the
+  partition: GATE.S.1 (exact gate pitch) has 11 markers at one place in
+  the top row (x = 24.229 um, y = 55.600 to 55.906 um), where a BUFx2, a
+  FILLERxp5 and an INVx1 abut; the three kit cells give the same markers
+  alone, so it is the kit's abutment that the filler step made, in a
+  window that the sign-off did not draw. On the top, the rules of M2 to M9
+  and V2 to V9 did not finish (stopped after 50 minutes in 4 sessions), so
+  the top has no whole-die figure and its drc rests on the sign-off's 136
+  windows and the grid step's check of all 464,694 supply cuts of V3 to
+  V7. The latch-up rule ACTIVE.LUP.1 is not run on a whole die (its 30 um
+  sizing did not finish on the partition in 45 minutes). (signoff/pending,
+  key drc_full_die)
 - core_clk skew across the hierarchy is 115.8 ps at SS on top-route-9
   (limit 100), from the SRAM clock pins of u_log1 banks 2 and 3 (73.4 ps
   before the register mean, 15 ps earlier than the tree's model) to 77
@@ -413,6 +447,7 @@ The test command, which CI runs, is `make ci`.
 | `make port-final`, `make port-eco2`, `make port-views` | the partition to GDS, its shift-hold ECO in two rounds on the routed database (`flow/port/eco_hold.tcl`: delay cells and a full reroute, then LVT to RVT swaps), and its LEF, Liberty (SS, TT, FF, each in a session of its own) and GDS in `build/flow/port/views` |
 | `make top-layout` | the top from synthesis to GDS on the partition's views: the core_clk trunk with its north spur, the taps of SRAMs, the cfg_clk gate and every late branch, and the scan port buffers and test_mode gates with the tree (`flow/top/clock_trunk.tcl`, `clock_taps.tcl`, `scan_ports.tcl`), removal chains on asynchronous pins (`removal_chains.tcl`), then `flow/top/eco.tcl` between global and detailed routing (slew and setup repair at SS, hold at FF alone, removal in shift at FF), and after detailed routing `make top-route-hold`, which puts delay cells in front of the routed hold misses and stronger drivers on the pins over the slew limit and routes the changed nets again, or every net in a new session (`flow/top/eco_hold.tcl`, `eco_hold_route.tcl`, with `eco_hold_need.tcl` sessions before and after and `eco_hold_compare.py` to keep or drop the result), then `make top-route-fix`, which swaps RVT cells on failing setup paths for their LVT twins on the hold stage's wires (`flow/top/eco_routed.tcl`, judged by `eco_check.tcl` per mode and corner, six sessions side by side) |
 | `make metrics`, `make clock-report`, `make scan-shift`, `make scan-inputs`, `make xprop` | the project's own scripts on the final databases |
+| `make drc-full`, `make short-edges` | the flow's deck on the whole die of each level, after a sign-off run on the same GDS (`DRC_PORT_SIGNOFF`, `DRC_TOP_SIGNOFF` name its folder; `DRC_JOBS` sessions side by side), and the gaps at short edges on M1 to M3 |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and its release bars, the project's own scripts and the hand-off views (`make views`), with stages side by side (`scripts/signoff_all.sh`; run release-2: 5 hours 49 minutes to the top's verdict, 6 hours 39 minutes with the top's release run) |
 
 Tools needed: the `signoff` sign-off command, OpenROAD-flow-scripts with the
