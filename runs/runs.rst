@@ -47,7 +47,7 @@ release-2       a8d48df  ECO final   +9.1     0        +3.9     0         0    7
 top-route-10    8aaddc2  final       -31.8    -675.9   -32.7    0         0    7,682 um2 top
 top-route-11    d0aebef  ECO final   +5.9     0        -39.6    0         0    7,753 um2 top
 top-route-12    9bdcd31  ECO final   +5.1     0        +1.7     0         0    7,882 um2 top
-top-route-13    9513a1a  ECO final   +5.1     0        .        0         0    .
+top-route-13    9513a1a  ECO final   +5.1     0        +1.7     0         0    7,882 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 top-route-10 is the top laid out from synthesis at 8aaddc2, with the
@@ -78,10 +78,10 @@ top-route-13 is the top laid out again from synthesis at 9513a1a on the
 partition of port-eco-5, rebuilt at the same commit, with a step after the
 supply grid that lengthened the one strap whose end lay inside a V5 cut's
 enclosure (``top_route.rst`` section 18). Every stage gave top-route-12's
-figures. Its setup
-figure is the touch stage's session at SS; its whole sign-off had not
-ended at this record, and the sign-off's drc with the draw of seed 9
-passed.
+figures. Its sign-off
+is SIGNOFF FAIL, 28 passed, on levels alone: the partition's last
+sign-off folder held only a drc run. The sign-off's drc with the draw of
+seed 9 passed.
 
 release-2 is ``make signoff`` from a clean checkout at a8d48df, release
 2.0 (``release2.rst``). It rebuilt the partition of port-eco-5 byte for

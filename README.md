@@ -78,9 +78,11 @@ that its sign-off did not draw. The layout gave top-route-12's figures at
 every stage (`runs/top_route.rst` section 18). Two checks of the project
 now read the whole die: the flow's deck (`make drc-full`) and the gaps at
 short edges on M1 to M3 that the deck does not see (`make short-edges`).
-Both levels miss the design rule manual's short-edge gaps, and the
-partition breaks the exact gate pitch at one abutment of kit cells (Open
-items).
+Its sign-off is SIGNOFF FAIL, 28 passed, on the levels check alone,
+because the partition's last sign-off folder held only the drc run of its
+rebuild; every other check passed with top-route-12's figures. Both levels
+miss the design rule manual's short-edge gaps, and the partition breaks
+the exact gate pitch at one abutment of kit cells (Open items).
 
 The RTL at HEAD mends three defects of release 2.0 at the ports (a
 released log drained no faster than its link received, a marker of the
