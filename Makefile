@@ -165,30 +165,22 @@ epoch-cases:
 # ============================================================================
 
 # The flow's deck on the whole die of each level (scripts/drc_full_die.py),
-# judged against the rules that the sign-off's own run on the same GDS counts
-# as ones that stock blocks break, and the gaps at short edges on M1 to M3
-# that the deck does not see (scripts/short_edge_gaps.py). Both levels run
-# after a miss too, so that every figure is printed.
+# judged by the sign-off's own set of rules that stock blocks break, and the
+# gaps at short edges on M1 to M3 that the deck does not see
+# (scripts/short_edge_gaps.py). Both levels run after a miss too, so that
+# every figure is printed.
 DRC_JOBS      ?= 8
 DRC_PYTHON    ?= $(or $(PYTHON_EXE),python3)
 DRC_PORT_GDS  ?= $(PORT_FINAL)/6_final.gds
 DRC_TOP_GDS   ?= $(TOP_FINAL)/6_final.gds
-DRC_PORT_SIGNOFF ?= build/signoff/sarod_port
-DRC_TOP_SIGNOFF  ?= build/signoff/sarod_ckpt
-# The top runs the rules of the layers that routing and the supply grid
-# draw (M2 to M9, V2 to V9); the whole deck took 4,548 s in 3 sessions on
-# the partition, whose die is a fourteenth of the top's. On top-route-13
-# even these rules had not finished after 50 minutes in 4 sessions. The
-# partition runs every rule.
-DRC_TOP_RULES ?= ^(M[2-9]|V[2-9])\.
 
 .PHONY: drc-full short-edges drc-cases
 drc-full:
 	status=0; \
 	$(DRC_PYTHON) scripts/drc_full_die.py $(DRC_PORT_GDS) sarod_port build/drc_full/sarod_port \
-	  --signoff $(DRC_PORT_SIGNOFF) --jobs $(DRC_JOBS) || status=1; \
+	  --threads $(DRC_JOBS) || status=1; \
 	$(DRC_PYTHON) scripts/drc_full_die.py $(DRC_TOP_GDS) sarod_ckpt build/drc_full/sarod_ckpt \
-	  --signoff $(DRC_TOP_SIGNOFF) --jobs $(DRC_JOBS) --rules '$(DRC_TOP_RULES)' || status=1; \
+	  --threads $(DRC_JOBS) || status=1; \
 	exit $$status
 
 short-edges:

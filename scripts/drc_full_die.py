@@ -5,40 +5,41 @@ The sign-off drc runs the flow's deck for the kit ($FLOW_HOME/platforms/
 asap7/drc/asap7.lydrc) on a draw of 10 um windows of a large die (a fifth of
 them, at least 36), so a fault in a window that is not drawn is not seen.
 This script runs the same deck, read from the flow at run time, on the whole
-GDS in the deck's own hierarchical mode on a given thread count, and counts
-the markers of each rule. One rule is left out and named in the report as
-not run: ACTIVE.LUP.1, the latch-up distance, whose sizing by 30 um does
-not finish on a whole die.
+GDS in the deck's own tiled flat mode (its tile_borders of 1 um, tiles of
+--tile um) on --threads threads, and counts the markers of each rule. One
+rule is left out and named in the report as not run: ACTIVE.LUP.1, the
+latch-up distance, which sizes every device by 30 um; a tile border of 1 um
+cuts that sizing, and on the whole partition in one piece it did not finish
+in 45 minutes.
 
-The sign-off's drc counts markers in rules that stock blocks of the kit
+The sign-off's drc does not judge the rules that stock blocks of the kit
 break too (the kit's cells and their abutment, wire rules that the
-technology LEF does not give the router, the platform's supply grids) and
-does not judge them. This script takes that set from the sign-off's own run
-on the same GDS (--signoff: its report.json, and drc/violations.txt, which
-lists every marker in the windows that it read): a rule with markers there
-and no failed item rule/NAME in the report is one that stock blocks break.
-Those rules are counted here and not judged. Every marker of any other rule
-fails the check, and its place is listed.
+technology LEF does not give the router, the platform's supply grids): its
+fixed set STOCK in the sign-off command's ASAP7 module. This script reads
+that set from the installed sign-off command at run time (--signoff-home,
+by default the folder above the signoff command's bin/), counts markers of
+those rules and does not judge them. Every marker of any other rule fails
+the check, and its place is listed.
 
 Usage:
-  drc_full_die.py GDS TOP_CELL OUT_DIR --signoff RUN_DIR [--jobs N] [--rules REGEX]
+  drc_full_die.py GDS TOP_CELL OUT_DIR [--threads N] [--tile UM] [--rules REGEX] [--signoff-home DIR]
 
---jobs N shares the deck's rules out over N KLayout sessions of one thread
-(each reads the whole GDS and makes every layer); --rules runs only the
-rules whose names match, and names the others in the report as not run.
+--rules runs only the rules whose names match, and names the others in the
+report as not run (for a partial look; make drc-full runs every rule).
 
-Writes OUT_DIR/sessionK/ (each session's run-time deck, markers.lyrdb and
-klayout.log) and OUT_DIR/drc_full_die.txt. Exit status: 0 when no judged rule has a marker,
-1 when one has, 2 when the check cannot run (no deck, no GDS, a deck that
-did not finish, or a report that does not parse).
+Writes OUT_DIR/deck.drc (the run-time deck), OUT_DIR/markers.lyrdb,
+OUT_DIR/klayout.log and OUT_DIR/drc_full_die.txt. Exit status: 0 when no
+judged rule has a marker, 1 when one has, 2 when the check cannot run (no
+deck, no GDS, no sign-off set of stock rules, a deck that did not finish, or
+a report that does not parse).
 """
 
 import argparse
 import collections
-import hashlib
-import json
+import importlib
 import os
 import re
+import shutil
 import subprocess
 import sys
 import time
@@ -47,42 +48,23 @@ import xml.etree.ElementTree as ElementTree
 MARKER = "DECK FINISHED"
 
 
-def stock_rules(folder, gds, cannot):
-    """Rules with markers in the sign-off's windows and no failed item of their own."""
-    report, listed = os.path.join(folder, "report.json"), os.path.join(folder, "drc", "violations.txt")
-    for path in (report, listed):
-        if not os.path.isfile(path):
-            cannot(f"no sign-off file {path}")
-    with open(report) as handle:
-        text = handle.read()
+def stock_rules(home, cannot):
+    """The sign-off's set of rules that stock blocks break (STOCK of its ASAP7 module)."""
+    if not home:
+        command = shutil.which("signoff")
+        if not command:
+            cannot("no signoff command on PATH, so the rules that stock blocks break are not known")
+        home = os.path.dirname(os.path.dirname(os.path.realpath(command)))
+    if not os.path.isfile(os.path.join(home, "signoff", "asap7.py")):
+        cannot(f"{home} holds no signoff/asap7.py, so the rules that stock blocks break are not known")
+    sys.path.insert(0, home)
     try:
-        data = json.loads(text)
-    except ValueError as error:
-        cannot(f"{report} does not parse: {error}")
-    digest = hashlib.sha256(open(gds, "rb").read()).hexdigest()
-    if digest not in data.get("inputs", {}).values():
-        cannot(f"{report} does not list the GDS {gds} (sha256 {digest[:12]}) among its inputs: not the same layout")
-    failed = set()
-
-    def walk(node):
-        if isinstance(node, dict):
-            name = node.get("name")
-            if isinstance(name, str) and name.startswith("rule/") and node.get("status") in ("fail", "error"):
-                failed.add(name[5:])
-            for value in node.values():
-                walk(value)
-        elif isinstance(node, list):
-            for value in node:
-                walk(value)
-    walk(data)
-    found = set()
-    with open(listed) as handle:
-        for line in handle:
-            if line.strip():
-                found.add(line.split()[0])
-    if not found:
-        cannot(f"{listed} lists no marker, so the rules that stock blocks break are not known")
-    return found - failed
+        stock = set(importlib.import_module("signoff.asap7").STOCK)
+    except Exception as error:  # any failure to read the set stops the check
+        cannot(f"the sign-off's ASAP7 module in {home} did not give its STOCK set: {type(error).__name__}: {error}")
+    if not stock:
+        cannot(f"the sign-off's STOCK set in {home} is empty")
+    return stock
 
 
 def rule_name(category):
@@ -97,8 +79,9 @@ def main():
     parser.add_argument("gds")
     parser.add_argument("top")
     parser.add_argument("out")
-    parser.add_argument("--jobs", type=int, default=4, help="KLayout sessions of one thread side by side")
-    parser.add_argument("--signoff", required=True, help="the sign-off run folder of the same GDS")
+    parser.add_argument("--threads", type=int, default=4, help="threads of the one KLayout session")
+    parser.add_argument("--tile", type=float, default=20.0, help="tile size in um")
+    parser.add_argument("--signoff-home", default="", help="the sign-off command's folder (holds signoff/asap7.py)")
     parser.add_argument("--rules", default="", help="run only the rules whose names match this regular "
                         "expression; the others are named in the report as not run")
     args = parser.parse_args()
@@ -112,6 +95,8 @@ def main():
         print(text, end="")
         sys.exit(2)
 
+    # Read first, so that a run without it stops before the deck's hours
+    stock_set = stock_rules(args.signoff_home, cannot)
     flow = os.environ.get("FLOW_HOME")
     if not flow:
         cannot("FLOW_HOME is not set")
@@ -123,17 +108,20 @@ def main():
     text = ElementTree.parse(source).findtext("text")
     if not text or "report(" not in text:
         cannot(f"no deck text in {source}")
-    # The deck keeps its own run set-up (hierarchical mode), on our thread
-    # count. Flat tiles are slower and wrong at their borders for the
-    # latch-up rule, whose shapes are sized by 30 um.
-    text, count = re.subn(r"^threads\(.*\)\s*$", "", text, flags=re.M)
-    if count != 1 or not re.search(r"^deep\s*$", text, flags=re.M):
-        cannot("the deck has not one threads() line and a deep line")
-    setup = "threads(1)\n"
-    # The latch-up rule sizes every device's ACTIVE by 30 um, which merges
-    # a die's devices into one polygon: on the partition its not_interacting
-    # step ran 45 minutes on one thread at 10 GB and did not finish. It is
-    # left out here and named in the report as not run.
+    # The deck's own tiled flat set-up, with its 1 um tile borders, on our
+    # tile size and thread count: its hierarchical mode ('deep') runs on
+    # about one thread, and on the whole top it had not finished the layer
+    # definitions of eight metal levels after 50 minutes in 4 sessions
+    setup = {r"^deep\s*$": "", r"^threads\(.*\)\s*$": f"threads({args.threads})",
+             r"^tiles\(.*\)\s*$": f"tiles({args.tile}.um)", r"^tile_borders\(.*\)\s*$": "tile_borders(1.um)"}
+    for pattern, line in setup.items():
+        text, count = re.subn(pattern, line, text, flags=re.M)
+        if count != 1:
+            cannot(f"the deck has {count} lines that match {pattern!r}, not one")
+    # The latch-up rule sizes every device's ACTIVE by 30 um: a tile border
+    # of 1 um cuts that sizing, and on the partition in one piece its
+    # not_interacting step ran 45 minutes on one thread at 10 GB and did not
+    # finish. It is left out here and named in the report as not run.
     text, count = re.subn(r"^.*\.output\(\"ACTIVE\.LUP\.1\".*$", "", text, flags=re.M)
     if count != 2:
         cannot(f"the deck has {count} ACTIVE.LUP.1 lines, not the 2 that this script leaves out")
@@ -153,86 +141,60 @@ def main():
         text = re.sub(r'^(.*\.output\(\s*"([^"]+)".*)$', keep, text, flags=re.M)
         if not re.search(r'\.output\(', text):
             cannot(f"--rules {args.rules} matches no rule of the deck")
-    text = text.replace("# DRC section", setup + "# DRC section", 1)
-    if setup not in text:
-        cannot("the deck has no '# DRC section' line to put the set-up before")
-    # The deck's hierarchical mode runs on about one thread whatever its
-    # threads() says, so the rules are shared out over --jobs sessions of
-    # one thread each, every session with every layer definition and its
-    # share of the output lines (each a statement of its own line)
-    rows = text.split("\n")
-    outputs = [number for number, row in enumerate(rows) if ".output(" in row]
-    if not outputs:
-        cannot("the deck has no output line")
-    sessions = []
+
+    deck, lyrdb, log = (os.path.join(args.out, name) for name in ("deck.drc", "markers.lyrdb", "klayout.log"))
+    with open(deck, "w") as handle:
+        handle.write(text + f'\nputs "{MARKER}"\n')
     start = time.time()
-    for job in range(args.jobs):
-        mine = set(outputs[job::args.jobs])
-        body = "\n".join("" if number in outputs and number not in mine else row
-                         for number, row in enumerate(rows))
-        folder = os.path.join(args.out, f"session{job}")
-        os.makedirs(folder, exist_ok=True)
-        deck, lyrdb, log = (os.path.join(folder, name) for name in ("deck.drc", "markers.lyrdb", "klayout.log"))
-        with open(deck, "w") as handle:
-            handle.write(body + f'\nputs "{MARKER}"\n')
-        handle = open(log, "w")
-        process = subprocess.Popen(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(args.gds)}",
-                                    "-rd", f"report_file={os.path.abspath(lyrdb)}"],
-                                   stdout=handle, stderr=subprocess.STDOUT)
-        sessions.append((process, handle, lyrdb, log))
-    failures = []
-    for process, handle, lyrdb, log in sessions:
-        status = process.wait()
-        handle.close()
-        with open(log) as reading:
-            finished = MARKER in reading.read()
-        if status != 0 or not finished:
-            failures.append(f"klayout exit {status}, deck {'finished' if finished else 'did not finish'} (log {log})")
+    with open(log, "w") as handle:
+        status = subprocess.call(["klayout", "-b", "-r", deck, "-rd", f"in_gds={os.path.abspath(args.gds)}",
+                                  "-rd", f"report_file={os.path.abspath(lyrdb)}"],
+                                 stdout=handle, stderr=subprocess.STDOUT)
     seconds = time.time() - start
-    if failures:
-        cannot("; ".join(failures))
+    with open(log) as reading:
+        finished = MARKER in reading.read()
+    if status != 0 or not finished:
+        cannot(f"klayout exit {status}, deck {'finished' if finished else 'did not finish'} (log {log})")
 
-    rules = []
+    try:
+        root = ElementTree.parse(lyrdb).getroot()
+    except (ElementTree.ParseError, OSError) as error:
+        cannot(f"{lyrdb} does not parse: {error}")
+    rules = [rule_name(each.findtext("name") or "") for each in root.iter("category")]
     places = collections.defaultdict(list)
-    for _, _, lyrdb, _ in sessions:
-        try:
-            root = ElementTree.parse(lyrdb).getroot()
-        except (ElementTree.ParseError, OSError) as error:
-            cannot(f"{lyrdb} does not parse: {error}")
-        rules += [rule_name(each.findtext("name") or "") for each in root.iter("category")]
-        for item in root.iter("item"):
-            category = (item.findtext("category") or "").strip("'")
-            value = item.findtext("values/value") or ""
-            numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", value)]
-            where = (min(numbers[0::2]), min(numbers[1::2])) if len(numbers) >= 2 else None
-            places[rule_name(category)].append(where)
+    for item in root.iter("item"):
+        category = (item.findtext("category") or "").strip("'")
+        value = item.findtext("values/value") or ""
+        numbers = [float(n) for n in re.findall(r"-?\d+(?:\.\d+)?(?:e-?\d+)?", value)]
+        where = (min(numbers[0::2]), min(numbers[1::2])) if len(numbers) >= 2 else None
+        places[rule_name(category)].append(where)
     if not rules:
-        cannot("the sessions' reports list no rule")
+        cannot("the report lists no rule")
+    unknown = sorted(set(places) - set(rules))
+    if unknown:
+        cannot(f"markers of rules that the report does not list: {', '.join(unknown)}")
 
-    # Read after the deck, so that the check can run beside the sign-off
-    stock = stock_rules(args.signoff, args.gds, cannot)
-    missing = sorted(stock - set(rules) - set(left_out))
-    if missing:
-        cannot(f"the deck did not run the rules {', '.join(missing)}")
-    judged = {rule: found for rule, found in places.items() if rule not in stock}
-    stock = {rule: found for rule, found in places.items() if rule in stock}
+    judged = {rule: found for rule, found in places.items() if rule not in stock_set}
+    stock = {rule: found for rule, found in places.items() if rule in stock_set}
     lines = [f"drc_full_die: {args.gds}, cell {args.top}, the flow's deck ({len(set(rules))} rules) on the whole die "
-             f"in its hierarchical mode, {args.jobs} sessions of one thread, {seconds:.0f} s",
+             f"in its tiled flat mode ({args.tile:g} um tiles, 1 um borders), {args.threads} threads, {seconds:.0f} s",
              "", "judged rules with markers:"]
     for rule in sorted(judged):
         shown = ", ".join(f"({x:.3f}, {y:.3f})" for x, y in [p for p in judged[rule] if p][:10])
         lines.append(f"  {rule}: {len(judged[rule])} at {shown}")
     if not judged:
         lines.append("  none")
-    lines += ["", "not run on the whole die: ACTIVE.LUP.1 (the deck sizes every device by 30 um, "
-              "which does not finish on a whole die; the sign-off's windows run it)"]
+    lines += ["", "not run on the whole die: ACTIVE.LUP.1 (the deck sizes every device by 30 um, which a 1 um "
+              "tile border cuts and which did not finish on the partition in one piece; the sign-off's windows run it)"]
     if len(left_out) > 1:
         names = sorted(set(left_out[1:]))
         lines.append(f"not run on the whole die (outside --rules {args.rules}), {len(names)} rules: "
                      + ", ".join(names))
-    lines += ["", "rules that stock blocks break (counted, not judged):"]
+    lines += ["", f"rules that stock blocks break (the sign-off's set of {len(stock_set)}; counted, not judged):"]
     for rule in sorted(stock):
         lines.append(f"  {rule}: {len(stock[rule])}")
+    if not stock:
+        lines.append("  none")
     count = sum(len(found) for found in judged.values())
     lines += ["", f"drc_full_die: {'PASS' if count == 0 else 'FAIL'}: {count} markers in {len(judged)} judged rules; "
               f"{sum(len(found) for found in stock.values())} markers in {len(stock)} rules that stock blocks break"]

@@ -17,13 +17,21 @@ seen there. This script measures them on the whole die, in tiles, with
 projection metrics (a third shape in between shields), and chooses each
 gap's rule by the lengths of the whole polygon edges that face each other.
 
-Each gap is put in one of two classes:
+Each gap is put in one of three classes:
   drawn   at least one of its edges comes from shapes that the flow drew
-          (wires, vias, the supply grid, pins, a macro's metal)
+          (wires, vias, the supply grid, pins, a macro's metal), other than
+          in the class 'pins'
+  pins    on M1, a gap of S.2, S.4 or S.5 whose edges lie on the kit's
+          cells and on the M1 pads of the vias onto their pins (drawn M1
+          that holds a V1 cut and overlaps a cell's M1) alone: the places
+          where the sign-off's drc counts M1.S.2 and M1.S.4-5 as rules that
+          stock blocks break (the kit's cells, their abutment and the vias
+          onto their pins)
   cells   the gap is there with the kit's standard cells alone (their own
           layouts and their abutment)
-Only 'drawn' gaps are judged: the kit's cell layouts are not the project's
-to change, and their gaps are counted and listed as the kit's.
+Only 'drawn' gaps are judged. The kit's cell layouts are not the project's
+to change, and the pads of the vias onto their pins are the kit's via on
+the kit's pin; both are counted and listed apart.
 
 Usage:
   short_edge_gaps.py GDS TOP_CELL OUT_DIR [--jobs N] [--tile UM] [--layers M1,M2,M3]
@@ -48,6 +56,10 @@ except ImportError:
 
 # GDS layer numbers of the kit's layer map (drawn and pin datatypes)
 LAYERS = {"M1": 19, "M2": 20, "M3": 30}
+V1_LAYER = 21
+# M1 rules that the sign-off counts as stock blocks' at the vias onto the
+# kit's cell pins (M1.S.2, M1.S.4-5)
+PIN_RULES = ("S.2", "S.4", "S.5")
 DATATYPES = (0, 251)
 KIT_CELL = "*_ASAP7_75t_*"
 
@@ -141,6 +153,13 @@ def gaps(region, dbu):
     return found
 
 
+def on_region(edge, region):
+    """True when the region lies along the whole edge (on either side of it)."""
+    strip = edge.bbox().enlarged(1, 1)
+    covered = (region & db.Region(strip)).area()
+    return covered * 2 >= strip.area() * 0.9
+
+
 GRID = 400  # dbu buckets for the kit's gap places
 
 
@@ -177,6 +196,16 @@ def tile(job):
             drawn.insert(iterate(cell, index, outer, False))
             kit.insert(iterate(cell, index, outer, True))
         everything = (drawn + kit).merged()
+        # On M1: what a gap of the class 'pins' may lie on, the kit's cells
+        # and the pads of the vias onto their pins
+        allowed = None
+        if name == "M1":
+            cuts = db.Region()
+            index = layout.find_layer(V1_LAYER, 0)
+            if index is not None:
+                cuts.insert(iterate(cell, index, outer, False))
+            pads = drawn.merged().interacting(cuts).overlapping(kit)
+            allowed = (kit + pads).merged()
         # A gap that the kit's cells show alone, at the same place, is the
         # kit's: its box overlaps the box of such a gap
         kit_boxes = {}
@@ -190,7 +219,11 @@ def tile(job):
                 continue
             kit_gap = any(box.overlaps(other) or box.inside(other) or other.inside(box)
                           for bucket in buckets(box) for other in kit_boxes.get(bucket, ()))
-            rows.append((name, "cells" if kit_gap else "drawn", rule, gap, centre.x * dbu, centre.y * dbu,
+            kind = "cells" if kit_gap else "drawn"
+            if kind == "drawn" and allowed is not None and rule in PIN_RULES \
+                    and on_region(pair.first, allowed) and on_region(pair.second, allowed):
+                kind = "pins"
+            rows.append((name, kind, rule, gap, centre.x * dbu, centre.y * dbu,
                          length1 * dbu * 1000.0, length2 * dbu * 1000.0))
     return rows
 
@@ -252,17 +285,21 @@ def main():
              f"{len(jobs)} tiles of {args.tile:g} um covering the whole cell, {seconds:.0f} s, {args.jobs} jobs",
              "Rules (design rule manual, Table 3.12.1): " +
              ", ".join(f"{rule} {NEED_NM[rule]} nm" for rule in RULES),
-             "", f"{'layer':6} {'rule':5} {'need':>5} {'drawn':>8} {'worst':>7} {'cells':>8} {'worst':>7}"]
+             "", f"{'layer':6} {'rule':5} {'need':>5} {'drawn':>8} {'worst':>7} {'pins':>8} {'worst':>7} {'cells':>8} {'worst':>7}"]
     judged = 0
     for name in layers:
         for rule in RULES:
             drawn = [row for row in rows if row[0] == name and row[2] == rule and row[1] == "drawn"]
+            pins = [row for row in rows if row[0] == name and row[2] == rule and row[1] == "pins"]
             kit = [row for row in rows if row[0] == name and row[2] == rule and row[1] == "cells"]
             judged += len(drawn)
             worst = lambda found: f"{min(row[3] for row in found):.1f}" if found else "-"
-            lines.append(f"{name:6} {rule:5} {NEED_NM[rule]:>5} {len(drawn):>8} {worst(drawn):>7} {len(kit):>8} {worst(kit):>7}")
+            lines.append(f"{name:6} {rule:5} {NEED_NM[rule]:>5} {len(drawn):>8} {worst(drawn):>7} "
+                         f"{len(pins):>8} {worst(pins):>7} {len(kit):>8} {worst(kit):>7}")
     drawn = sorted((row for row in rows if row[1] == "drawn"), key=lambda row: (row[3], row[4], row[5]))
-    lines += ["", f"drawn gaps: {judged} (judged); cell gaps: {len(rows) - judged} (the kit's cell layouts, counted)"]
+    pin_count = sum(1 for row in rows if row[1] == "pins")
+    lines += ["", f"drawn gaps: {judged} (judged); gaps at the vias onto the kit's cell pins: {pin_count} "
+              f"(M1 S.2, S.4, S.5; counted); cell gaps: {len(rows) - judged - pin_count} (the kit's cell layouts, counted)"]
     if drawn:
         lines.append("worst drawn gaps (layer rule gap_nm x_um y_um edge1_nm edge2_nm):")
         lines += [f"  {row[0]} {row[2]} {row[3]:.1f} {row[4]:.3f} {row[5]:.3f} {row[6]:.1f} {row[7]:.1f}" for row in drawn[:40]]

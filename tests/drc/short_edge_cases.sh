@@ -2,8 +2,9 @@
 # ============================================================================
 # short_edge_cases.sh : scripts/short_edge_gaps.py on the written cases
 # ============================================================================
-# Each bad case must fail on its own rule, the good case and the gap inside
-# the kit's cell alone must pass, and a missing GDS must fail as not run.
+# Each bad case must fail on its own rule, the good case, the gap inside the
+# kit's cell alone and the gap at a via onto a cell pin must pass, the same
+# pad without its via must fail, and a missing GDS must fail as not run.
 
 set -u
 cd "$(dirname "$0")/../.."
@@ -39,10 +40,12 @@ expect bad_tip_side 1 S.2
 expect bad_mid_tips 1 S.3
 expect bad_mixed_tips 1 S.5
 expect cell_only 0 -
+expect pin_via 0 -
+expect pin_pad_no_via 1 S.2
 expect missing_file 2 -
 
 if [ "$failed" -eq 0 ]; then
-  echo "short_edge_cases: PASS: 7 cases"
+  echo "short_edge_cases: PASS: 9 cases"
 else
   echo "short_edge_cases: FAIL"
 fi

@@ -12,8 +12,6 @@ marker and no failed item, so those count as rules that stock blocks break.
   other_gds   the sign-off folder lists another GDS
 Usage: make_cases.py OUT_DIR
 """
-import hashlib
-import json
 import os
 import sys
 
@@ -34,26 +32,12 @@ def layout(m5_top_nm):
     return lay
 
 
-def signoff(folder, gds):
-    os.makedirs(os.path.join(folder, "drc"), exist_ok=True)
-    digest = hashlib.sha256(open(gds, "rb").read()).hexdigest()
-    with open(os.path.join(folder, "report.json"), "w") as handle:
-        json.dump({"verdict": "PASS", "inputs": {"case.gds": digest},
-                   "checks": {"drc": {"status": "pass", "items": [{"name": "deck", "status": "pass", "text": ""}]}}},
-                  handle, indent=1)
-    with open(os.path.join(folder, "drc", "violations.txt"), "w") as handle:
-        handle.write("M1.S.2 0.0 0.0 0.1 0.1\nV5.M6.AUX.2 0.988 0.984 1.012 1.016\n")
-
-
 def main():
     out = sys.argv[1]
     os.makedirs(out, exist_ok=True)
     for name, top in (("good", 1500), ("bad_end", 1016)):
         gds = os.path.join(out, f"{name}.gds")
         layout(top).write(gds)
-        signoff(os.path.join(out, f"{name}_signoff"), gds)
-    # the good layout, with a sign-off folder of the bad one
-    signoff(os.path.join(out, "other_gds_signoff"), os.path.join(out, "bad_end.gds"))
 
 
 if __name__ == "__main__":

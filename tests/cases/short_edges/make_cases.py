@@ -10,6 +10,10 @@ kit's cell names) and wires on M2 (layer 20) drawn by the 'flow':
   bad_mixed_tips   a 30 nm end 30 nm from an 18 nm end (S.5, 31 nm)
   cell_only        a 20 nm tip-to-tip gap inside the stand-in cell only
                    (counted as the kit's, not judged)
+  pin_via          an M1 via pad (with its V1 cut, layer 21) on the end of
+                   the stand-in cell's M1 pin, 24 nm from the cell's M1 rail
+                   (S.2 at a via onto a cell pin: counted apart, not judged)
+  pin_pad_no_via   the same M1 pad with no V1 cut (S.2, judged)
 Usage: make_cases.py OUT_DIR
 """
 import os
@@ -20,7 +24,7 @@ import klayout.db as db
 NM = 4  # dbu per nm at 0.00025 um
 
 
-def write(path, wires, cell_gap=None):
+def write(path, wires, cell_gap=None, pads=(), cuts=()):
     layout = db.Layout()
     layout.dbu = 0.00025
     top = layout.create_cell("case_top")
@@ -33,7 +37,18 @@ def write(path, wires, cell_gap=None):
     top.insert(db.CellInstArray(kit.cell_index(), db.Trans(db.Point(0, 0))))
     for x0, y0, x1, y1 in wires:
         top.shapes(m2).insert(db.Box(x0 * NM, y0 * NM, x1 * NM, y1 * NM))
+    if pads or cuts:
+        # the cell's upright M1 pin, whose end lies 28 nm above its rail
+        kit.shapes(m1_layer(layout)).insert(db.Box(100 * NM, 46 * NM, 118 * NM, 300 * NM))
+    for x0, y0, x1, y1 in pads:
+        top.shapes(m1_layer(layout)).insert(db.Box(x0 * NM, y0 * NM, x1 * NM, y1 * NM))
+    for x0, y0, x1, y1 in cuts:
+        top.shapes(layout.layer(21, 0)).insert(db.Box(x0 * NM, y0 * NM, x1 * NM, y1 * NM))
     layout.write(path)
+
+
+def m1_layer(layout):
+    return layout.layer(19, 0)
 
 
 def tips(gap, width1=18, width2=18):
@@ -52,6 +67,10 @@ def main():
     write(os.path.join(out, "bad_mid_tips.gds"), tips(26, 30, 30))
     write(os.path.join(out, "bad_mixed_tips.gds"), tips(30, 30, 18))
     write(os.path.join(out, "cell_only.gds"), tips(40), cell_gap=20)
+    # the pad runs 4 nm past the pin's lower end: 24 nm from the rail (top at 18)
+    pad, cut = [(100, 42, 118, 64)], [(100, 46, 118, 64)]
+    write(os.path.join(out, "pin_via.gds"), tips(40), pads=pad, cuts=cut)
+    write(os.path.join(out, "pin_pad_no_via.gds"), tips(40), pads=pad)
 
 
 if __name__ == "__main__":
