@@ -49,6 +49,20 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP
 export ABC_CLOCK_PERIOD_IN_PS = 888
 
 # ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF with the design rule manual's gaps at short edges
+# on M2 and M3 (flow/common/tech_lef.py), written outside the repository
+# whenever a flow stage reads this file, and only on a change of content
+PORT_ROOT      := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))../..)
+SAROD_TECH_LEF := $(PORT_ROOT)/build/tech/asap7_tech_short_edges.lef
+ifneq ($(shell python3 $(PORT_ROOT)/flow/common/tech_lef.py $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef $(SAROD_TECH_LEF) && echo ok),ok)
+$(error flow/common/tech_lef.py could not write $(SAROD_TECH_LEF))
+endif
+override export TECH_LEF = $(SAROD_TECH_LEF)
+
+# ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
 

@@ -11,6 +11,19 @@ TOP_FLOW           = $(SAROD_ROOT)/flow/top
 ASAP7_DIR          = $(FLOW_HOME)/platforms/asap7
 
 # ----------------------------------------------------------------------------
+# Technology
+# ----------------------------------------------------------------------------
+
+# The kit's technology LEF with the design rule manual's gaps at short edges
+# on M2 and M3 (flow/common/tech_lef.py), written outside the repository
+# whenever a flow stage reads this file, and only on a change of content
+SAROD_TECH_LEF := $(SAROD_ROOT)/build/tech/asap7_tech_short_edges.lef
+ifneq ($(shell python3 $(SAROD_ROOT)/flow/common/tech_lef.py $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(SAROD_TECH_LEF) && echo ok),ok)
+$(error flow/common/tech_lef.py could not write $(SAROD_TECH_LEF))
+endif
+override export TECH_LEF = $(SAROD_TECH_LEF)
+
+# ----------------------------------------------------------------------------
 # Partition abstract
 # ----------------------------------------------------------------------------
 PORT_VIEWS    ?= $(SAROD_ROOT)/build/flow/port/views
