@@ -8,9 +8,10 @@ This script runs the same deck, read from the flow at run time, on the whole
 GDS in the deck's own tiled flat mode (its tile_borders of 1 um, tiles of
 --tile um) on --threads threads, and counts the markers of each rule. One
 rule is left out and named in the report as not run: ACTIVE.LUP.1, the
-latch-up distance, which sizes every device by 30 um; a tile border of 1 um
-cuts that sizing, and on the whole partition in one piece it did not finish
-in 45 minutes.
+latch-up distance, which sizes every device by 30 um and on the whole
+partition in one piece did not finish in 45 minutes. Two rules of 1 mm
+reach are run in forms that give the same markers (GATE.AUX.2 on the
+merged gates, ACTIVE.AUX.3 to the height of the tallest ACTIVE polygon).
 
 The sign-off's drc does not judge the rules that stock blocks of the kit
 break too (the kit's cells and their abutment, wire rules that the
@@ -67,6 +68,21 @@ def stock_rules(home, cannot):
     return stock
 
 
+def tallest_active(gds, top, cannot):
+    """Height in um of the tallest merged ACTIVE polygon (layer 11) of the whole die; 0 without ACTIVE."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(gds)
+    cell = layout.cell(top)
+    if cell is None:
+        cannot(f"no cell {top} in {gds}")
+    index = layout.find_layer(11, 0)
+    if index is None:
+        return 0.0  # no ACTIVE: the rule has no polygon to look in
+    heights = [polygon.bbox().height() for polygon in db.Region(cell.begin_shapes_rec(index)).merged().each()]
+    return max(heights, default=0) * layout.dbu
+
+
 def rule_name(category):
     """The deck runs some names into their text ('V5.AUX.1V5.AUX.1 : ...') or leaves them blank."""
     name = category.strip().split(" :")[0].strip() or "M1.S.2"
@@ -118,14 +134,34 @@ def main():
         text, count = re.subn(pattern, line, text, flags=re.M)
         if count != 1:
             cannot(f"the deck has {count} lines that match {pattern!r}, not one")
-    # The latch-up rule sizes every device's ACTIVE by 30 um: a tile border
-    # of 1 um cuts that sizing, and on the partition in one piece its
+    # The latch-up rule sizes every device's ACTIVE by 30 um, which merges a
+    # die's devices into one polygon: on the partition in one piece its
     # not_interacting step ran 45 minutes on one thread at 10 GB and did not
     # finish. It is left out here and named in the report as not run.
     text, count = re.subn(r"^.*\.output\(\"ACTIVE\.LUP\.1\".*$", "", text, flags=re.M)
     if count != 2:
         cannot(f"the deck has {count} ACTIVE.LUP.1 lines, not the 2 that this script leaves out")
     left_out = ["ACTIVE.LUP.1"]
+    # GATE.AUX.2 grows the gates by 1 mm upright and ands the result with
+    # the gates again. In tiled mode that step had not ended after 4 minutes
+    # on the partition (an operation of 1 mm reaches across the whole die
+    # from every tile). The grown layer holds every gate, so
+    # its and with the gates is the merged gates themselves: the same
+    # polygons, with the same holes, are taken straight from them.
+    grown = "gate.sized(1.dbu,1.mm).and(gate).with_holes(2,nil)"
+    if text.count(grown) != 1:
+        cannot(f"the deck has {text.count(grown)} GATE.AUX.2 lines of the form {grown}, not one")
+    text = text.replace(grown, "gate.merged.with_holes(2,nil)")
+    # ACTIVE.AUX.3 looks for a notch (two facing horizontal edges of one
+    # polygon) up to 1 mm deep, and had not ended after 4 minutes either. A notch between horizontal edges of one polygon is no
+    # deeper than the polygon is tall, so the check is the same with the
+    # height of the tallest merged ACTIVE polygon of the die as its depth.
+    notch = "active.notch(1.mm, projection)"
+    if text.count(notch) != 1:
+        cannot(f"the deck has {text.count(notch)} ACTIVE.AUX.3 lines of the form {notch}, not one")
+    tallest = tallest_active(args.gds, args.top, cannot)
+    depth_nm = int(tallest * 1000) + 1
+    text = text.replace(notch, f"active.notch({depth_nm}.nm, projection)")
     if args.rules:
         try:
             wanted = re.compile(args.rules)
@@ -184,8 +220,11 @@ def main():
         lines.append(f"  {rule}: {len(judged[rule])} at {shown}")
     if not judged:
         lines.append("  none")
-    lines += ["", "not run on the whole die: ACTIVE.LUP.1 (the deck sizes every device by 30 um, which a 1 um "
-              "tile border cuts and which did not finish on the partition in one piece; the sign-off's windows run it)"]
+    lines += ["", f"ACTIVE.AUX.3 run to a depth of {depth_nm} nm, the height of the die's tallest merged ACTIVE "
+              "polygon, in place of 1 mm; GATE.AUX.2 run on the merged gates in place of their and with the "
+              "gates grown by 1 mm (the same polygons)"]
+    lines += ["", "not run on the whole die: ACTIVE.LUP.1 (the deck sizes every device by 30 um, which did not "
+              "finish on the partition in one piece in 45 minutes; the sign-off's windows run it)"]
     if len(left_out) > 1:
         names = sorted(set(left_out[1:]))
         lines.append(f"not run on the whole die (outside --rules {args.rules}), {len(names)} rules: "
