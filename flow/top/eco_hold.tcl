@@ -76,6 +76,15 @@ if {[info exists ::env(ECO_HOLD_SLEW_AIM)]} { set slew_aim $::env(ECO_HOLD_SLEW_
 # twice its drive
 set upsize {BUFx2 BUFx4f BUFx3 BUFx6f BUFx4 BUFx8 BUFx4f BUFx8 BUFx5 BUFx10 BUFx6f BUFx12f BUFx8 BUFx16f
             BUFx10 BUFx24 BUFx12 BUFx24 BUFx12f BUFx24}
+# With ECO_HOLD_SPLIT_LOADS set (the touch stage), a buffer that drives at
+# least that many loads is not made stronger: a second buffer of its own
+# master after it takes the half of its loads that lie furthest from it. A
+# stronger cell loads the net in front of it: on run top-route-14 BUFx24
+# for the BUFx12f place11069, which drives 81 loads (slew 1.05 of the
+# limit), took 9.1 ps of setup at its input and the touch stage was
+# dropped for it. The hold stage keeps the stronger cell (0: no split).
+set split_loads 0
+if {[info exists ::env(ECO_HOLD_SPLIT_LOADS)]} { set split_loads $::env(ECO_HOLD_SPLIT_LOADS) }
 
 proc fail {text} {
   puts "eco_hold: FAIL $text"
@@ -320,7 +329,37 @@ dict for {name ratio} $slew {
     }
     [$buffer findITerm A] connect $net
     dict set resized net:[$net getName] 1
+    dict set resized [$buffer getName] 1
     puts "eco_hold: slew $name ([format %.2f $ratio] of the limit): [$slew_buffer getName] [$buffer getName] after driver [$inst getName] ($old)"
+    continue
+  }
+  set driver [lindex $drivers 0]
+  set net [$driver getNet]
+  set loads [lsearch -all -inline -not -exact [$net getITerms] $driver]
+  if {$split_loads > 0 && [llength $loads] >= $split_loads} {
+    # (named eco_slew, so that the hold buffer count leaves it out)
+    lassign [$driver getAvgXY] ok dx dy
+    set far {}
+    foreach it $loads {
+      lassign [$it getAvgXY] ok x y
+      lappend far [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $it]
+    }
+    set far [lrange [lsort -real -decreasing -index 0 $far] 0 [expr {[llength $far] / 2 - 1}]]
+    set sx 0; set sy 0
+    foreach entry $far { incr sx [lindex $entry 1]; incr sy [lindex $entry 2] }
+    set count [llength $far]
+    lassign [new_cell $block [$inst getMaster] eco_slew [expr {$sx / $count}] [expr {$sy / $count}]] buffer mid
+    foreach entry $far {
+      set it [lindex $entry 3]
+      $it disconnect
+      $it connect $mid
+    }
+    [$buffer findITerm A] connect $net
+    # the moved loads' pins over the aim are taken up by the split itself
+    dict set resized net:[$net getName] 1
+    dict set resized net:[$mid getName] 1
+    dict set resized [$buffer getName] 1
+    puts "eco_hold: slew $name ([format %.2f $ratio] of the limit): $old [$buffer getName] after driver [$inst getName] takes $count of its [llength $loads] loads"
     continue
   }
   set new [$db findMaster [dict get $upsize $base]_ASAP7_75t_$vt]
@@ -330,7 +369,8 @@ dict for {name ratio} $slew {
   lappend new_insts $inst
   puts "eco_hold: slew $name ([format %.2f $ratio] of the limit): driver [$inst getName] $old to [$new getName]"
 }
-puts "eco_hold: [dict size $resized] drivers resized or buffered for the pins over [expr {round($slew_aim * 100)}]% of the slew limit"
+set taken [llength [lsearch -all -inline -not -glob [dict keys $resized] net:*]]
+puts "eco_hold: $taken drivers resized or buffered for the pins over [expr {round($slew_aim * 100)}]% of the slew limit"
 
 # Power pins of the new cells by the database's global connection rules
 global_connect

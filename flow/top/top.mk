@@ -196,6 +196,7 @@ top-route-fix:
 # follows. Its result is 5_route.odb, from which top-final goes on.
 .PHONY: top-route-touch
 top-route-touch: export ECO_HOLD_AIM = fast 1.0 typical 1.0 slow 1.0
+top-route-touch: export ECO_HOLD_SPLIT_LOADS = 32
 top-route-touch:
 	test -f $(TOP_RESULTS_DIR)/5_route_fix.odb
 	$(call eco_hold_stage,$(TOP_RESULTS_DIR)/5_route_fix.odb,$(TOP_RESULTS_DIR)/5_route_held.spef,touch,5_route_touched,2.0)
