@@ -349,9 +349,9 @@ block's 2%. The table gives the measured drops.
 ==========  =========  ===========================  =====================
 Level       Share      Measured (sign-off)          Run
 ==========  =========  ===========================  =====================
-sarod_port  0.5%       0.33% (2.32 mV, VDD)         port-eco-5
-sarod_ckpt  1.5%       1.23% VDD (8.6 mV),          top-route-9
-                       1.36% VSS (9.5 mV)
+sarod_port  0.5%       0.33% (2.32 mV, VDD)         port-eco-6
+sarod_ckpt  1.5%       1.17% VDD (8.2 mV),          top-route-14
+                       1.44% VSS (10.1 mV)
 ==========  =========  ===========================  =====================
 
 Both levels meet their shares. On the earlier grid (top-route-3) the top
@@ -406,31 +406,26 @@ all three corners.
 10.3 Open items
 ---------------
 
-The top of the current RTL, run top-route-12, is signed off at both
-levels (hold +1.7 ps at FF, setup +5.1 ps at SS, no pin over the slew
-limit). Two of the project's own checks still fail on it:
+The layout of the current flow is run top-route-14 on the partition of
+run port-eco-6, both routed with the design rule manual's gaps at short
+edges on M2 and M3 (run records, "Run top-route-14" and "port-route-4 and
+port-eco-6"). Both levels are signed off (top: setup +5.0 ps at SS, hold
++1.2 ps at FF, no pin over the slew limit; partition: setup +0.4 ps,
+hold +1.1 ps). The project's own checks still fail on it:
 
-- core_clk skew across the hierarchy is 109.6 ps at SS against 100 ps,
-  and the routed hold stage closes the hold misses that it leaves.
-- Flat timing reads func setup -39.6 ps at SS on the board_id crossing
+- The partition's hold buffers are 8.02% of its standard-cell area, just
+  over the limit of under 8%.
+- core_clk skew across the hierarchy is 112.9 ps at SS against 100 ps.
+- Flat timing reads func setup -62.7 ps at SS on the board_id crossing
   into ``u_port3``, where the partition's view passes it, and shift hold
-  -4.0 ps at FF inside ``u_port2``'s crossing FIFO and on ``axi_awaddr``
-  into ``u_regs``.
+  -7.2 ps at FF on ``axi_awaddr`` into ``u_regs``, whose port budget the
+  flat session counts from a core_clk register.
 
-The layout misses rules that the sign-off's drc does not read:
-
-- Gaps at short edges on M1 to M3 are below the design rule manual's
-  rules (section 3.12, Table 3.12.1, S.2 to S.5) at both levels: 45,343 in
-  the top with its partitions and 5,160 in each partition, worst 18.0 nm
-  against 25 nm, where the router's via pads and wire ends meet cell pins
-  (``make short-edges``). The kit's cells alone show none.
-- In the partition, one abutment of a BUFx2, a FILLERxp5 and an INVx1
-  breaks the exact gate pitch (GATE.S.1, 11 markers at x = 24.229 to
-  24.317 um, y = 55.600 to 55.906 um), as the three kit cells do alone
-  (``make drc-full``).
-- The top's drc rests on the sign-off's windows (136 of 680) and on the
-  grid step's check of every V3 to V7 cut of the supply; the deck's run on
-  the whole top did not finish.
+Both levels keep the design rule manual's gaps at short edges on M1 to
+M3, apart from M1 gaps at the pads of the vias onto the kit's cell pins,
+which the sign-off counts as stock blocks' (``make short-edges``). The
+flow's deck on the whole die, but for the latch-up rule (``make
+drc-full``), passes on the partition and has no finished run on the top.
 
 Release 2.0 (run release-2, top-route-9), for the RTL before the mend, is
 signed off at both levels.

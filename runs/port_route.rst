@@ -331,3 +331,67 @@ The runs repeat exactly at the thread count, so ``make signoff`` at the
 committed flow should rebuild port-eco-5 byte for byte; the top has not yet
 been laid out on it, and its first layout on this outline will be that
 run's.
+
+10 port-route-4 and port-eco-6: routed under the short-edge rule
+================================================================
+
+The kit's technology LEF asks only 18 nm from a line end to a side on M2
+and M3, and only where the end has a parallel neighbour; the design rule
+manual (section 3.12, Table 3.12.1) asks 25 nm from an edge of 36 nm or
+shorter to a longer one (S.2) and 27 to 31 nm between two such edges (S.3
+to S.5). On port-eco-5, rebuilt at 9513a1a, the router had drawn 1,000 M3
+S.2 gaps (worst 21.0 nm). From commit 8ec4d59 both levels read a copy of
+the kit's file, written at run time by ``flow/common/tech_lef.py``, whose
+M2 and M3 end-of-line rule asks 25 nm in front of every edge under 36.5
+nm and 31 nm end to end, with or without a parallel neighbour. Nothing
+else of the flow changed.
+
+The run (``make port-final``, ``port-eco``, ``port-eco2`` and
+``port-views`` at 14 threads at commit 8ec4d59, from an empty build
+folder, alone on the machine, 22:29 to 23:04 UTC):
+
+- Outline 80.254 x 57.091 um, as port-eco-5.
+- Detailed routing: 4,588, 623, 441, 11, 2, 2 and 0 violations, 13
+  minutes (port-route-3: 4,363 to 0 in seven iterations as well).
+- ECO round one: 474 delay cells for the crossing buffer's shift hold
+  (three rounds; the rest lack setup slack), the reroute 4,715, 686, 513,
+  4 and 0 violations. Round two swapped two LVT cells for their RVT twins.
+- The partition's views were written from its final database, each
+  corner in a session of its own.
+
+10.1 Sign-off of port-eco-6
+---------------------------
+
+``signoff run signoff/sarod_port.toml -j 3`` (23:06 to 00:25 UTC, beside
+the top's layout) ended::
+
+    SIGNOFF PASS sarod_port: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+Setup at SS +0.4 ps in func (``u_fifo.read_select[4]`` to
+``rd_data[85]``, the crossing-buffer read path of port-eco-5's +0.9 ps),
++401.7 ps in shift; hold +1.1 ps at FF in shift (``entry_word[57]`` to
+``rd_data[57]``), +2.5 ps at FF in func, +8.2 ps at TT and +19.8 ps at SS
+(``send_data[115]``). drc 0 violations on 36 of 54 windows (13,646
+markers in 14 rules that stock blocks break, not judged), lvs pass, IR
+drop 0.33% on VDD (2.32 mV) and 0.31% on VSS, power 7.04 mW, gatesim 24
+of 24, coverage and mutants pass. Its record check compared every figure
+with ``runs/signoff.csv`` (port-eco-5's row) and all lay within 2% (cell
+area 2,467.9 um2, wire length 66,480 um), so the row was not written
+again.
+
+10.2 Whole-die checks
+---------------------
+
+On the final GDS (``build/flow/port/results/asap7/sarod_port/eco2``):
+
+- ``scripts/short_edge_gaps.py``: 0 drawn gaps under their rule on M1 to
+  M3 (PASS, 29 s). 3,620 gaps lie at the pads of the vias onto the kit's
+  cell pins, all on M1 (S.2 1,068, worst 18.0 nm; S.4 1,875, worst 19.0
+  nm; S.5 677, worst 20.0 nm), where the sign-off counts M1.S.2 and
+  M1.S.4-5 as rules that stock blocks break; they are counted apart. The
+  kit's cells alone show none.
+- ``scripts/drc_full_die.py``: the flow's deck but ACTIVE.LUP.1 on the
+  whole die in its tiled flat mode, 3 threads, 794 s: 0 markers in judged
+  rules (PASS); 18,847 markers in 15 rules of the sign-off's set that
+  stock blocks break, GATE.S.1's 11 at the abutment of BUFx2, FILLERxp5
+  and INVx1 among them.

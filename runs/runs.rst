@@ -48,6 +48,8 @@ top-route-10    8aaddc2  final       -31.8    -675.9   -32.7    0         0    7
 top-route-11    d0aebef  ECO final   +5.9     0        -39.6    0         0    7,753 um2 top
 top-route-12    9bdcd31  ECO final   +5.1     0        +1.7     0         0    7,882 um2 top
 top-route-13    9513a1a  ECO final   +5.1     0        +1.7     0         0    7,882 um2 top
+port-eco-6      8ec4d59  ECO final   +0.4     0        +1.1     0         0    2,468 um2, 58.07%
+top-route-14    8a6c53e  ECO final   +5.0     0        +1.2     0         0    7,826 um2 top
 ==============  =======  ==========  =======  =======  =======  ========  ===  =================
 
 top-route-10 is the top laid out from synthesis at 8aaddc2, with the
@@ -195,3 +197,11 @@ misses on the crossing buffer's read paths (``port_route.rst``).
 
 top-place-1 ran on the partition of port-place-1 (69.2 x 54.4 um), before
 the partition was widened in the same commit.
+
+port-eco-6 and top-route-14 are both levels laid out from an empty build
+folder with the design rule manual's gaps at short edges on M2 and M3 in
+the router's rule (``port_route.rst`` section 10, ``top_route.rst``
+section 19). The top's synthesis and its stages up to the swap stage ran
+at 8ec4d59, its touch and final stages at 8a6c53e, whose change acts in
+the touch stage alone. Their figures are sign-off's on the final
+databases (SIGNOFF PASS at both levels, 28 and 29 passed).
