@@ -425,7 +425,8 @@ Both levels keep the design rule manual's gaps at short edges on M1 to
 M3, apart from M1 gaps at the pads of the vias onto the kit's cell pins,
 which the sign-off counts as stock blocks' (``make short-edges``). The
 flow's deck on the whole die, but for the latch-up rule (``make
-drc-full``), passes on the partition and has no finished run on the top.
+drc-full``), passes on the partition and fails on the top: M5.S.2, 2,562
+markers along y = 61.392 um at the partitions' north edge, not yet mended.
 
 Release 2.0 (run release-2, top-route-9), for the RTL before the mend, is
 signed off at both levels.

@@ -47,7 +47,7 @@ means the figure does not exist yet.
 | Setup and hold, top, routed, current RTL | 0 ps | func setup +5.0 ps at SS (fabric_out1_ready into u_fabric_out1.out_data[49]), shift setup +3,136 ps; hold +1.2 ps at FF (u_fabric_out1.out_data[40] into skid_data[62]), +11.0 ps at TT, +20.1 ps at SS; scan_out[1]'s output hold +16.3 ps; no pin over the slew limit (worst 0.293 ns against 0.32) (sign-off; top-route-12: +5.1 ps and +1.7 ps) | top-route-14, 8ec4d59 to 8a6c53e | met |
 | Setup and hold, top, routed, release 2.0 | 0 ps | func setup +9.1 ps at SS (u_regs.board_id[7] into u_port3/board_id[7], a cfg_clk to core_clk path), shift setup +3,183.3 ps; hold +3.9 ps at FF, +10.5 ps at TT, +17.3 ps at SS in both modes; output hold and removal pass (sign-off, on the partition's views; top-route-8: setup -12.9 ps at SS on fabric_in0_valid into u_send0.marker_epoch, hold +4.6 ps at FF) | top-route-9, 6f2948d | met |
 | Static IR drop, top | 1.5% | top-route-14: VDD 1.17% (8.2 mV), VSS 1.44% (10.1 mV) (top-route-12: 1.12% and 1.42%; top-route-10: VSS 1.56%, FAIL). Release 2.0: 1.23% VDD (8.6 mV), 1.36% VSS (9.5 mV) (sign-off; top-route-8: 1.15% and 1.40%; top-route-3's grid: 5.10% and 5.39%) | top-route-14, 8a6c53e; top-route-9, 6f2948d | met |
-| DRC, LVS, antennas, top | clean | top-route-14: drc 0 violations on 136 of 680 windows (114,955 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off); the grid step checks every supply cut of V3 to V7 and lengthens a strap that ends inside a cut's enclosure (top-route-13: 1 of 464,694, the place of top-route-12's V5.M5.EN.1). Gaps at short edges on M1 to M3 (`make short-edges`): 0 drawn gaps under their rule with the four partitions (top-route-13: 45,343); 31,775 M1 gaps at the pads of the vias onto the kit's cell pins, worst 18.0 nm, counted apart as the sign-off's stock M1.S.2 and M1.S.4-5. The flow's deck on the whole top (`make drc-full`) has no finished run (signoff/pending). Release 2.0: 0 violations (114,417 markers in 17 rules that stock blocks break) | top-route-14, 8a6c53e; top-route-9, 6f2948d | open (signoff/pending, whole-die deck) |
+| DRC, LVS, antennas, top | clean | top-route-14: drc 0 violations on 136 of 680 windows (114,955 markers in 18 rules that stock blocks break, not judged), lvs pass; the kit has no antenna rules (sign-off); the grid step checks every supply cut of V3 to V7 and lengthens a strap that ends inside a cut's enclosure (top-route-13: 1 of 464,694, the place of top-route-12's V5.M5.EN.1). Gaps at short edges on M1 to M3 (`make short-edges`): 0 drawn gaps under their rule with the four partitions (top-route-13: 45,343); 31,775 M1 gaps at the pads of the vias onto the kit's cell pins, worst 18.0 nm, counted apart as the sign-off's stock M1.S.2 and M1.S.4-5. The flow's deck on the whole top (`make drc-full`): M5.S.2, 2,562 markers along y = 61.392 um at the partitions' north edge (FAIL). Release 2.0: 0 violations (114,417 markers in 17 rules that stock blocks break) | top-route-14, 8a6c53e; top-route-9, 6f2948d | open (signoff/pending, whole-die deck) |
 | Replay of a full log | 1,024 cycles | 1,024 cycles | bench test=workload | met |
 | Marker on every tx after a command | within 7 cycles | 6 cycles | bench test=review | met |
 | Partition cells | about 20,000 | 10,479 synthesized | port-place-2, 39af659 | below plan (plan, section 8) |
@@ -82,7 +82,9 @@ grid step that lengthens a supply strap ending inside a via cut's
 enclosure. The partition of run port-eco-6 (8ec4d59) is **SIGNOFF PASS**
 (28 passed), and the top (synthesis at 8ec4d59, touch and final stages at
 8a6c53e) is **SIGNOFF PASS** (29 passed, the levels check reading the
-partition's run):
+partition's run). The top is still not signed off for hand-off: the
+flow's deck on its whole die finds M5.S.2 markers outside the sign-off's
+windows, and the project's own checks below fail (signoff/pending):
 
 - Top: func setup +5.0 ps at SS, hold +1.2 ps at FF, no pin over the slew
   limit, IR drop VDD 1.17% and VSS 1.44%, power 159.4 mW (top-route-13
@@ -97,8 +99,9 @@ partition's run):
   the M1 gaps at the pads of the vias onto the kit's cell pins are counted
   apart, where the sign-off counts M1.S.2 and M1.S.4-5 as stock blocks'.
 - The flow's deck on the whole die (`make drc-full`, judged by the
-  sign-off's own set of stock rules): the partition passes; the top's run
-  had not finished when these figures were written (signoff/pending).
+  sign-off's own set of stock rules): the partition passes; the top fails
+  on M5.S.2, 2,562 markers at the partitions' north edge, outside the
+  sign-off's windows (signoff/pending).
 - Own checks that fail: the partition's hold buffers (8.02% against under
   8%), core_clk skew (112.9 ps, no worse than release 2.0's 115.8 ps) and
   flat timing (func setup -62.7 ps, no worse than -77.2 ps; shift hold
@@ -277,13 +280,13 @@ Open items and known weaknesses:
   core_clk skew (112.9 ps) are no worse than release 2.0's, and func hold
   passes (+1.0 ps at FF). A mend needs a top layout whose hold stage aims
   higher on those inputs in shift (signoff/pending, key flat_timing).
-- The flow's deck on the whole top (`make drc-full`) has no finished run
-  on top-route-14's GDS: the run started beside the sign-off on 4 threads
-  was stopped and started again on 13 once the sign-off ended (04:24 UTC),
-  and had not finished when these figures were written. The top's drc
-  rests on the sign-off's 136 windows, the grid step's check of every
-  supply cut and, on the partition, the whole-die run (signoff/pending,
-  key drc_full_die).
+- The flow's deck on the whole top (`make drc-full`, 13 threads, 3,039 s)
+  fails on top-route-14's GDS: M5.S.2 (M5 spacing) has 2,562 markers, the
+  first along y = 61.392 um (x = 290.400 to 324.768 um), at the height of
+  the partitions' north edge, where the sign-off's 136 windows did not
+  look. The cause was not looked into and no layout mends it, so the
+  top's GDS is signed off by the sign-off command but breaks a rule that
+  it judges (signoff/pending, key drc_full_die).
 - The latch-up rule ACTIVE.LUP.1 is not run on a whole die by `make
   drc-full`: it sizes every device by 30 um and did not finish on the
   partition in one piece in 45 minutes; the sign-off's windows run it.
